@@ -64,11 +64,14 @@ from the sample port to the accumulator is five ``clk_smp`` cycles. Block
    * - ``t + 2``
      - second broadcast register (one copy for each group)
    * - ``t + 3``
-     - eight products and their sum, 8-bit signed register
+     - eight products, compressed to a carry-save pair of the sum plus 72
    * - ``t + 4``
-     - accumulate, 14-bit signed accumulator
+     - final add and accumulate, 14-bit signed accumulator
 
-The limit on this latency is seven cycles. The history is a chain of
+The limit on this latency is seven cycles. The sum register is kept in
+carry-save form (14 flops) because an 8-bit sum register left too little
+slack at the slow corner. Its offset of 72 for each block is cancelled by
+restarting the accumulator at -64 x 72 after every dump. The history is a chain of
 ``GROUPS + 2`` blocks of 17 bits (eight codes and the valid bit), so that the
 taps that group ``g`` reads at edge ``t + 3`` hold blocks ``t - g`` and
 ``t - g - 1`` beside the broadcast copy of block ``t``.
@@ -144,6 +147,9 @@ idle (after reset, or after ``ENABLE`` was 0). Adjacent integrations follow
 each other without a gap, because every dump already clears its
 accumulator. With ``smp_valid`` high, every sample pair is therefore
 correlated and the sustained rate is eight samples per ``clk_smp`` cycle.
+
+A flush round carries the half of the integration that follows it. The
+overrun count wraps at 2\ :sup:`32`.
 
 At the decision point of a last round the integration is committed when
 ``busy`` is 0, and is otherwise dropped and counted as an overrun. The half
@@ -301,7 +307,10 @@ Sample reset sequence:
    internal reset is held sixteen more ``clk_smp`` cycles and released so
    that every register of the three domains takes its first edge out of
    reset on one frame start, ``E0``, the first dump frame. The round counter
-   is 0 after ``E0``.
+   is 0 after ``E0``. After a reset too short for the divider to stop, the
+   sixteen cycles count from the release. At power-up the divider is
+   loaded with its stopped state after eight cycles of reset, which is the
+   state it has reached by then in any case.
 3. ``m_axis_aresetn`` is a clk_div4 register. It falls on a clk_div4 edge
    after the internal reset asserts and rises at ``E0``.
 

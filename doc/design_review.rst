@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. A second
+reading of the plan followed. Every finding that held is listed below with
+the fix now in the specification and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With every sample +1 and valid, lag 0 dumped 520 for N = 512: the
+       dump took accumulator plus sum, and the accumulator restarted with
+       that same sum, so one cycle counted twice.
+     - serious
+     - The dump takes accumulator plus sum and clears the accumulator.
+     - bench ``dr1``, and every spectrum of every run against the model
+   * - DR-2
+     - Group 15's dump reaches the merge in frame 0 of the next round, so
+       with two-round integrations a half swap at the round start filed
+       lags 120 to 127 into the wrong spectrum.
+     - serious
+     - Half, first, last and discard tags are set at the dump edge and
+       travel with the data. The readout starts after the last tagged dump
+       is written.
+     - bench ``dr2``
+   * - DR-3
+     - A double-bit upset in a word under integration was decoded in slot
+       A, rewritten as a valid codeword and never counted.
+     - serious
+     - Errors are counted wherever a word is decoded, and a double-bit
+       error sets a sticky flag for its half that is reported with the
+       spectrum.
+     - bench ``dr3`` (injection in slot A and in slot B)
+   * - DR-4
+     - The first dump after reset or enable carried an unreset accumulator,
+       X in a four-state run, which made the error counters and ``irq``
+       unknown.
+     - serious
+     - An integration that starts from idle begins with a flush round whose
+       dumps are discarded, and ``N`` counts from the same edge.
+     - four-state run, bench ``dr4``
+   * - DR-5
+     - A clock gate whose enable register powered up at 0 never opened in
+       reset, so ``m_axis_tvalid`` kept its power-up value. A group gated on
+       idle valid missed its accumulator clear.
+     - moderate
+     - Every clock gate is enabled while its domain is in reset. Group
+       gates follow the integration, behind the flush round.
+     - gate-level runs from random starts, bench ``dr5``
+   * - DR-6
+     - With ``rst_smp_n`` held for 1 ms the divided clocks stop, and an APB
+       table read waited for an acknowledge that never came.
+     - serious
+     - The sample side's reset level reaches pclk through a reset
+       synchronizer, and table accesses then complete at once with
+       ``pslverr``.
+     - bench ``dr6``
+   * - DR-7
+     - ``presetn`` alone after a configuration write left request and
+       acknowledge unequal, so the sample side took reset values as a new
+       transfer and wrote table word 0.
+     - serious
+     - Both ends of each handshake are reset by either reset, and the
+       configuration is sent again when either reset ends.
+     - bench ``dr7``
+   * - DR-8
+     - Forcing the divider to phase zero on reset entry gave a 2.4 ns
+       rising interval on ``clk_div4`` and ``m_axis_aclk``.
+     - moderate
+     - The divider runs to the end of the next clk_div4 cycle and stops
+       low. ``m_axis_aresetn`` falls on a clk_div4 edge.
+     - bench ``dr8`` (interval assertion), four-state run
+   * - DR-9
+     - Lowering ``INT_ROUNDS`` from 19,532 to 5,000 at round 10,000 ran the
+       integration through 2\ :sup:`25` and wrapped ``N``.
+     - moderate
+     - Settings are latched at the start of each integration.
+     - bench ``dr9``
+   * - DR-10
+     - In shift mode the bypass skips the divider flop and buffer, so
+       divided leaves led ``clk_smp`` leaves by 96 to 136 ps in one scan
+       clock domain.
+     - moderate
+     - A matched delay on each bypass mux's test input. The divider flops
+       head a chain behind a lockup latch. Skew is measured in both modes.
+     - skew script on the clock tree database in shift (clock tree stage)
+   * - DR-11
+     - Banks rotated to face their pins down made the top band 151 to 156
+       um in a 150 um outline and turned their M4 supply stripes parallel to
+       the M5 straps.
+     - serious
+     - Banks at R0 or MY in four mirrored pairs facing merge channels, the
+       table at R0.
+     - floorplan check of macro orientation, sign-off ``macros`` and
+       ``grid``
+   * - DR-12
+     - With about 134 ps of divider, buffer and mux ahead of the divided
+       trees, a ``clk_div2`` that reached the lags before ``clk_smp`` needed
+       a ``clk_smp`` tree of 394 to 474 ps against 350.
+     - serious
+     - Divided leaves arrive 0 to 60 ps after ``clk_smp`` at crossing flops,
+       and the crossing is at the 448 region register flops instead of the
+       lags.
+     - insertion and skew script on the clock tree database, hold at FF on
+       the crossing (clock tree stage)
+   * - DR-13
+     - Flops and cells were undercounted (36 flops in each lag, plus
+       correction, SEC-DED, SRAM hold buffers and scan hold repair).
+     - moderate
+     - About 8,500 flops, chains of up to 1,200, one correction lane,
+       repair cells carried in the area, ``LAGS`` set from the trial count.
+     - trial synthesis and placement counts (see :doc:`sizing`)
+   * - R2-1
+     - A flush round in every integration discarded 512 samples for each
+       lag, so back-to-back integrations of 19,532 rounds correlated
+       7.9996 samples a cycle (7.62 with 20 rounds), below the limit of 8.
+     - serious
+     - The flush round is inserted only when an integration starts from
+       idle. Adjacent integrations change their tags at the next dump, and
+       overrun and the next half are settled at the last round's decision
+       point, before group 0's first dump of the next integration.
+     - bench ``workload`` (``samples_per_cycle``)

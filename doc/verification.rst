@@ -1,0 +1,297 @@
+Verification
+============
+
+The block is verified against a Python reference model written from
+:doc:`specification` and :doc:`interface`, by one self-checking SystemVerilog
+testbench, ``tb/bootes_acs_tb.sv``. The model turns each test into a case
+file of stimulus, script and expected results, and the testbench plays the
+case against the design and compares every beat of every spectrum, the valid
+and level counts, and the status registers read over APB.
+
+Reference model
+---------------
+
+The model is in ``model/`` and uses only the Python standard library and
+numpy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - contents
+   * - ``acs_model.py``
+     - sample code, lag products and block sums, the dump and count
+       windows, the (46,39) Hsiao code, reciprocal, normalization, offset
+       and gain, beat packing, register map
+   * - ``acs_block.py``
+     - the block at the ports: integration controller (flush, first, last,
+       commit, overrun, halves), banks with read-modify-write, SEC-DED,
+       injection and DED flags, readout, stream, pclk registers, status
+       snapshot, interrupts, both resets
+   * - ``acs_cases.py``
+     - the twelve testbench runs, written as scripts
+   * - ``gen_cases.py``
+     - writes ``tests/cases/NAME.hex``
+
+Times in the model are ``clk_smp`` edges counted from E0, the frame start at
+which the sample side leaves reset. Block ``t`` is the block presented before
+edge ``t``. It enters the accumulators at edge ``t + 4``, so the dump of group
+``g`` at the boundary ``B`` of a round holds blocks ``B + 4g - 67`` to
+``B + 4g - 4``, and the valid count of an integration whose first and last
+rounds start at ``B0`` and ``BL`` covers blocks ``B0 - 67`` to ``BL - 4``.
+Samples before E0 count as invalid. Lag sums are exact 39-bit values, and the
+stream value of each lag follows the integer steps of the specification.
+
+Some latencies are open in the specification: the time from an APB write to
+the sample side, the slot in which the merge writes a dump back, the speed of
+the readout and the time a snapshot takes to reach pclk. The model takes
+each from a range, and every case is generated at 21 points of those ranges.
+A case is written only when all points give the same spectra, counts and
+register values, so a test never depends on a latency that the specification
+leaves free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - latency
+     - range (clk_smp edges)
+     - basis
+   * - APB write complete to the sample side's decision
+     - 25 to 73 after the transfer starts
+     - two pclk cycles, one more pclk cycle and the synchronizer
+   * - error injection request to the merge
+     - 27 to 80 after the transfer starts
+     - as above, into clk_div2
+   * - dump edge to bank write
+     - 4 to 64
+     - the write lands within 15 clk_div4 cycles
+   * - last round's boundary to the last beat accepted
+     - 52 + 4 x 47 to 748, with ``m_axis_tready`` high
+     - 96 lags read with no reciprocal time, to the bound at which an
+       integration of 12 rounds is not dropped
+   * - busy cleared after the last beat
+     - 2 to 15
+     - toggle into clk_smp
+   * - snapshot to pclk
+     - up to 600
+     - a few hundred nanoseconds
+   * - configuration sent again after E0
+     - 10 to 180
+     - either reset's end
+
+Unit tests
+~~~~~~~~~~
+
+``python3 -m unittest discover model`` runs 40 tests that hold the model to
+direct computations from the definitions: the lag product summed sample by
+sample, the Hsiao columns and parity equations, every single-bit and
+double-bit error, the reciprocal and normalization against exact rational
+arithmetic, the dump and count windows in numbers, and the controller's
+rounds and halves on short scripts. Each test was seen to fail on at least
+one of 31 deliberately wrong models (a changed column, shift, window, rounding,
+saturation bound, tag rule or flag), and no wrong model passed them all.
+
+Case files
+----------
+
+``python3 model/gen_cases.py`` writes one file for each run in
+``tests/cases/``, and ``python3 model/gen_cases.py --check`` fails if a file
+in place differs from what the model gives. Each file is read with
+``$readmemh`` and holds 64-bit words in fixed regions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - word address
+     - contents
+   * - 0x0000
+     - header: magic, watchdog in ns, number of spectra, script length
+   * - 0x0010
+     - script: waits on clk_smp edges, APB accesses with their expected
+       results, resets, ``m_axis_tready`` modes, stimulus changes, waits for
+       spectra
+   * - 0x1000
+     - periodic vectors, 64 blocks each (16 data bits and the valid bit)
+   * - 0x2000
+     - offset and gain tables, 128 words each
+   * - 0x2400
+     - expected spectra, 72 words each: epoch, anchor and window of the last
+       beat, ``N``, four level counts, DED flag and 64 beats
+
+Vectors repeat every 64 blocks, so an integration of any length over one
+vector has an exact result whatever its offset from the vector. Where a run
+changes vectors at an integration boundary, ``smp_valid`` is low for eight
+blocks on each side of it.
+
+Testbench
+---------
+
+The testbench instantiates ``bootes_acs`` once as ``dut`` with its default
+``LAGS``, with the SRAM models of ``rtl/models``. It drives ``clk_smp`` at
+0.8 ns and ``pclk`` at 10 ns, offset by 3.3 ns so that no pclk edge meets a
+clk_smp edge, and selects its run with ``+test=NAME``. It reads ``LAGS`` from
+the register and checks the first ``LAGS/2`` beats of each spectrum, since a
+lag's value does not depend on ``LAGS``.
+
+E0 is the clk_smp edge at which ``m_axis_aresetn`` rises, and rounds are
+counted from it. A script wait resumes half a clk_smp cycle after its edge,
+and a configuration write that the model times starts at the next pclk
+edge. Samples are driven on the falling edge of ``clk_smp``, and stream
+beats are taken on the falling edge of ``m_axis_aclk`` and counted on its
+next rising edge.
+
+These checks run in every run, from the first E0 on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - rule
+   * - beat data and ``m_axis_tlast``
+     - equal to the model's, in order, with no beat outside a spectrum
+   * - stalled beat
+     - data, ``m_axis_tlast`` and ``m_axis_tvalid`` held while
+       ``m_axis_tready`` is low
+   * - end of each spectrum
+     - within the model's window of clk_smp edges, with 8 edges of margin
+   * - ``m_axis_aclk`` intervals
+     - rising edges at least 3.2 ns apart, high and low at least 1.6 ns
+   * - frame alignment
+     - ``m_axis_aclk`` rises on every fourth clk_smp edge from E0
+   * - ``m_axis_aresetn``
+     - rises and falls only with a rising edge of ``m_axis_aclk``, never
+       unknown after the first reset
+   * - ``m_axis_tvalid`` in reset
+     - low whenever ``m_axis_aresetn`` is low
+   * - APB
+     - ``pready`` known, every access complete within 400 pclk cycles,
+       no unknown read data
+   * - watchdog
+     - each run ends within the time in its case file
+
+A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after the first
+mismatch.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it shows
+     - covers
+   * - ``workload``
+     - Random vector, ``smp_valid`` high, ``m_axis_tready`` high, six
+       back-to-back integrations of 20 rounds. Every beat, ``N`` and the level
+       counts of every spectrum. Prints ``FIGURE samples_per_cycle``: the
+       ``N`` of spectra 2 to 6 over the clk_smp edges between the last beats
+       of spectra 1 and 6, which is 8.0 with no gap between integrations.
+       Gives the activity for power.
+     - throughput
+   * - ``dr1``
+     - Constant inputs with the identity table: every sample +3 (each lag
+       reads 9 x 2\ :sup:`27`), every sample -1, then +3 and -3 alternating
+       with every other block valid.
+     - DR-1
+   * - ``dr2``
+     - Integrations of two rounds back to back with four vectors. The last
+       beat of each spectrum is held until a set round, so 16 integrations
+       are dropped as overruns at known decision points and three spectra are
+       committed, each exact in every lag.
+     - DR-2, overrun
+   * - ``dr3``
+     - ``ERR_INJECT`` into a word under integration (single-bit, corrected in
+       slot A; double-bit on a lag whose sum is zero, so the corrupted word is
+       known) and into the last write of a half (double-bit and single-bit,
+       found by the readout in slot B). Counts, ``LAST_DED`` of each spectrum,
+       ``IRQ_STATUS`` and ``irq``.
+     - DR-3
+   * - ``dr4``
+     - ``rst_smp_n`` alone during a readout: the cut spectrum is dropped,
+       the status reads 0 in reset, ``m_axis_aclk`` stops low, and the block
+       restarts with a flush round and an exact spectrum. Then ``ENABLE`` = 0
+       and 1 in mid-traffic with a new vector, and the next spectrum is
+       exact.
+     - DR-4, sample reset alone
+   * - ``dr5``
+     - ``smp_valid`` low across an integration boundary. A 16-block valid
+       burst across two later boundaries, whose split between spectra gives
+       the port-to-accumulator latency (printed, limit seven, five by the
+       specification). An integration with no valid sample (``N`` = 0).
+       ``m_axis_tvalid`` low in reset is checked throughout.
+     - DR-5, latency
+   * - ``dr6``
+     - Table read and write during ``rst_smp_n`` complete at once with
+       ``pslverr``. A table read in the first pclk cycle after
+       ``rst_smp_n`` rises fails the same way; one in the first cycle after
+       E0 either fails or returns the word; one in the first cycle after
+       ``STATUS.SMP_RESET`` clears returns the word.
+     - DR-6, access after a reset
+   * - ``dr7``
+     - ``presetn`` alone in mid-integration, with a register read in the
+       first pclk cycle after it rises: registers at reset values, the
+       integration abandoned, the table intact, the status restored. Then
+       ``rst_smp_n`` during a table write: the word is old or new, the table
+       and ``CTRL`` and ``INT_ROUNDS`` are kept, and the block restarts.
+     - DR-7, presetn alone
+   * - ``dr8``
+     - ``rst_smp_n`` asserted at each of the four clk_smp phases of
+       ``m_axis_aclk`` in mid-traffic, with the clock interval checks, then
+       an exact spectrum.
+     - DR-8
+   * - ``dr9``
+     - ``INT_ROUNDS`` lowered from 20 to 16 in round 17 of an integration,
+       then raised to 24: each integration keeps the value latched at its
+       start, shown by ``N`` and the spectra.
+     - DR-9
+   * - ``apb``
+     - Reset values, read-write fields, ``pslverr`` for unmapped addresses,
+       read-only registers and ``INT_ROUNDS`` below 2, ignored address bits
+       1:0, table write and read back, ``IRQ_STATUS`` write-one-to-clear and
+       the ``irq`` output, ``pready`` low in ``presetn`` and a write in the
+       first pclk cycle after it.
+     - register map, presetn alone
+   * - ``overrun``
+     - ``m_axis_tready`` held low for 38 rounds: the first spectrum waits
+       with its first beat held, nine integrations of four rounds are
+       dropped, and after release both spectra are exact.
+     - overrun
+
+Settled points
+--------------
+
+The model and testbench keep to the following readings where the
+specification leaves a choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - point
+     - reading
+   * - reciprocal range
+     - ``R`` lies in [2\ :sup:`31`, 2\ :sup:`32`]. It equals 2\ :sup:`31`
+       when ``N`` is at least 2\ :sup:`31` and close to the next power of two
+       (``N`` = 2\ :sup:`34` - 1 gives 2\ :sup:`31`)
+   * - ``LAST_DED`` and slot B
+     - a double-bit error found by the readout sets ``LAST_DED`` of the
+       spectrum being read
+   * - ``INT_ROUNDS`` below 2
+     - judged on ``pwdata[24:0]``; the runs write only 0 and 1
+   * - a table write cut by ``rst_smp_n``
+     - may complete with or without ``pslverr``; the word is then the old or
+       the new one
+   * - ``IRQ_STATUS`` after ``presetn``
+     - not read by the runs, since the snapshot that restores the counts may
+       or may not set its bits
+
+Results
+-------
+
+Results are recorded once the design is complete.
