@@ -94,6 +94,17 @@ on their own edges as a synchronous signal.
 Timing contracts between units
 ------------------------------
 
+The divided clocks come from flops, so in a zero-delay simulation (RTL and
+gate level) they rise one delta after ``clk_smp`` and their registers see
+the values that ``clk_smp`` registers take on that edge, while the hardware
+sees the values before it. To keep both alike, a ``clk_smp`` register that a
+divided-clock register reads never changes on an edge at which that
+register samples it. The dump registers change only on frame starts and are
+read two cycles later, the tags change on the edge where ``c`` becomes 63,
+``rst_sample`` is released on the edge before ``E0``, and the stored counts
+are read long after they change. Reads in the other direction (a divided
+register read by ``clk_smp``) agree in both.
+
 ``c`` is the round counter of ``acs_dump_ctrl``. "During ``c = x``" means
 the ``clk_smp`` cycle after the edge that made ``c`` equal to ``x``.
 
@@ -120,11 +131,13 @@ the ``clk_smp`` cycle after the edge that made ``c`` equal to ``x``.
    * - ``tags``
      - dump_ctrl, merge
      - ``{active, discard, first, last, commit, half}`` of a round, valid
-       from the edge where ``c`` becomes 62 before its boundary to the same
+       from the edge where ``c`` becomes 63 before its boundary to the same
        edge one round later
-   * - ``frame``, ``phase``
-     - dump_ctrl, merge
-     - ``c[5:2]`` and ``c[1:0]`` as registers
+   * - slot and frame
+     - each divided-clock unit
+     - counted in the unit's own clock from ``rst_sample``, which every
+       domain leaves on ``E0``, so the clk_div2 cycle after ``E0`` is slot A
+       of frame 0
    * - ``dump_data[g]``
      - group ``g``, merge
      - the group's eight dump registers, lag ``m`` in bits ``14m+13:14m``,

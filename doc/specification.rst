@@ -94,7 +94,7 @@ sums of exactly 64 edges (``B + 4g - 63`` to ``B + 4g``). Frames
 whole round.
 
 Each round's dumps carry one set of tags, which is fixed at the round's
-decision point, the edge two cycles before ``B`` (``c`` becomes 62).
+decision point, the edge one cycle before ``B`` (``c`` becomes 63).
 
 .. list-table::
    :header-rows: 1

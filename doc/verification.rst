@@ -168,7 +168,7 @@ These checks run in every run, from the first E0 on:
    * - ``m_axis_tvalid`` in reset
      - low whenever ``m_axis_aresetn`` is low
    * - APB
-     - ``pready`` known, every access complete within 400 pclk cycles,
+     - ``pready`` known, every access complete within 400 pclk cycles, and
        no unknown read data
    * - watchdog
      - each run ends within the time in its case file
@@ -206,11 +206,12 @@ Runs
        committed, each exact in every lag.
      - DR-2, overrun
    * - ``dr3``
-     - ``ERR_INJECT`` into a word under integration (single-bit, corrected in
-       slot A; double-bit on a lag whose sum is zero, so the corrupted word is
-       known) and into the last write of a half (double-bit and single-bit,
-       found by the readout in slot B). Counts, ``LAST_DED`` of each spectrum,
-       ``IRQ_STATUS`` and ``irq``.
+     - ``ERR_INJECT`` into words under integration, where slot A corrects a
+       single-bit error and flags a double-bit one (on a lag whose sum is zero,
+       so that the corrupted word is known), and into the last write of a
+       half, where the readout finds a double-bit and a single-bit error in
+       slot B. Counts, ``LAST_DED`` of each spectrum, ``IRQ_STATUS`` and
+       ``irq``.
      - DR-3
    * - ``dr4``
      - ``rst_smp_n`` alone during a readout: the cut spectrum is dropped,
@@ -228,10 +229,10 @@ Runs
      - DR-5, latency
    * - ``dr6``
      - Table read and write during ``rst_smp_n`` complete at once with
-       ``pslverr``. A table read in the first pclk cycle after
-       ``rst_smp_n`` rises fails the same way; one in the first cycle after
-       E0 either fails or returns the word; one in the first cycle after
-       ``STATUS.SMP_RESET`` clears returns the word.
+       ``pslverr``, and so does a table read in the first pclk cycle after
+       ``rst_smp_n`` rises. A table read right after E0 either fails or
+       returns the word, and one in the first cycle after
+       ``STATUS.SMP_RESET`` clears returns it.
      - DR-6, access after a reset
    * - ``dr7``
      - ``presetn`` alone in mid-integration, with a register read in the
@@ -283,10 +284,10 @@ specification leaves a choice.
      - a double-bit error found by the readout sets ``LAST_DED`` of the
        spectrum being read
    * - ``INT_ROUNDS`` below 2
-     - judged on ``pwdata[24:0]``; the runs write only 0 and 1
+     - judged on ``pwdata[24:0]``. The runs write only 0 and 1
    * - a table write cut by ``rst_smp_n``
-     - may complete with or without ``pslverr``; the word is then the old or
-       the new one
+     - may complete with or without ``pslverr``. Without it the word is the
+       new one, with it the old or the new one
    * - ``IRQ_STATUS`` after ``presetn``
      - not read by the runs, since the snapshot that restores the counts may
        or may not set its bits
@@ -294,4 +295,61 @@ specification leaves a choice.
 Results
 -------
 
-Results are recorded once the design is complete.
+The model's 40 unit tests pass, and every case file matches the model
+(``gen_cases.py --check``).
+
+The testbench was brought up on a behavioural model of the block written
+from the specification for that purpose and not kept. All twelve runs pass
+on it in Verilator, in 0.6 to 2.3 s each (11 s together). In Icarus,
+``workload``, ``dr1``, ``dr2``, ``dr4``, ``dr5`` and ``dr6`` were run and pass.
+With faults planted in that model one at a time, the intended run failed
+every time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - planted fault
+     - run
+     - first failure
+   * - products reach the accumulators one cycle late
+     - ``dr5``
+     - beat 0 of the first spectrum
+   * - the dump does not clear the accumulator
+     - ``dr1``
+     - beat 0 of the first spectrum
+   * - ``INT_ROUNDS`` not latched at the start
+     - ``dr9``
+     - first spectrum never arrives
+   * - a flush round between integrations
+     - ``workload``
+     - second spectrum outside its window
+   * - divider stopped at once on reset entry
+     - ``dr8``
+     - ``m_axis_aclk`` out of frame
+   * - no DED flag from slot A
+     - ``dr3``
+     - ``STATUS.LAST_DED``
+   * - ``IRQ_STATUS`` write sets bits
+     - ``apb``
+     - ``IRQ_STATUS`` read
+   * - ``m_axis_tvalid`` kept in reset
+     - ``dr4``
+     - ``m_axis_tvalid`` in reset
+   * - table access waits during the sample reset
+     - ``dr6``
+     - wait states on a failing access
+   * - overrun not counted
+     - ``overrun``
+     - ``OVERRUN_COUNT``
+   * - half swapped one round early
+     - ``dr2``
+     - beat 0 of the first spectrum
+
+On the RTL every run stops at the first table write: ``TABLE_WDATA_HI``
+never completes (``pready`` stays low for 400 pclk cycles), and spectra are
+never read out. In the waveforms the slot B registers of ``acs_merge`` and
+``acs_readout`` stay 0 from reset on while ``phase`` cycles, so no readout
+read returns and no table access is served. Up to that point the ``apb``
+run's checks of reset values, read-write fields, ``pslverr`` and ignored
+address bits pass.

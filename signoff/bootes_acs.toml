@@ -1,0 +1,92 @@
+include = "signoff/bootes_acs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/bootes_acs/synth/bootes_acs.v"
+odb = "build/bootes_acs/final/bootes_acs.odb"
+gds = "build/bootes_acs/final/bootes_acs.gds"
+
+# timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macros, simulated by their own behavioural models
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+# scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted on the placed database"
+
+[power]
+workload = "test=workload"
+
+# ports beyond the locked budgets
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.3]
+
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*", "irq"]
+modes = ["func", "shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["smp_data*", "smp_valid"]
+modes = ["shift"]
+input_ns = [0.030, 0.280]
+
+[[timing.port]]
+name = ["m_axis_tdata*", "m_axis_tvalid", "m_axis_tlast", "m_axis_aresetn"]
+modes = ["shift"]
+output_ns = [0.0, 1.3]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lockup latches between chain segments clocked from different tree branches"
