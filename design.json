@@ -24,25 +24,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 0.8, "target_ns": 0.8},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_smp",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_smp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bootes_acs_tb",
-    "files": ["tb/bootes_acs_tb.sv"],
+    "files": [
+      "tb/bootes_acs_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=dr1",
+      "+test=dr2",
+      "+test=dr3",
+      "+test=dr4",
+      "+test=dr5",
+      "+test=dr6",
+      "+test=dr7",
+      "+test=dr8",
+      "+test=dr9",
+      "+test=apb",
+      "+test=overrun"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/acs_model.py",
-  "macros": ["fakeregfile_32x46", "fakeram7_128x64"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": 8},
-  "lineage": {"kind": "own", "documents": ["EVLA correlator chip prototype test plan"]}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": 8
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "EVLA correlator chip prototype test plan"
+    ]
+  }
 }
