@@ -193,6 +193,8 @@ def dr3():
         (3, 52, zero_lag, 3, 20, True, False),
         (5, 92, 50, 37, 38, True, True),
         (7, 132, 77, 42, 0, False, True),
+        (9, 172, 40, 45, 44, True, False),
+        (11, 212, 0, 45, 0, False, True),
     ]
     for spectrum, round_index, lag, bit0, bit1, double, at_last in injections:
         value = (m.ERR_INJECT_ARM | lag | bit0 << 8 | bit1 << 16 | int(double) << 24
@@ -200,7 +202,7 @@ def dr3():
         write_at(scenario, ROUND * round_index, m.REG_ERR_INJECT, value)
         scenario.op("read", addr=m.REG_ERR_INJECT)
         scenario.op("wait_spectra", count=spectrum, timeout_ns=4000)
-        if spectrum == 7:
+        if spectrum == 11:
             scenario.op("write", addr=m.REG_CTRL, data=0)
         scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32, value=spectrum)
         scenario.op("read", addr=m.REG_SEC_COUNT)
