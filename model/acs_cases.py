@@ -361,7 +361,7 @@ def dr7():
     write_at(scenario, config_edge(2), m.REG_CTRL, 1)
     scenario.op("wait_spectra", count=2, timeout_ns=4000)
 
-    scenario.op("smp_reset", active=True, delay_ns=25)
+    scenario.op("smp_reset", active=True, delay_ns=85)
     scenario.op("table_race", word=race_word, value=race_value)
     scenario.op("smp_reset", active=False)
     scenario.op("wait_e0", timeout_ns=2000)

@@ -829,6 +829,10 @@ module bootes_acs_tb;
           apb_write(REG_TABLE_WDATA_HI, new_word[63:32], race_error, waits);
           note($sformatf("table write cut by the sample reset: pslverr %b after %0d wait states",
                          race_error, waits));
+          // the reset reaches pclk while the write waits, well before its acknowledge
+          if (!race_error) begin
+            fail("a table write waiting when the sample reset arrived ended without pslverr");
+          end
         end
         OP_TABLE_EITHER: begin
           old_word = case_mem[pc];
