@@ -469,7 +469,11 @@ foreach {kind layer} [list lowest [$block getMinRoutingLayer] highest [$block ge
     }
   }
 }
+# the supply pins stand on the M8 and M9 mesh by design
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {
       if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {

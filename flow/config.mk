@@ -1,0 +1,22 @@
+export DESIGN = bootes_acs
+
+# synthesis
+# LAGS empty keeps the RTL's own value
+export LAGS =
+export SLVT_MAP_PENALTY = 1.2
+
+# floorplan
+export CORE_UTILIZATION = 48
+export CORE_ASPECT = 1.15
+export NOTCH_SHARE = 0.40 0.35
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 2.16 2.16
+export BANK_SPAN = 90
+export GUIDE_DENSITY = 0.70
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export SDC = constraints/flow.sdc
+export PLACE_DENSITY = 0.62
+export PLACE_ROUTABILITY = 0

@@ -1,0 +1,46 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`r01_trial_synthesis`
+     - synthesis, LAGS 128 and 96
+     -
+     -
+     -
+     -
+     -
+     - 11,188 with macros at 96
+   * - :doc:`r02_placement` first
+     - detailed placement
+     - -91.2 (clk_smp, one scan path)
+     - -91.2
+     - -4.5 (FF, ideal clocks)
+     - 0
+     - not routed
+     - 11,880 placed
+   * - :doc:`r02_placement` after the fix
+     - detailed placement
+     - +77.5 (clk_smp)
+     - 0
+     - -1.5 (FF, ideal clocks)
+     - 0
+     - not routed
+     - 11,893 placed
+   * - :doc:`r03_bench_and_mutants`
+     - RTL bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -

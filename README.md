@@ -1,0 +1,87 @@
+# Bootes-ACS
+
+Bootes-ACS is a two-bit autocorrelation spectrometer block for one IF band of
+a limb-sounding radiometer's back end. It takes eight four-level samples and a
+valid bit on every cycle of a 1.25 GHz sample clock (10 GS/s), correlates
+every sample pair over 96 lags, accumulates the lag sums in eight SEC-DED
+protected register-file banks on a 625 MHz divided clock, and streams
+normalized, offset- and gain-corrected spectra on a 64-bit AXI4-Stream at
+312.5 MHz. Control is an APB slave on its own 100 MHz clock. The block is one
+flat level, `bootes_acs`, in ASAP7, with an L-shaped outline and nine SRAM
+macros.
+
+![placed bootes_acs, cells coloured by unit](runs/r02_placement.png)
+
+The specification, ports and registers, microarchitecture, sizing,
+floorplan, verification plan and design review are in `doc/`
+(reStructuredText, start at `doc/index.rst`).
+
+## Status
+
+The figures below come from run r02 of `runs/`, on the RTL of commit 6b14eb8. The
+design is **not signed off**: only the trial-netlist stages (RTL, bench,
+constraints, flow through placement) exist. Clock trees, routing, GDS and the
+full sign-off are the next work.
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| sustained rate, samples per clk_smp cycle | at least 8 | 8.0000 | bench `workload` |
+| port to accumulator latency | at most 7 cycles | 5 cycles (bench assertion) | bench `dr5` |
+| clk_smp setup at SS, placed, ideal clocks | 0.8 ns, within 5% | +77.5 ps | r02 |
+| clk_div2 setup at SS, placed | 1.6 ns | +121.8 ps | r02 |
+| clk_div4 setup at SS, placed | 3.2 ns | +90.9 ps | r02 |
+| hold at FF, placed, ideal clocks | 0 | -1.5 ps (two bank address pins, before hold repair) | r02 |
+| starting utilization over the L | 48% | 48.2% | r02 |
+| 14.3% share | at most 32% | 14.3% | r02 |
+| cells, placed | about 50,000 planned | 76,318 (over plan, see below) | r02 |
+| insertion delay, skew, IR drop, DRC, LVS | see `doc/specification.rst` | not measured yet | |
+
+## Test command
+
+```
+bash .ci/run
+```
+
+It runs `make ci`, which needs the machine's tools: Yosys with read_slang,
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 with numpy, and the
+`signoff` command, which is the project's sign-off and which the project
+needs installed. `make ci` runs
+
+1. `signoff run signoff/bootes_acs.toml --only lock,design,bench,coverage,mutants`,
+2. the flow through placement (`make ci-place`), which fails on an
+   unconstrained endpoint, a constraint that matches nothing, an illegal
+   macro or an unconnected supply pin,
+3. `signoff run signoff/bootes_acs.toml --early` on the placed database,
+4. `scripts/check_floorplan.tcl`, which holds the placed design and the
+   flow's settings to the floorplan and scan targets, and its bad-input test.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cases`
+(regenerates `tests/cases` from the model), `make clean`.
+
+## Closed and open
+
+Closed:
+
+- Specification, interface, microarchitecture and design review table in
+  `doc/`.
+- Python reference model (`model/`, 40 unit tests) and generated cases
+  (`tests/cases/`).
+- Full RTL at `LAGS` = 96, chosen from the trial synthesis counts
+  (`runs/r01_trial_synthesis.rst`).
+- Self-checking testbench, twelve runs, all passing on the RTL. Coverage
+  passes, and mutants pass their bars (27 of 30 and 18 of 20); the five
+  survivors and why no run sees them are listed in
+  `runs/r03_bench_and_mutants.rst`.
+- Constraints for func and shift, Tcl flow through placement, scan
+  replacement and stitching into eight chains, floorplan check.
+
+Open:
+
+- The block is larger than planned: OPEN_76,318 (over plan, see below).
+- Clock trees, routing, GDS, full sign-off in both modes and corners, the
+  four-state run, the scan shift simulation and the skew script.
+- `signoff run --early` on the placed database passes. No full sign-off run
+  has been made yet, so `signoff/pending` is not written.
+- The clk_div4 registers, `m_axis_aresetn` among them, take the power-up
+  reset only in the sixteen cycles before `E0`, because the divider stops
+  before its first clk_div4 edge (`doc/integration.rst`).
