@@ -90,3 +90,40 @@ load_ff = 5
 what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "lockup latches between chain segments clocked from different tree branches"
+
+# asynchronous resets into their two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets of the sample side and the APB side"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n", "presetn"]
+modes = ["shift"]
+reason = "the reset synchronizers shift as scan flops in shift mode"
+
+# toggles and reset levels between pclk and the sample side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req_toggle*", "u_regs.table_req_toggle*", "u_regs.status_ack_toggle*", "u_regs.apb_link_reset*"]
+gated_by = ["u_bridge.u_apb_reset_sync*", "u_clkgen.rst_q*"]
+reason = "request and acknowledge toggles and the APB link reset level, each into an acs_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.cfg_ack_toggle*", "u_bridge.table_ack_toggle*", "u_bridge.status_req_toggle*", "u_bridge.smp_link_reset*"]
+gated_by = ["u_regs.u_apb_reset_sync*", "u_regs.u_smp_reset_sync*"]
+reason = "acknowledge and request toggles and the sample link reset level, each into an acs_sync"
+
+# data held stable across its toggle
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_held_*", "u_regs.table_held_*"]
+reason = "settings and table requests held from one pclk cycle before their request toggle until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.table_held_rdata*", "u_bridge.status_*"]
+reason = "table read data and the status snapshot held from before their toggle until its acknowledge"

@@ -1,0 +1,86 @@
+Floorplan
+=========
+
+The outline is an L: a rectangle of 186.62 x 163.08 um whose lower-left
+corner, 40% of the width by 35% of the height (74.74 x 57.24 um), belongs to
+the sampler's clock and deserializer block. The die is drawn as that
+polygon. The L's area, 24,665 um2, comes from the trial synthesis at
+``LAGS`` = 96 (10,763 um2 of cells with scan flops and 1,178 um2 of macros)
+at the starting utilization of 48%, with the width 1.15 times the height.
+Figures are from the placement run of ``runs/``.
+
+Data flow
+---------
+
+Samples enter at the notch's reflex corner and flow around the L through
+the lag groups, the dumps go up to the band of banks along the top edge, and
+the spectrum leaves on the top edge above the correction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - reflex corner of the notch
+     - ``acs_clkgen``, the input registers of ``acs_capture``, the
+       ``clk_smp`` and sample pins on the notch's inner edges
+   * - lower-right leg
+     - groups 0 to 3, from the corner to the right edge
+   * - upper leg, right to left
+     - groups 4 to 11, a guide box each, with the history chain laid in
+       group order
+   * - upper leg, above the notch
+     - ``acs_correct``, under the stream pins
+   * - band along the top edge
+     - the eight banks and the table, with the merge logic under and
+       between them
+   * - right edge, upper part
+     - ``acs_regs`` and ``acs_bridge``, beside the APB pins
+
+With 96 lags there are three regions of four groups, so the upper-left part
+of the upper leg, which the plan gave to groups 12 to 15, holds the
+correction instead.
+
+Macros
+------
+
+The eight banks (``fakeregfile_32x46``, 6.08 x 16.8 um) stand in four
+mirrored pairs, MY on the left and R0 on the right of each pair, so that the
+pin edges of a pair face a shared channel of merge logic. The table
+(``fakeram7_128x64``, 16.72 x 21.6 um) stands at R0 at the end of the band
+over the correction's right edge. No macro is rotated, so their M4 supply
+stripes stay horizontal under the vertical M5 straps. Each macro has a halo
+of 2.16 um that is a placement blockage. ``flow/floorplan.tcl`` finds the
+macros by master name and places them by query.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layer
+   * - ``clk_smp``, ``rst_smp_n``, ``smp_data``, ``smp_valid``
+     - notch's inner edges, from the reflex corner out
+     - M4 and M5
+   * - stream and ``m_axis_aclk``
+     - top, above the correction and left of the table
+     - M5
+   * - APB and ``irq``
+     - right, from the top down
+     - M4
+   * - test ports
+     - right, below APB
+     - M4
+
+Power grid
+----------
+
+Cell rails run on M1 and M2, straps on M5 (5.4 um pitch) and M6, and M7
+straps join them to an M8 and M9 mesh (21.6 um pitch, 1.6 um wide) that
+carries the block's supply pins. The M6 to M7 and M8 to M9 via arrays are
+spread (cut pitch 0.078 and 0.114 um), because the default arrays break the
+kit's spacing and wire rules. Over each macro, M5 straps at 2.16 um cross
+its M4 supply stripes. Signals route on M2 to M7.
