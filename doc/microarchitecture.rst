@@ -184,5 +184,5 @@ Performance
 
 With ``smp_valid`` high, integrations follow each other with no gap, and
 each has ``N = 512 * INT_ROUNDS``. The readout of a spectrum takes ``LAGS``
-clk_div4 cycles plus the reciprocal (about 40 clk_div4 cycles), so with
+clk_div4 cycles plus the reciprocal (17 clk_div4 cycles), so with
 ``m_axis_tready`` high no integration of 12 or more rounds is dropped.

@@ -27,7 +27,7 @@ integration.
      - 1 s is ``1 s / 51.2 ns = 19,531,250 < 2^25`` rounds, 1 ms is 19,532
    * - reciprocal
      - 33 bits
-     - ``floor(2^(e+32) / N)`` lies in (2\ :sup:`31`, 2\ :sup:`32`]
+     - ``floor(2^(e+32) / N)`` lies in [2\ :sup:`31`, 2\ :sup:`32`]
    * - normalized lag
      - 32 bits signed, 27 fraction bits
      - ``|S/N| <= 9`` when every lag sees group 0's valid samples,

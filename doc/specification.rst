@@ -236,7 +236,7 @@ gain.
    Otherwise ``e`` is the position of the leading one of ``N``
    (2\ :sup:`e` <= ``N`` < 2\ :sup:`e+1`) and
    ``R = floor(2^(e+32) / N)``, an unsigned 33-bit value in
-   (2\ :sup:`31`, 2\ :sup:`32`].
+   [2\ :sup:`31`, 2\ :sup:`32`].
 2. Normalized lag: ``r = sat32((S * R) >> (e + 5))``, with an arithmetic
    (floor) shift of the exact product. If ``N = 0``, ``r = 0``.
 3. Offset: ``d = r - offset[k]``, exact in 33 bits, with ``offset`` a signed

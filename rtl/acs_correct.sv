@@ -66,7 +66,8 @@ module acs_correct #(
 
   // reciprocal R = floor(2^(e+32) / N) by restoring division, the top bit on loading and then
   // STEPS bits per cycle
-  function automatic logic [35:0] divide_step(input logic [34:0] remainder, input logic [33:0] divisor);
+  function automatic logic [35:0] divide_step(input logic [34:0] remainder,
+                                              input logic [33:0] divisor);
     logic [35:0] difference;
     logic [34:0] kept;
     difference = {1'b0, remainder} - {2'b00, divisor};
@@ -240,7 +241,7 @@ module acs_correct #(
     end
   end
 
-  // input stage: S is scaled by 2^(33-e), or marked when r must saturate
+  // input stage, S scaled by 2^(33-e) or marked when r must saturate
   logic signed [38:0] in_sum_q;
   logic               in_over_q;
   logic               in_sign_q;
@@ -255,17 +256,64 @@ module acs_correct #(
     in_gain_q   <= lag_table[63:32];
   end
 
-  // S * R in two partial products
-  logic signed [55:0] norm_high_q;
-  logic signed [55:0] norm_low_q;
+  // S * R by radix-8 digits of S, which select 0, R, 2R, 3R or 4R, in two groups of rows
+  function automatic logic [36:0] norm_row(input logic [3:0] bits, input logic [32:0] single,
+                                             input logic [34:0] triple);
+    logic [35:0] magnitude;
+    logic        negative;
+    case (bits)
+      4'b0001, 4'b0010, 4'b1101, 4'b1110: magnitude = {3'd0, single};
+      4'b0011, 4'b0100, 4'b1011, 4'b1100: magnitude = {2'd0, single, 1'b0};
+      4'b0101, 4'b0110, 4'b1001, 4'b1010: magnitude = {1'b0, triple};
+      4'b0111, 4'b1000:                   magnitude = {1'b0, single, 2'b0};
+      default:                            magnitude = '0;
+    endcase
+    negative = bits[3] & ~(bits[2] & bits[1] & bits[0]);
+    // the sign is inverted, so each row stands for its value plus 2^36
+    return {~negative, negative ? ~magnitude : magnitude};
+  endfunction
+
+  logic        [34:0] triple_q;
+  logic        [39:0] norm_digits;
+  logic        [12:0] norm_negative;
+  logic [12:0] [36:0] norm_rows;
+  logic        [71:0] low_sum;
+  logic        [71:0] high_sum;
+  logic signed [56:0] norm_low_q;
+  logic        [50:0] norm_high_q;
   logic               norm_over_q;
   logic               norm_sign_q;
   logic signed [31:0] norm_offset_q;
   logic signed [31:0] norm_gain_q;
 
   always_ff @(posedge pipe_clk) begin
-    norm_high_q   <= in_sum_q * signed'({1'b0, quotient_q[32:16]});
-    norm_low_q    <= in_sum_q * signed'({1'b0, quotient_q[15:0]});
+    triple_q <= {2'd0, quotient_q} + {1'b0, quotient_q, 1'b0};
+  end
+
+  assign norm_digits = {in_sum_q, 1'b0};
+
+  for (genvar k = 0; k < 13; k++) begin : g_norm_row
+    assign norm_rows[k] = norm_row(norm_digits[3 * k +: 4], quotient_q, triple_q);
+    assign norm_negative[k] = norm_digits[3 * k + 3] & ~(&norm_digits[3 * k +: 3]);
+  end
+
+  // rows 0 to 6 span bits 0 to 56 of the product, rows 7 to 12 bits 21 to 71
+  always_comb begin
+    low_sum = '0;
+    for (int k = 0; k < 7; k++) begin
+      low_sum += ({35'd0, norm_rows[k]} << (3 * k)) + ({71'd0, norm_negative[k]} << (3 * k))
+               - (72'd1 << (36 + 3 * k));
+    end
+    high_sum = '0;
+    for (int k = 7; k < 13; k++) begin
+      high_sum += ({35'd0, norm_rows[k]} << (3 * k)) + ({71'd0, norm_negative[k]} << (3 * k))
+                - (72'd1 << (36 + 3 * k));
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    norm_low_q    <= low_sum[56:0];
+    norm_high_q   <= high_sum[71:21];
     norm_over_q   <= in_over_q;
     norm_sign_q   <= in_sign_q;
     norm_offset_q <= in_offset_q;
@@ -278,8 +326,9 @@ module acs_correct #(
   logic signed [31:0] normalized;
   logic signed [32:0] difference_q;
   logic signed [31:0] difference_gain_q;
+  logic signed [33:0] difference_triple_q;
 
-  assign product = {norm_high_q, 16'd0} + {{16{norm_low_q[55]}}, norm_low_q};
+  assign product = {norm_high_q, 21'd0} + {{15{norm_low_q[56]}}, norm_low_q};
   assign product_scaled = product >>> 38;
 
   logic product_fits;
@@ -291,17 +340,68 @@ module acs_correct #(
                     : saturate_low ? 32'sh8000_0000 : 32'sh7fff_ffff;
 
   always_ff @(posedge pipe_clk) begin
-    difference_q      <= {normalized[31], normalized} - {norm_offset_q[31], norm_offset_q};
-    difference_gain_q <= norm_gain_q;
+    difference_q        <= {normalized[31], normalized} - {norm_offset_q[31], norm_offset_q};
+    difference_gain_q   <= norm_gain_q;
+    difference_triple_q <= {{2{norm_gain_q[31]}}, norm_gain_q}
+                         + {norm_gain_q[31], norm_gain_q, 1'b0};
   end
 
-  // d * gain in two partial products
-  logic signed [48:0] gain_high_q;
-  logic signed [49:0] gain_low_q;
+  // d * gain by radix-8 digits of d, which select 0, gain, 2 gain, 3 gain or 4 gain
+  function automatic logic [35:0] gain_row(input logic [3:0] bits, input logic [34:0] single,
+                                           input logic [34:0] triple);
+    logic [34:0] multiple;
+    logic [35:0] value;
+    logic        negative;
+    case (bits)
+      4'b0001, 4'b0010, 4'b1101, 4'b1110: multiple = single;
+      4'b0011, 4'b0100, 4'b1011, 4'b1100: multiple = single << 1;
+      4'b0101, 4'b0110, 4'b1001, 4'b1010: multiple = triple;
+      4'b0111, 4'b1000:                   multiple = single << 2;
+      default:                            multiple = '0;
+    endcase
+    negative = bits[3] & ~(bits[2] & bits[1] & bits[0]);
+    value = negative ? ~{multiple[34], multiple} : {multiple[34], multiple};
+    // the sign is inverted, so each row stands for its value plus 2^35
+    return {~value[35], value[34:0]};
+  endfunction
+
+  logic        [34:0] gain_single;
+  logic        [34:0] gain_triple;
+  logic        [33:0] gain_digits;
+  logic        [10:0] gain_negative;
+  logic [10:0] [35:0] gain_rows;
+  logic        [64:0] gain_low_sum;
+  logic        [64:0] gain_high_sum;
+  logic signed [52:0] gain_low_q;
+  logic        [46:0] gain_high_q;
+
+  assign gain_digits = {difference_q, 1'b0};
+
+  assign gain_single = {{3{difference_gain_q[31]}}, difference_gain_q};
+  assign gain_triple = {difference_triple_q[33], difference_triple_q};
+
+  for (genvar k = 0; k < 11; k++) begin : g_gain_row
+    assign gain_rows[k] = gain_row(gain_digits[3 * k +: 4], gain_single, gain_triple);
+    assign gain_negative[k] = gain_digits[3 * k + 3] & ~(&gain_digits[3 * k +: 3]);
+  end
+
+  // rows 0 to 5 span bits 0 to 52 of the product, rows 6 to 10 bits 18 to 64
+  always_comb begin
+    gain_low_sum = '0;
+    for (int k = 0; k < 6; k++) begin
+      gain_low_sum += ({29'd0, gain_rows[k]} << (3 * k)) + ({64'd0, gain_negative[k]} << (3 * k))
+                    - (65'd1 << (35 + 3 * k));
+    end
+    gain_high_sum = '0;
+    for (int k = 6; k < 11; k++) begin
+      gain_high_sum += ({29'd0, gain_rows[k]} << (3 * k)) + ({64'd0, gain_negative[k]} << (3 * k))
+                     - (65'd1 << (35 + 3 * k));
+    end
+  end
 
   always_ff @(posedge pipe_clk) begin
-    gain_high_q <= difference_q * signed'(difference_gain_q[31:16]);
-    gain_low_q  <= difference_q * signed'({1'b0, difference_gain_q[15:0]});
+    gain_low_q  <= gain_low_sum[52:0];
+    gain_high_q <= gain_high_sum[64:18];
   end
 
   // c = sat32((d * gain) >>> 30)
@@ -309,7 +409,7 @@ module acs_correct #(
   logic signed [64:0] gained_scaled;
   logic signed [31:0] corrected;
 
-  assign gained = {gain_high_q, 16'd0} + {{15{gain_low_q[49]}}, gain_low_q};
+  assign gained = {gain_high_q, 18'd0} + {{12{gain_low_q[52]}}, gain_low_q};
 
   assign gained_scaled = gained >>> 30;
 

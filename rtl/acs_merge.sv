@@ -472,12 +472,17 @@ module acs_merge #(
   logic spec_half_q;
   logic spec_ded_q;
 
+  logic spec_ready;
+
+  assign spec_ready = write_valid_q & write_last_q & write_commit_q
+                    & (write_group_q == 4'(GROUPS - 1));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       spec_toggle_q <= 1'b0;
       spec_half_q   <= 1'b0;
       spec_ded_q    <= 1'b0;
-    end else if (write_valid_q & write_last_q & write_commit_q & (write_group_q == 4'(GROUPS - 1))) begin
+    end else if (spec_ready) begin
       spec_toggle_q <= ~spec_toggle_q;
       spec_half_q   <= write_half_q;
       spec_ded_q    <= ded_half_q[write_half_q];

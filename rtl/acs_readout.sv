@@ -72,7 +72,7 @@ module acs_readout #(
   assign ro_bank = lag_index[2:0];
   assign ro_word = {spectrum_half_q, lag_index[6:3]};
 
-  // table port: readout reads in slot B, APB accesses in slot A
+  // table port, readout reads in slot B and APB accesses in slot A
   typedef enum logic [1:0] {
     TABLE_IDLE,
     TABLE_ACCESS,
