@@ -102,8 +102,13 @@ CHECK_ENV = ODB=$(PLACE) CORE_UTILIZATION=$(CORE_UTILIZATION) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   "MACRO_HALO=$(MACRO_HALO)"
 
-.PHONY: ci bench early check-floorplan cases
-ci: bench ci-place early check-floorplan
+.PHONY: ci model bench early check-floorplan cases
+ci: model bench ci-place early check-floorplan
+
+# model tests, and the committed case files against the model
+model:
+	python3 -m unittest discover model
+	python3 model/gen_cases.py --check
 
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \

@@ -81,7 +81,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/setup.tcl",
+    "config": "flow/config.mk",
     "sdc": [
       "constraints/func.sdc"
     ]
