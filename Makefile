@@ -100,7 +100,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CHECK_ENV = ODB=$(PLACE) CORE_UTILIZATION=$(CORE_UTILIZATION) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-  "MACRO_HALO=$(MACRO_HALO)"
+  MACRO_HALO="$(MACRO_HALO)"
 
 .PHONY: ci model bench early check-floorplan cases
 ci: model bench ci-place early check-floorplan
