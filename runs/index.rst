@@ -36,6 +36,14 @@ Runs
      - 0
      - not routed
      - 11,893 placed
+   * - :doc:`r04_placement_clean`, commit 7351888
+     - detailed placement, clean checkout
+     - +24.5 (clk_smp)
+     - 0
+     - -4.0 (pclk, FF, ideal clocks)
+     - 0
+     - not routed
+     - 11,901 placed
    * - :doc:`r03_bench_and_mutants`
      - RTL bench, coverage, mutants
      -
