@@ -44,6 +44,14 @@ Runs
      - 0
      - not routed
      - 11,901 placed
+   * - :doc:`r05_placement_radix8`, commit 44e9c75
+     - detailed placement, clean checkout
+     - +66.5 (clk_div2)
+     - 0
+     - 0.0 (pclk, FF, ideal clocks)
+     - 0
+     - not routed
+     - 11,761 placed
    * - :doc:`r03_bench_and_mutants`
      - RTL bench, coverage, mutants
      -

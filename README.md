@@ -10,7 +10,7 @@ normalized, offset- and gain-corrected spectra on a 64-bit AXI4-Stream at
 flat level, `bootes_acs`, in ASAP7, with an L-shaped outline and nine SRAM
 macros.
 
-![placed bootes_acs, cells coloured by unit](runs/r04_placement_clean.png)
+![placed bootes_acs, cells coloured by unit](runs/r05_placement_radix8.png)
 
 The specification, ports and registers, microarchitecture, sizing,
 floorplan, verification plan and design review are in `doc/`
@@ -18,8 +18,8 @@ floorplan, verification plan and design review are in `doc/`
 
 ## Status
 
-The placement figures below come from run r04 of `runs/`, a clean-checkout
-run of commit 7351888 (RTL of commit 6b14eb8). The
+The placement figures below come from run r05 of `runs/`, a clean-checkout
+run of commit 44e9c75, whose RTL is the RTL of this commit. The
 design is **not signed off**: only the trial-netlist stages (RTL, bench,
 constraints, flow through placement) exist. Clock trees, routing, GDS and the
 full sign-off are the next work.
@@ -28,13 +28,13 @@ full sign-off are the next work.
 |---|---|---|---|
 | sustained rate, samples per clk_smp cycle | at least 8 | 8.0000 | bench `workload` |
 | port to accumulator latency | at most 7 cycles | 5 cycles, measured and asserted at most 7 | bench `dr5` |
-| clk_smp setup at SS, placed, ideal clocks | 0.8 ns, WNS no worse than -40 ps | +24.5 ps | r04 |
-| clk_div2 setup at SS, placed | 1.6 ns | +27.7 ps | r04 |
-| clk_div4 setup at SS, placed | 3.2 ns | +34.3 ps | r04 |
-| hold at FF, placed, ideal clocks, before hold repair | 0 | -4.0 ps (pclk), -0.3 ps (clk_div2) | r04 |
-| starting utilization over the L | 48% | 48.3% | r04 |
-| SLVT share | at most 32% | 14.3% | r04 |
-| cells, placed | about 50,000 planned | 76,401 (over plan, see below) | r04 |
+| clk_smp setup at SS, placed, ideal clocks | 0.8 ns, WNS no worse than -40 ps | +74.1 ps | r05 |
+| clk_div2 setup at SS, placed | 1.6 ns | +66.5 ps | r05 |
+| clk_div4 setup at SS, placed | 3.2 ns | +88.3 ps | r05 |
+| hold at FF, placed, ideal clocks, before hold repair | 0 | 0.0 ps (pclk) | r05 |
+| starting utilization over the L | 48% | 48.5% | r05 |
+| SLVT share | at most 32% | 13.4% | r05 |
+| cells, placed | about 50,000 planned | 75,081 (over plan, see below) | r05 |
 | insertion delay, skew, IR drop, DRC, LVS | see `doc/specification.rst` | not measured yet | |
 
 ## Test command
@@ -77,8 +77,8 @@ Closed:
   replacement and stitching into eight chains, floorplan check. A clean
   checkout rebuilds the placed design with the same figures (r04).
 - The correction's multipliers are radix-8 since commit 44e9c75 (about
-  18,700 cells instead of 20,900). That RTL passes the bench, coverage and
-  mutants; the figures above are from the placement before it.
+  18,700 cells instead of 20,900), which gained 40 to 50 ps on every sample
+  clock (r05).
 
 Open:
 
@@ -88,7 +88,7 @@ Open:
 - The `[[crossing]]` entries are written but not yet checked, because the
   crossings check needs the final netlist.
 - The sample reset's fan-out from the clock generator at the notch corner is
-  the worst placed path of every sample clock (r04).
+  the worst placed path of every sample clock (r05).
 - `signoff run --early` on the placed database passes. No full sign-off run
   has been made yet, so `signoff/pending` is not written.
 - The clk_div4 registers, `m_axis_aresetn` among them, take the power-up
