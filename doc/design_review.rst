@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the
-requirements and the plan, each working concrete cases through it. A second
-reading of the plan followed. Every finding that held is listed below with
+requirements and the Bootes-ACS architecture, each working concrete cases
+through it. A second reading of the architecture followed. Every finding that held is listed below with
 the fix now in the specification and the test or run that covers it.
 
 .. list-table::

@@ -38,7 +38,7 @@ the spectrum leaves on the top edge above the correction.
      - ``acs_regs`` and ``acs_bridge``, beside the APB pins
 
 With 96 lags there are three regions of four groups, so the upper-left part
-of the upper leg, which the plan gave to groups 12 to 15, holds the
+of the upper leg, which the Bootes-ACS architecture (Floorplan) gave to groups 12 to 15, holds the
 correction instead.
 
 Macros

@@ -39,7 +39,7 @@ The first full synthesis (``make synth``, Yosys with the flow's
      -
      - 16.0%
 
-Each lag came to about 395 cells against about 300 in the plan, and the
+Each lag came to about 395 cells against about 300 in the Bootes-ACS architecture (Budgets), and the
 correction alone to about 21,000 cells, because both of its multipliers
 (39 x 33 and 33 x 32 bits) are mapped for delay. The block is therefore
 larger than the planned 50,000 cells at every allowed ``LAGS``, and 96, the

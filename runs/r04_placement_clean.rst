@@ -5,7 +5,7 @@ Placement from a clean checkout
 home folder and a copy of the locked limits beside it, to show that every
 result is rebuilt from committed files. The flow has a guide box that keeps
 ``acs_clkgen`` at the notch's reflex corner, beside the ``clk_smp`` pin, as
-the plan asks. That moved the sample reset register 150 um away from
+the Bootes-ACS architecture (Floorplan) asks. That moved the sample reset register 150 um away from
 ``acs_bridge``, and its fan-out became the worst path of every sample clock.
 
 ::

@@ -77,12 +77,15 @@ Closed:
   replacement and stitching into eight chains, floorplan check. A clean
   checkout rebuilds the placed design with the same figures (r04).
 - The correction's multipliers are radix-8 since commit 44e9c75 (about
-  18,700 cells instead of 20,900), which gained 40 to 50 ps on every sample
+  18,700 cells instead of 20,900), which gained 39 to 54 ps on every sample
   clock (r05).
 
 Open:
 
-- The block is larger than planned: OPEN_76,318 (over plan, see below).
+- The block is larger than planned: 75,081 cells placed at `LAGS` = 96, the
+  smallest value allowed, against about 50,000. Each lag takes about 390
+  cells against 300 planned, and the correction about 18,700. Mapping the
+  312.5 and 625 MHz units for area is the first step.
 - Clock trees, routing, GDS, full sign-off in both modes and corners, the
   four-state run, the scan shift simulation and the skew script.
 - The `[[crossing]]` entries are written but not yet checked, because the
