@@ -9,7 +9,8 @@ module acs_clkgen (
   output logic clk_div2,
   output logic clk_div4,
   output logic m_axis_aclk,
-  output logic rst_sample
+  // one copy of the sample reset for each unit that takes it
+  output logic [5:0] rst_sample
 );
 
   logic       request;
@@ -84,7 +85,17 @@ module acs_clkgen (
     rst_q <= (request & (div2_q | settled)) | (rst_q & ~release_edge);
   end
 
-  assign rst_sample = rst_q;
+  // Six copies of rst_q, one for each unit, so that no single flop drives
+  // the whole sample side. Each copy holds through its own output, so that
+  // synthesis cannot merge the copies; all set and clear on the same edges
+  // as rst_q once the reset request has settled.
+  logic [5:0] rst_copy_q;
+
+  always_ff @(posedge clk_smp) begin
+    rst_copy_q <= {6{request & (div2_q | settled)}} | (rst_copy_q & {6{~release_edge}});
+  end
+
+  assign rst_sample = rst_copy_q;
 
   // divided clocks, bypassed to clk_smp in test mode
   acs_clock_buf u_div2_buf (

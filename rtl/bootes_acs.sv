@@ -40,7 +40,8 @@ module bootes_acs #(
   // clocks and sample reset
   logic clk_div2;
   logic clk_div4;
-  logic rst_sample;
+  // sample reset, one copy for each unit
+  logic [5:0] rst_sample;
 
   acs_clkgen u_clkgen (
     .clk_smp     (clk_smp),
@@ -86,7 +87,7 @@ module bootes_acs #(
     .LAGS (LAGS)
   ) u_capture (
     .clk         (clk_smp),
-    .rst         (rst_sample),
+    .rst         (rst_sample[0]),
     .smp_data    (smp_data),
     .smp_valid   (smp_valid),
     .count_snap  (count_snap),
@@ -100,7 +101,7 @@ module bootes_acs #(
     .LAGS (LAGS)
   ) u_dump_ctrl (
     .clk            (clk_smp),
-    .rst            (rst_sample),
+    .rst            (rst_sample[1]),
     .cfg_enable     (cfg_enable),
     .cfg_int_rounds (cfg_int_rounds),
     .done_toggle    (done_toggle),
@@ -159,7 +160,7 @@ module bootes_acs #(
     .LAGS (LAGS)
   ) u_merge (
     .clk         (clk_div2),
-    .rst         (rst_sample),
+    .rst         (rst_sample[2]),
     .test_enable (scan_en),
     .dump_data   (dump_data),
     .tag_active  (tag_active),
@@ -209,7 +210,7 @@ module bootes_acs #(
     .LAGS (LAGS)
   ) u_readout (
     .clk             (clk_div2),
-    .rst             (rst_sample),
+    .rst             (rst_sample[3]),
     .test_enable     (scan_en),
     .phase           (phase),
     .spec_toggle     (spec_toggle),
@@ -247,7 +248,7 @@ module bootes_acs #(
     .LAGS (LAGS)
   ) u_correct (
     .clk              (clk_div4),
-    .rst              (rst_sample),
+    .rst              (rst_sample[4]),
     .test_enable      (scan_en),
     .valid_count      (valid_count),
     .level_count      (level_count),
@@ -305,7 +306,7 @@ module bootes_acs #(
     .clk_smp               (clk_smp),
     .clk_div2              (clk_div2),
     .clk_div4              (clk_div4),
-    .rst                   (rst_sample),
+    .rst                   (rst_sample[5]),
     .apb_link_reset        (apb_link_reset),
     .smp_link_reset        (smp_link_reset),
     .cfg_req_toggle        (cfg_req_toggle),
