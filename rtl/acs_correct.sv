@@ -456,7 +456,8 @@ module acs_correct #(
   logic [1:0]               read_pointer_q;
   logic [1:0]               queued_q;
   logic                     out_valid_q;
-  logic [64:0]              out_q;
+  logic [63:0]              out_q;
+  logic                     out_last_q;
   logic                     out_free;
   logic                     direct;
   logic                     from_queue;
@@ -510,17 +511,33 @@ module acs_correct #(
     end
   end
 
+  logic [64:0] head;
+
+  assign head = entry[read_pointer_q];
+
   always_ff @(posedge pipe_clk) begin
     if (from_queue) begin
-      out_q <= entry[read_pointer_q];
+      out_q <= head[63:0];
     end else if (direct) begin
-      out_q <= beat;
+      out_q <= beat[63:0];
+    end
+  end
+
+  // tlast is reset like the other control outputs, so that it is never
+  // unknown at the port; the data bits are qualified by tvalid
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      out_last_q <= 1'b0;
+    end else if (from_queue) begin
+      out_last_q <= head[64];
+    end else if (direct) begin
+      out_last_q <= beat[64];
     end
   end
 
   assign m_axis_tvalid = out_valid_q;
-  assign m_axis_tdata = out_q[63:0];
-  assign m_axis_tlast = out_q[64];
+  assign m_axis_tdata = out_q;
+  assign m_axis_tlast = out_last_q;
 
   // spectrum done when its last beat is accepted
   logic        done_toggle_q;
@@ -530,7 +547,7 @@ module acs_correct #(
   logic [3:0][33:0] last_level_q;
   logic             last_ded_q;
 
-  assign done = accepted & out_q[64];
+  assign done = accepted & out_last_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
