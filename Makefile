@@ -85,6 +85,75 @@ $(BUILD)/place/inputs.sha256: $(GLOBAL) FORCE
 $(PLACE): $(BUILD)/place/inputs.sha256
 	$(call run,place,place,$(OPENROAD) -exit -no_init flow/place.tcl)
 
+TREE := $(BUILD)/cts/tree.odb
+CTS := $(BUILD)/cts/$(DESIGN).odb
+GRT := $(BUILD)/grt/$(DESIGN).odb
+ROUTE := $(BUILD)/route/$(DESIGN).odb
+FINAL := $(BUILD)/final/$(DESIGN).odb
+GDS := $(BUILD)/final/$(DESIGN).gds
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_TCL := flow/platform.tcl flow/setup.tcl flow/util.tcl flow/timing.tcl
+
+.PHONY: tree cts grt route final gds
+tree: $(TREE)
+cts: $(CTS)
+grt: $(GRT)
+route: $(ROUTE)
+final: $(FINAL)
+gds: $(GDS)
+
+$(BUILD)/cts/inputs.sha256: $(PLACE) FORCE
+	$(call digest,$(PLACE) $(FLOW_TCL) flow/cts.tcl $(SDC) $(wildcard constraints/*.sdc),\
+	  SDC=$(SDC) CLOCK_BALANCE_PS=$(CLOCK_BALANCE_PS),$(OPENROAD) -version)
+
+$(TREE): $(BUILD)/cts/inputs.sha256
+	$(call run,cts,cts,PLACE_DB=$(PLACE) $(OPENROAD) -exit -no_init flow/cts.tcl)
+
+$(BUILD)/cts/repair.sha256: $(TREE) FORCE
+	$(call digest,$(TREE) $(FLOW_TCL) flow/cts_repair.tcl $(SDC) $(wildcard constraints/*.sdc),\
+	  SDC=$(SDC),$(OPENROAD) -version)
+
+$(CTS): $(BUILD)/cts/repair.sha256
+	$(call run,cts,cts_repair,TREE_DB=$(TREE) $(OPENROAD) -exit -no_init flow/cts_repair.tcl)
+
+$(BUILD)/grt/inputs.sha256: $(CTS) FORCE
+	$(call digest,$(CTS) $(FLOW_TCL) flow/global_route.tcl $(SDC) $(wildcard constraints/*.sdc),\
+	  SDC=$(SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT),$(OPENROAD) -version)
+
+$(GRT): $(BUILD)/grt/inputs.sha256
+	$(call run,grt,global_route,CTS_DB=$(CTS) $(OPENROAD) -exit -no_init flow/global_route.tcl)
+
+$(BUILD)/route/inputs.sha256: $(GRT) FORCE
+	$(call digest,$(GRT) flow/platform.tcl flow/setup.tcl flow/util.tcl flow/detail_route.tcl,\
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  ROUTE_THREADS=$(ROUTE_THREADS),$(OPENROAD) -version)
+
+$(ROUTE): $(BUILD)/route/inputs.sha256
+	$(call run,route,detail_route,GRT_DB=$(GRT) $(OPENROAD) -exit -no_init flow/detail_route.tcl)
+
+$(BUILD)/final/inputs.sha256: $(ROUTE) FORCE
+	$(call digest,$(ROUTE) $(FLOW_TCL) flow/finish.tcl $(SDC) $(wildcard constraints/*.sdc),\
+	  SDC=$(SDC),$(OPENROAD) -version)
+
+$(FINAL): $(BUILD)/final/inputs.sha256
+	$(call run,final,finish,ROUTE_DB=$(ROUTE) $(OPENROAD) -exit -no_init flow/finish.tcl)
+
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+# The technology file's LEF paths count from the DEF's folder.
+$(GDS): $(FINAL)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/final/klayout.lyt \
+	  --reference-dir $(BUILD)/final --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+	$(call run,final,gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD)/final/$(DESIGN).def \
+	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd out_file=$@.new -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	mv $@.new $@
+
 # the placement stage again, then every check on the placed database
 ci-place: $(PLACE)
 	$(call run,check,check,PLACE_DB=$(PLACE) $(OPENROAD) -exit -no_init flow/check.tcl)
@@ -96,6 +165,7 @@ FORCE:
 
 # continuous integration: bench and mutants, the flow through placement,
 # early sign-off on the placed database, and the floorplan and scan check
+PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CHECK_ENV = ODB=$(PLACE) CORE_UTILIZATION=$(CORE_UTILIZATION) \
@@ -103,7 +173,7 @@ CHECK_ENV = ODB=$(PLACE) CORE_UTILIZATION=$(CORE_UTILIZATION) \
   MACRO_HALO="$(MACRO_HALO)"
 
 .PHONY: ci model bench early check-floorplan cases
-ci: model bench ci-place early check-floorplan
+ci: model bench ci-place early check-floorplan check-design check-latency fourstate fourstate-faults check-targets-faults
 
 # model tests, and the committed case files against the model
 model:
@@ -126,3 +196,48 @@ check-floorplan: $(PLACE)
 cases:
 	python3 -m unittest discover model
 	python3 model/gen_cases.py
+
+# own checks of targets that the sign-off command does not measure
+STAGE ?= place
+ODB ?= $(if $(filter final,$(STAGE)),$(FINAL),$(PLACE))
+SCAN_INPUT = $(if $(NETLIST),NETLIST=$(NETLIST),ODB=$(or $(SCAN_ODB),$(FINAL)))
+SCAN_ENV = $(SCAN_INPUT) SCAN_REPORT=$(BUILD)/place/reports/scan_chains.rpt
+MODE ?= func
+CORNER ?= ss
+CLOCK_ODB ?= $(FINAL)
+
+.PHONY: fourstate fourstate-faults check-design check-latency check-targets-faults
+.PHONY: scan-shift scan-shift-faults check-clocks check-clocks-faults own-checks signoff
+
+# four-state Icarus run from reset, and the same run on planted faults
+fourstate:
+	scripts/fourstate.sh
+
+fourstate-faults:
+	scripts/fourstate_faults.sh
+
+# SLVT share and utilization, port to accumulator latency
+check-design: $(ODB)
+	ODB=$(ODB) STAGE=$(STAGE) $(OPENROAD) -exit -no_init scripts/check_design.tcl
+
+check-latency:
+	scripts/check_latency.sh
+
+check-targets-faults: $(PLACE)
+	ODB=$(PLACE) scripts/check_targets_faults.sh
+
+# scan shift through every chain, on the routed netlist unless NETLIST or SCAN_ODB is given
+scan-shift: $(if $(NETLIST)$(SCAN_ODB),,$(FINAL))
+	$(SCAN_ENV) scripts/scan_shift/run.sh
+
+scan-shift-faults: $(if $(NETLIST)$(SCAN_ODB),,$(FINAL))
+	$(SCAN_ENV) python3 scripts/scan_shift/faults.py
+
+# The full sign-off: the layout, every signoff check in both modes at both
+# corners, then the own checks. A miss of either stands in signoff/pending.
+own-checks: $(GDS)
+	scripts/own_checks.sh
+
+signoff: $(GDS)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
+	scripts/own_checks.sh

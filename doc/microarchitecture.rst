@@ -87,9 +87,33 @@ Reset distribution
 ------------------
 
 ``acs_clkgen`` produces ``rst_sample``, the active-high internal reset of
-the three sample domains, from one ``clk_smp`` register (replicated copies
-with ``keep`` are allowed, never extra stages). The divided domains read it
-on their own edges as a synchronous signal.
+the three sample domains, in six copies, one for each unit that takes it
+(capture, dump control, merge, readout, correction, bridge). Each copy is a
+``clk_smp`` register that holds through its own output, so that synthesis
+keeps them apart, and all six set and clear on the same edges. The divided
+domains read their copy on their own edges as a synchronous signal.
+
+Clock trees
+-----------
+
+The clock tree stage (``flow/cts.tcl``) builds the trees in this order:
+
+1. The divider flops, the inverters after them, the divided clock buffers,
+   the matched delays and the bypass muxes are moved into one cluster beside
+   the ``clk_smp`` pin. The divider flops become ``SDFHx4`` and the
+   inverters ``INVx4``, and a ``BUFx16f`` root buffer follows each mux.
+2. The tree builder builds every tree, through the clock gates.
+3. The divider flops and the two matched delays are moved to the port's own
+   net, ahead of the ``clk_smp`` tree.
+4. Delay buffers are added one at a time at the root of the ``clk_smp``
+   tree until the mean ``clk_smp`` leaf arrives at most
+   ``CLOCK_BALANCE_PS`` (``flow/config.mk``) ahead of the mean leaf of the
+   region registers, which capture the dump crossing on ``clk_div2``.
+   ``reports/balance.rpt`` of the stage lists each step.
+
+The generated clocks stay on the divided clock buffers, after the divider
+flops. ``m_axis_aclk`` is taken from the ``clk_div4`` tree by
+``u_aclk_buf``.
 
 Timing contracts between units
 ------------------------------

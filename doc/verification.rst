@@ -296,14 +296,15 @@ Results
 -------
 
 The model's 40 unit tests pass, and every case file matches the model
-(``gen_cases.py --check``).
+(``gen_cases.py --check``). All twelve runs pass on the RTL in the sign-off
+command's bench check, and ``workload`` prints ``FIGURE samples_per_cycle
+8.0000``. The runs together pass the coverage bar of 90% of lines and
+branches, and the mutant bars. The figures of each run are in the run
+records.
 
-The testbench was brought up on a behavioural model of the block written
-from the specification for that purpose and not kept. All twelve runs pass
-on it in Verilator, in 0.6 to 2.3 s each (11 s together). In Icarus,
-``workload``, ``dr1``, ``dr2``, ``dr4``, ``dr5`` and ``dr6`` were run and pass.
-With faults planted in that model one at a time, the intended run failed
-every time.
+The testbench was first brought up on a behavioural model of the block
+written from the specification for that purpose and not kept. With faults
+planted in that model one at a time, the intended run failed every time.
 
 .. list-table::
    :header-rows: 1
@@ -346,10 +347,64 @@ every time.
      - ``dr2``
      - beat 0 of the first spectrum
 
-On the RTL every run stops at the first table write: ``TABLE_WDATA_HI``
-never completes (``pready`` stays low for 400 pclk cycles), and spectra are
-never read out. In the waveforms the slot B registers of ``acs_merge`` and
-``acs_readout`` stay 0 from reset on while ``phase`` cycles, so no readout
-read returns and no table access is served. Up to that point the ``apb``
-run's checks of reset values, read-write fields, ``pslverr`` and ignored
-address bits pass.
+Own checks
+----------
+
+The sign-off command does not measure the targets below, so the project
+checks them with its own scripts. ``make signoff`` runs them all after the
+sign-off command, through ``scripts/own_checks.sh``, and a miss stands in
+``signoff/pending`` under the key given here. Each script has a bad-input
+test, and each test passes only when every fault that it plants is caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - key
+     - check
+     - bad-input test
+   * - ``fourstate``
+     - ``scripts/fourstate.sh``: Icarus Verilog, four-state, every flop and
+       SRAM starting at X. From E0 on, no control output (``m_axis_aresetn``,
+       ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_aclk``, ``pready``,
+       ``pslverr``, ``irq``, ``scan_out``) is X or Z, APB reads return no
+       unknown bit, and ``clk_div2`` and ``clk_div4`` rise on the clk_smp
+       edge at E0 and at every frame start after it.
+     - ``scripts/fourstate_faults.sh``: five RTL faults (resets removed,
+       divider phase or release moved, divider never loaded) and seven
+       faults of the run itself (time-out, compile error, stray lines)
+   * - ``latency``
+     - ``scripts/check_latency.sh``: the ``dr5`` run on its own, at most
+       seven clk_smp cycles from the ports to the accumulators
+     - ``scripts/check_targets_faults.sh``: high, missing and garbled
+       latency lines
+   * - ``design_place``, ``design_final``
+     - ``scripts/check_design.tcl``: the SLVT share of all standard cells
+       (at most 32%), and at placement the utilization over the L-shaped
+       core (cells and macros over the core polygon, from 47.5% to 65%, with
+       ``CORE_UTILIZATION`` at 48)
+     - ``scripts/check_targets_faults.sh``: a database swapped to 40% SLVT,
+       one with cells removed, an unknown master, a missing block
+   * - ``clocks_MODE_CORNER``
+     - ``scripts/check_clocks.tcl`` on the routed database, in ``func`` and
+       ``shift`` at SS and FF: insertion delay of each domain (clk_smp at
+       most 350 ps, the divided clocks at most 420 ps), skew within each
+       domain and between clk_smp and each divided clock at their crossing
+       flops (at most 80 ps), and the region registers' divided leaves 0 to
+       60 ps after the clk_smp leaves
+     - ``scripts/check_clocks_faults.sh``: a placed database without a
+       tree, and a tree with a delay chain on one leaf net
+   * - ``scan_shift``
+     - ``scripts/scan_shift/run.sh``: the netlist written from the routed
+       database, in Icarus Verilog with the kit's cell models. Each chain is
+       traced from ``scan_in`` to ``scan_out`` and held to the stitcher's
+       report, then two patterns are shifted through all eight chains, the
+       sample-side chains on clk_smp and the pclk chain on pclk, and every
+       bit out is compared after the first pattern has flushed every X
+     - ``scripts/scan_shift/faults.py``: a broken link, two chains
+       crossed, a lockup latch bypassed, a pclk flop on clk_smp
+
+The shift simulation has no delays beyond a small clock-to-output delay, so
+it cannot show a hold or skew problem in shift; those belong to timing in
+the ``shift`` mode. The four-state run is a zero-delay RTL run from the
+power-up reset only.

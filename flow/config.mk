@@ -20,3 +20,10 @@ export MAX_ROUTING_LAYER = M7
 export SDC = constraints/flow.sdc
 export PLACE_DENSITY = 0.62
 export PLACE_ROUTABILITY = 0
+
+# clock tree: the region registers' clk_div2 leaves at most this much after the clk_smp leaves
+export CLOCK_BALANCE_PS = 50
+
+# routing
+export ROUTE_ADJUSTMENT = 0.25
+export ROUTE_THREADS = 8

@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(CTS_DB)
+set block [ord::get_db_block]
+source $flow_dir/timing.tcl
+set ::clock_tree_built 1
+read_sdc_checked $::env(SDC)
+
+# routing layers, the tree on M4 and up
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_ADJUSTMENT)
+
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+file mkdir $reports/before_repair
+report_placed_timing $reports/before_repair
+
+# repair against global-route parasitics, rerouting what moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+utl::teeStringBegin
+set failed [catch {check_placement -verbose -report_file_name $reports/placement.rpt} message]
+utl::teeStringEnd
+if {$failed || ($message ne "" && $message != 0)} {
+  error "placement is not legal: $message"
+}
+
+global_connect
+check_supply $reports/supply.rpt
+estimate_parasitics -global_routing
+report_clock_skew -setup > $reports/skew.rpt
+report_placed_timing $reports
+report_placed_design $reports "chains as stitched at placement"
+
+write_guides $stage/route.guide
+write_db $stage/$design.odb
