@@ -113,16 +113,33 @@ $(BUILD)/cts/repair.sha256: $(TREE) FORCE
 	$(call digest,$(TREE) $(FLOW_TCL) flow/cts_repair.tcl $(SDC) $(wildcard constraints/*.sdc),\
 	  SDC=$(SDC),$(OPENROAD) -version)
 
-$(CTS): $(BUILD)/cts/repair.sha256
+$(BUILD)/cts/setup.odb: $(BUILD)/cts/repair.sha256
 	$(call run,cts,cts_repair,TREE_DB=$(TREE) $(OPENROAD) -exit -no_init flow/cts_repair.tcl)
+
+$(BUILD)/cts/hold.sha256: $(BUILD)/cts/setup.odb FORCE
+	$(call digest,$(BUILD)/cts/setup.odb flow/platform.tcl flow/util.tcl flow/hold.tcl \
+	  $(SDC) $(wildcard constraints/*.sdc),SDC=$(SDC),$(OPENROAD) -version)
+
+$(CTS): $(BUILD)/cts/hold.sha256
+	$(call run,cts,hold,HOLD_DB=$(BUILD)/cts/setup.odb HOLD_PARASITICS=placement HOLD_OUT=$@ \
+	  $(OPENROAD) -exit -no_init flow/hold.tcl)
 
 $(BUILD)/grt/inputs.sha256: $(CTS) FORCE
 	$(call digest,$(CTS) $(FLOW_TCL) flow/global_route.tcl $(SDC) $(wildcard constraints/*.sdc),\
 	  SDC=$(SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT),$(OPENROAD) -version)
 
-$(GRT): $(BUILD)/grt/inputs.sha256
+$(BUILD)/grt/setup.odb: $(BUILD)/grt/inputs.sha256
 	$(call run,grt,global_route,CTS_DB=$(CTS) $(OPENROAD) -exit -no_init flow/global_route.tcl)
+
+$(BUILD)/grt/hold.sha256: $(BUILD)/grt/setup.odb FORCE
+	$(call digest,$(BUILD)/grt/setup.odb flow/platform.tcl flow/util.tcl flow/hold.tcl \
+	  $(SDC) $(wildcard constraints/*.sdc),SDC=$(SDC) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER),$(OPENROAD) -version)
+
+$(GRT): $(BUILD)/grt/hold.sha256
+	$(call run,grt,hold,HOLD_DB=$(BUILD)/grt/setup.odb HOLD_PARASITICS=global_routing HOLD_OUT=$@ \
+	  $(OPENROAD) -exit -no_init flow/hold.tcl)
 
 $(BUILD)/route/inputs.sha256: $(GRT) FORCE
 	$(call digest,$(GRT) flow/platform.tcl flow/setup.tcl flow/util.tcl flow/detail_route.tcl,\
@@ -241,3 +258,13 @@ own-checks: $(GDS)
 signoff: $(GDS)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
 	scripts/own_checks.sh
+
+# clock insertion delay and skew, on the routed database unless CLOCK_ODB is given
+CLOCK_SPEF ?= $(if $(filter $(FINAL),$(CLOCK_ODB)),$(BUILD)/final/$(DESIGN).spef)
+check-clocks: $(CLOCK_ODB)
+	ODB=$(CLOCK_ODB) MODE=$(MODE) CORNER=$(CORNER) SPEF=$(CLOCK_SPEF) \
+	  $(OPENROAD) -exit -no_init scripts/check_clocks.tcl
+
+# the same check on a leaf delayed by a buffer chain and on the placed database
+check-clocks-faults: $(CTS) $(PLACE)
+	ODB=$(CTS) PLACED_ODB=$(PLACE) OPENROAD=$(OPENROAD) scripts/check_clocks_faults.sh

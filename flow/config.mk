@@ -26,4 +26,4 @@ export CLOCK_BALANCE_PS = 50
 
 # routing
 export ROUTE_ADJUSTMENT = 0.25
-export ROUTE_THREADS = 8
+export ROUTE_THREADS = 12

@@ -91,6 +91,16 @@ set early_pins {
   u_clkgen.div2_q_reg CLK u_clkgen.div4_q_reg CLK
   u_clkgen.u_div2_dly.u_cell A u_clkgen.u_div4_dly.u_cell A
 }
+# the lockup latch after the divider flops shifts on their early clock
+foreach divider {div2 div4} {
+  set out [[[$block findInst u_clkgen.${divider}_q_reg] findITerm QN] getNet]
+  foreach iterm [$out getITerms] {
+    set load [$iterm getInst]
+    if {[string match DLL* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend early_pins [$load getName] CLK
+    }
+  }
+}
 foreach {name pin} $early_pins {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {

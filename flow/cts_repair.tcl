@@ -9,10 +9,9 @@ set ::clock_tree_built 1
 read_sdc_checked $::env(SDC)
 estimate_parasitics -placement
 
-# timing repair at SS and FF together
+# setup repair at SS and FF together, hold in a session of its own
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 utl::teeStringBegin
@@ -31,4 +30,4 @@ report_clock_skew -hold >> $reports/skew.rpt
 report_placed_timing $reports
 report_placed_design $reports "chains as stitched at placement"
 
-write_db $stage/$design.odb
+write_db $stage/setup.odb

@@ -26,7 +26,6 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
@@ -45,5 +44,4 @@ report_clock_skew -setup > $reports/skew.rpt
 report_placed_timing $reports
 report_placed_design $reports "chains as stitched at placement"
 
-write_guides $stage/route.guide
-write_db $stage/$design.odb
+write_db $stage/setup.odb

@@ -60,3 +60,11 @@ Runs
      -
      -
      -
+   * - :doc:`r06_clock_tree`, commits 44e9c75 to 4498abd
+     - clock trees, five builds
+     - -141.7 (tree E, a divider scan input in the flow's constraints)
+     -
+     - 3,177 endpoints failing at FF before repair (tree E, both corners loaded)
+     - not routed
+     - not routed
+     -
