@@ -9,6 +9,20 @@ set ::clock_tree_built 1
 read_sdc_checked $::env(SDC)
 estimate_parasitics -placement
 
+# The clock generator's cluster is FIRM so that repair leaves it beside the
+# pin. It was resized after its first legalization, so it is legalized again.
+set firm {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    lappend firm $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
+}
+
 # setup repair at SS and FF together, hold in a session of its own
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10

@@ -6,6 +6,20 @@ source $flow_dir/timing.tcl
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC)
 
+# The divider flops' outputs feed both the divider's own logic and the
+# divided clock roots. Repair must not buffer those nets, or the buffers
+# land inside the divided clocks' source latency.
+foreach divider {div2 div4} {
+  set output [[[$block findInst u_clkgen.${divider}_q_reg] findITerm QN] getNet]
+  $output setDoNotTouch 1
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {[string match INV* [[$load getMaster] getName]]} {
+      [[$load findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # routing layers, the tree on M4 and up
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)

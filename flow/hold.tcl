@@ -35,6 +35,20 @@ foreach macro $macro_masters {
 }
 set_dont_touch [get_cells {u_clkgen.*_buf.u_cell u_clkgen.*_dly.u_cell u_clkgen.*_mux.u_*}]
 
+# The divider flops' outputs feed both the divider's own logic and the
+# divided clock roots. Repair must not buffer those nets, or the buffers
+# land inside the divided clocks' source latency.
+foreach divider {div2 div4} {
+  set output [[[$block findInst u_clkgen.${divider}_q_reg] findITerm QN] getNet]
+  $output setDoNotTouch 1
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {[string match INV* [[$load getMaster] getName]]} {
+      [[$load findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+}
+
 set routed [expr {$::env(HOLD_PARASITICS) eq "global_routing"}]
 if {$routed} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

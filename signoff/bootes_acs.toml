@@ -1,5 +1,7 @@
 include = "signoff/bootes_acs.limits.toml"
 design = "design.json"
+# 75,000 cells: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/bootes_acs/synth/bootes_acs.v"
