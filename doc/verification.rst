@@ -347,6 +347,18 @@ planted in that model one at a time, the intended run failed every time.
      - ``dr2``
      - beat 0 of the first spectrum
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4498abd. Its last two changes came from the
+first layout runs and the own checks: the sample reset in six copies, one
+for each unit, after the placed timing showed the single reset flop's
+fan-out as the worst path of every sample clock, and a reset on the
+``m_axis_tlast`` register after the four-state run found ``m_axis_tlast``
+unknown from E0 until the first beat. From the freeze on, an RTL change
+needs a reason from a report, a review finding or a failing test, given in
+its commit and in the run records.
+
 Own checks
 ----------
 

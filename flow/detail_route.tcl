@@ -11,7 +11,6 @@ set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $stage/maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed 1 -drc_report_iter_step 10 -verbose 1
 
 # the kit has no antenna rules, so this only confirms that none apply

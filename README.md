@@ -18,24 +18,33 @@ floorplan, verification plan and design review are in `doc/`
 
 ## Status
 
-The placement figures below come from run r05 of `runs/`, a clean-checkout
-run of commit 44e9c75, whose RTL is the RTL of this commit. The
-design is **not signed off**: only the trial-netlist stages (RTL, bench,
-constraints, flow through placement) exist. Clock trees, routing, GDS and the
-full sign-off are the next work.
+The design is **not signed off**. RTL, bench, constraints and the flow
+through placement are complete, and the first full pass to GDS is under
+way: the clock trees, their repair and global routing exist, detailed
+routing and the full sign-off do not yet. The RTL is not yet frozen.
+
+The placement figures come from run r05 of `runs/` (commit 44e9c75) and the
+clock tree figures from run r06 (commits 44e9c75 to 4498abd). The RTL of
+this commit adds six sample reset copies and a reset on `m_axis_tlast`
+since r05. The bench, coverage and mutant figures are from this commit.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | sustained rate, samples per clk_smp cycle | at least 8 | 8.0000 | bench `workload` |
-| port to accumulator latency | at most 7 cycles | 5 cycles, measured and asserted at most 7 | bench `dr5` |
-| clk_smp setup at SS, placed, ideal clocks | 0.8 ns, WNS no worse than -40 ps | +74.1 ps | r05 |
+| port to accumulator latency | at most 7 cycles | 5 cycles | bench `dr5`, `scripts/check_latency.sh` |
+| line and branch coverage of all runs | at least 90% | 100% and 100% | sign-off `coverage` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
+| clk_smp setup at SS, placed, ideal clocks | 0.8 ns | +74.1 ps | r05 |
 | clk_div2 setup at SS, placed | 1.6 ns | +66.5 ps | r05 |
 | clk_div4 setup at SS, placed | 3.2 ns | +88.3 ps | r05 |
-| hold at FF, placed, ideal clocks, before hold repair | 0 | 0.0 ps (pclk) | r05 |
 | starting utilization over the L | 48% | 48.5% | r05 |
 | SLVT share | at most 32% | 13.4% | r05 |
-| cells, placed | about 50,000 planned | 75,081 (over plan, see below) | r05 |
-| insertion delay, skew, IR drop, DRC, LVS | see `doc/specification.rst` | not measured yet | |
+| cells, placed | about 50,000 planned, 100,000 ceiling | 75,081 | r05 |
+| clk_smp insertion delay, SS | at most 350 ps | 368 ps | r06, tree E, placement estimate |
+| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 493 ps, 439 ps | r06, tree E |
+| skew within clk_div2, SS | at most 80 ps | 135 ps | r06, tree E |
+| divided leaves after clk_smp at the region registers | 0 to 60 ps | 46 ps between means with both corners loaded, 37 to 104 ps at SS alone (`scripts/check_clocks.tcl`) | r06, tree E |
+| IR drop, DRC, LVS, routed timing | see `doc/specification.rst` | not measured yet | |
 
 ## Test command
 
@@ -48,16 +57,30 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 with numpy, and the
 `signoff` command, which is the project's sign-off and which the project
 needs installed. `make ci` runs
 
-1. `signoff run signoff/bootes_acs.toml --only lock,design,bench,coverage,mutants`,
-2. the flow through placement (`make ci-place`), which fails on an
+1. the model's unit tests and a check of the case files against the model,
+2. `signoff run signoff/bootes_acs.toml --only lock,design,bench,coverage,mutants`,
+3. the flow through placement (`make ci-place`), which fails on an
    unconstrained endpoint, a constraint that matches nothing, an illegal
    macro or an unconnected supply pin,
-3. `signoff run signoff/bootes_acs.toml --early` on the placed database,
-4. `scripts/check_floorplan.tcl`, which holds the placed design and the
-   flow's settings to the floorplan and scan targets, and its bad-input test.
+4. `signoff run signoff/bootes_acs.toml --early` on the placed database,
+5. `scripts/check_floorplan.tcl`, which holds the placed design and the
+   flow's settings to the floorplan and scan targets, and its bad-input test,
+6. the own checks that need no layout beyond placement: the SLVT share and
+   utilization (`make check-design`), the latency (`make check-latency`),
+   the four-state run (`make fourstate`) and the bad-input tests of these
+   (`make fourstate-faults check-targets-faults`).
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cases`
-(regenerates `tests/cases` from the model), `make clean`.
+`make signoff` builds the layout to GDS (`make gds`: synthesis, floorplan,
+placement, clock trees, repair, hold repair at the fast corner, global and
+detailed routing, fill, GDS), runs `signoff run signoff/bootes_acs.toml`
+with both modes (`func`, `shift`) at the slow and fast corners, and then
+`scripts/own_checks.sh`, which runs every own check (the above, the clock
+insertion and skew check in both modes at both corners, and the scan shift
+simulation on the routed netlist) and accepts a miss only while
+`signoff/pending` lists it. The design is flat, so the sign-off timing is
+the flat timing. Every stage reruns only when the content of its inputs
+changes. Other targets: `make synth`, `make place`, `make cts`, `make grt`,
+`make route`, `make cases`, `make clean`.
 
 ## Closed and open
 
