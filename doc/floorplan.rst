@@ -1,13 +1,14 @@
 Floorplan
 =========
 
-The outline is an L: a rectangle of 186.62 x 163.08 um whose lower-left
-corner, 40% of the width by 35% of the height (74.74 x 57.24 um), belongs to
+The outline is an L: a rectangle of 185.76 x 162.00 um whose lower-left
+corner, 40% of the width by 35% of the height (74.30 x 56.70 um), belongs to
 the sampler's clock and deserializer block. The die is drawn as that
-polygon. The L's area, 24,665 um2, comes from the trial synthesis at
-``LAGS`` = 96 (10,763 um2 of cells with scan flops and 1,178 um2 of macros)
+polygon. The L's area, 24,396 um2, comes from the synthesized netlist at
+``LAGS`` = 96 (10,619 um2 of cells with scan flops and 1,178 um2 of macros)
 at the starting utilization of 48%, with the width 1.15 times the height.
-Figures are from the placement run of ``runs/``.
+The floorplan stage derives it afresh from each netlist, so the outline
+follows the RTL. The figures are those of the floorplan of commit 4498abd.
 
 Data flow
 ---------

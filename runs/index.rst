@@ -68,3 +68,19 @@ Runs
      - not routed
      - not routed
      -
+   * - :doc:`r07_first_pass`, commit 44d9c46 on the placement of 4498abd
+     - global routing with repair; detailed routing stopped on bank 4's pins (DRT-0255)
+     - +5.1 (clk_div2); -175.0 on one clk_smp scan path of the flow's constraints only
+     - 0 in the func paths
+     - +5.0 (FF, fast corner alone, after hold repair)
+     - 0
+     - not routed yet
+     - 12,519 placed
+   * - :doc:`r08_frozen_rtl_bench`, commit 4498abd
+     - RTL bench, coverage, mutants, four-state run
+     -
+     -
+     -
+     -
+     -
+     -

@@ -43,6 +43,9 @@ together, hold repair in a session of its own with the fast corner alone.
      -
      - 0 (20.3% of the M2 to M7 resources used)
 
+.. image:: r07_placement.png
+   :alt: the placement under the first pass, cells coloured by unit
+
 The one failing clk_smp path ends at the scan input of ``u_clkgen.div4_q_reg``,
 which is clocked ahead of the tree, from a flop at a tree leaf. It exists
 only in the flow's constraints, which leave ``scan_en`` free: the ``func``
@@ -69,3 +72,63 @@ the same repair then ended at +3.5 ps with an unbuffered divided root.
 Before the global-route repair, the worst clk_div4 paths ran from the
 bridge's copy of the sample reset through an ``AND5x1`` into 93 status
 registers. Repair resized and rebuffered them.
+
+Clocks after global routing
+---------------------------
+
+``scripts/check_clocks.tcl`` on the global-routed database, with global-route
+parasitics and one corner a session. Arrivals are late arrivals from the
+clock port with the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - func, SS
+     - func, FF
+     - plan
+   * - clk_smp insertion, mean and greatest (ps)
+     - 404, 421
+     - 235, 250
+     - at most 350
+   * - clk_div2 insertion, least to greatest (ps)
+     - 413 to 561
+     - 233 to 334
+     - at most 420
+   * - clk_div4 insertion, least to greatest (ps)
+     - 415 to 510
+     - 227 to 294
+     - at most 420
+   * - region registers' clk_div2 leaves after their clk_smp launch (ps)
+     - 33 to 107
+     - 10 to 62
+     - 0 to 60
+   * - pclk skew (ps)
+     - 8.1
+     - 6.8
+     - at most 80
+
+The check counts the divider's lockup latch among the clk_smp sinks, so its
+clk_smp skew (381 ps at SS) and its tree line fail on a latch that is
+clocked ahead of the tree by design; the check sets apart the divider flops
+but not yet that latch. In ``shift``, the check reports that 5,909 clock
+pins see no clock with ``scan_en`` at 1 and measures with it at 0.
+
+Detailed routing
+----------------
+
+Detailed routing (``flow/detail_route.tcl``, 12 threads) stopped 12 minutes
+in, during its first pass:
+
+::
+
+  Failed to find a path between pin u_merge.g_bank\[4\].u_bank.u_macro/wmask_in[13] and source aps:
+  [ERROR DRT-0255] Maze Route cannot find path of net net255 in worker of routeBox ( 111720 151620 ) ( 115710 155610 ).
+  [ERROR DRT-0255] Maze Route cannot find path of net u_merge.bank_read_data\[223\] in worker of routeBox ( 111720 143640 ) ( 115710 147630 ).
+
+Both nets reach pins on the right edge of bank 4, which stands at MY and
+faces bank 5 across a channel of about 12 um that carries the pins of both
+banks. This was not diagnosed further. The first candidates are the M5
+straps over the pin edge, the 2.16 um macro halo and the hold buffers that
+repair placed in the channel. No GDS and no sign-off run exist from this
+pass.

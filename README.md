@@ -18,13 +18,15 @@ floorplan, verification plan and design review are in `doc/`
 
 ## Status
 
-The design is **not signed off**. RTL, bench, constraints and the flow
-through placement are complete, and the first full pass to GDS is under
-way: the clock trees, their repair and global routing exist, detailed
-routing and the full sign-off do not yet. The RTL is not yet frozen.
+The design is **not signed off**. RTL, bench, constraints and every flow
+stage exist, and the RTL is frozen at commit 4498abd. The first full pass
+reached global routing with no overflow and setup met at SS; its detailed
+routing stopped on the pins of one SRAM bank (DRT-0255, run r07), so there
+is no GDS and no sign-off verdict yet.
 
-The placement figures come from run r05 of `runs/` (commit 44e9c75) and the
-clock tree figures from run r06 (commits 44e9c75 to 4498abd). The RTL of
+The placement figures come from run r05 of `runs/` (commit 44e9c75), the
+clock tree figures from run r07 (the tree stage of commit 44d9c46 on the
+placement of 4498abd, global-route parasitics), in the working tree. The RTL of
 this commit adds six sample reset copies and a reset on `m_axis_tlast`
 since r05. The bench, coverage and mutant figures are from this commit.
 
@@ -40,10 +42,13 @@ since r05. The bench, coverage and mutant figures are from this commit.
 | starting utilization over the L | 48% | 48.5% | r05 |
 | SLVT share | at most 32% | 13.4% | r05 |
 | cells, placed | about 50,000 planned, 100,000 ceiling | 75,081 | r05 |
-| clk_smp insertion delay, SS | at most 350 ps | 368 ps | r06, tree E, placement estimate |
-| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 493 ps, 439 ps | r06, tree E |
-| skew within clk_div2, SS | at most 80 ps | 135 ps | r06, tree E |
-| divided leaves after clk_smp at the region registers | 0 to 60 ps | 46 ps between means with both corners loaded, 37 to 104 ps at SS alone (`scripts/check_clocks.tcl`) | r06, tree E |
+| clk_smp insertion delay, SS | at most 350 ps | 421 ps | r07, global routes |
+| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 561 ps, 510 ps | r07 |
+| skew within clk_div2, SS | at most 80 ps | 148 ps | r07 |
+| region registers' clk_div2 leaves after clk_smp, SS | 0 to 60 ps | 33 to 107 ps | r07 |
+| setup after global routing and repair, SS | met | +5.1 ps (clk_div2), +8.3 ps (clk_div4) | r07 |
+| hold after repair, FF | met | +5.0 ps | r07 |
+| global-route overflow | 0 | 0 | r07 |
 | IR drop, DRC, LVS, routed timing | see `doc/specification.rst` | not measured yet | |
 
 ## Test command
@@ -91,32 +96,55 @@ Closed:
 - Python reference model (`model/`, 40 unit tests) and generated cases
   (`tests/cases/`).
 - Full RTL at `LAGS` = 96, chosen from the trial synthesis counts
-  (`runs/r01_trial_synthesis.rst`).
-- Self-checking testbench, twelve runs, all passing on the RTL. Coverage
-  passes, and mutants pass their bars (27 of 30 and 18 of 20); the five
-  survivors and why no run sees them are listed in
-  `runs/r03_bench_and_mutants.rst`.
-- Constraints for func and shift, Tcl flow through placement, scan
-  replacement and stitching into eight chains, floorplan check. A clean
-  checkout rebuilds the placed design with the same figures (r04).
-- The correction's multipliers are radix-8 since commit 44e9c75 (about
-  18,700 cells instead of 20,900), which gained 39 to 54 ps on every sample
-  clock (r05).
+  (`runs/r01_trial_synthesis.rst`). **RTL freeze at commit 4498abd**
+  (`doc/verification.rst`, section RTL freeze): an RTL change now needs a
+  reason from a report, a review finding or a failing test.
+- Self-checking testbench, twelve runs, all passing on the RTL. Coverage is
+  100% of lines and branches and runs in CI; mutants pass their bars (26 of
+  30 and 18 of 20, r08).
+- Own checks, each with a bad-input test that fails on its planted faults:
+  four-state run, latency, SLVT share and utilization, clock insertion and
+  skew, scan shift simulation (`doc/verification.rst`, section Own checks).
+  The four-state run found `m_axis_tlast` unknown after reset, which the
+  RTL now resets.
+- Constraints for func and shift, and the Tcl flow through every stage to
+  GDS under make, with a database saved after each stage. Scan chains are
+  replaced and stitched on the placed database.
+- Clock trees to the plan's structure (`doc/microarchitecture.rst`, section
+  Clock trees): divider clustered at the `clk_smp` pin and clocked ahead of
+  the tree with its lockup latch, generated clocks on the buffers after the
+  divider flops, and a delay chain at the `clk_smp` root that brings the
+  region registers' `clk_div2` leaves after the `clk_smp` leaves (r06).
+- Hold repair in a fast-corner session of its own; global routing with no
+  overflow, setup met at SS after its repair (r07).
 
 Open:
 
-- The block is larger than planned: 75,081 cells placed at `LAGS` = 96, the
-  smallest value allowed, against about 50,000. Each lag takes about 390
-  cells against 300 planned, and the correction about 18,700. Mapping the
-  312.5 and 625 MHz units for area is the first step.
-- Clock trees, routing, GDS, full sign-off in both modes and corners, the
-  four-state run, the scan shift simulation and the skew script.
+- Detailed routing of the first pass stopped on two nets at bank 4's pins
+  (DRT-0255, r07), so there is no GDS, no fill and no `make signoff` run yet,
+  and `signoff/pending` holds only the own clock checks' misses.
+- Clock tree targets (r07, global routes, SS): `clk_smp` insertion 421 ps
+  against 350, `clk_div2` 561 and `clk_div4` 510 ps against 420, skew within
+  `clk_div2` 148 ps against 80, and the region registers' divided leaves 33
+  to 107 ps after `clk_smp` against 0 to 60. The tree stage balances the two
+  with both corners loaded, which mixes the corners' latencies of a
+  generated clock; the balance belongs in a session with the slow corner
+  alone. The clock check counts the divider's lockup latch, clocked ahead
+  of the tree by design, among the `clk_smp` sinks.
+- The tree stage resizes the clock generator cluster after legalizing it;
+  the repair stage legalizes it again.
+- In the shift mode, `scan_en` at 1 holds every clock gate's test enable,
+  and OpenSTA then passes no clock through the gates. `scripts/check_clocks.tcl`
+  measures shift with `scan_en` at 0 and says so.
+- The block is larger than planned: 75,197 cells placed at `LAGS` = 96,
+  81,641 after the tree and repair, against about 50,000 planned. Mapping
+  the 312.5 and 625 MHz units for area is the first step.
+- Six mutants survive with the bars met (r08). The new one, bit 7 of a
+  partial sum of the correction's normalization, is a gap in the test data
+  until a case shows otherwise.
 - The `[[crossing]]` entries are written but not yet checked, because the
   crossings check needs the final netlist.
-- The sample reset's fan-out from the clock generator at the notch corner is
-  the worst placed path of every sample clock (r05).
-- `signoff run --early` on the placed database passes. No full sign-off run
-  has been made yet, so `signoff/pending` is not written.
 - The clk_div4 registers, `m_axis_aresetn` among them, take the power-up
   reset only in the sixteen cycles before `E0`, because the divider stops
   before its first clk_div4 edge (`doc/integration.rst`).
+- The first pass was run in the working tree, not from a clean checkout.
