@@ -126,9 +126,10 @@ in, during its first pass:
   [ERROR DRT-0255] Maze Route cannot find path of net net255 in worker of routeBox ( 111720 151620 ) ( 115710 155610 ).
   [ERROR DRT-0255] Maze Route cannot find path of net u_merge.bank_read_data\[223\] in worker of routeBox ( 111720 143640 ) ( 115710 147630 ).
 
-Both nets reach pins on the right edge of bank 4, which stands at MY and
-faces bank 5 across a channel of about 12 um that carries the pins of both
-banks. This was not diagnosed further. The first candidates are the M5
-straps over the pin edge, the 2.16 um macro halo and the hold buffers that
-repair placed in the channel. No GDS and no sign-off run exist from this
-pass.
+Both nets reach pins on the right edge of bank 4, which stands at MY
+(x 108.38 to 114.46 um) and faces bank 5 across a channel of about 9.5 um
+that carries the pins of both banks. The two pins are 24 nm squares on M4 at
+the bank's edge. The bank's own M5 straps stand 1 um inside the edge, and
+no standard cell lies in the channel above y = 140 um, so neither blocks the
+pins directly. The cause was not found in this pass. No GDS and no sign-off
+run exist from it.
