@@ -131,5 +131,19 @@ Both nets reach pins on the right edge of bank 4, which stands at MY
 that carries the pins of both banks. The two pins are 24 nm squares on M4 at
 the bank's edge. The bank's own M5 straps stand 1 um inside the edge, and
 no standard cell lies in the channel above y = 140 um, so neither blocks the
-pins directly. The cause was not found in this pass. No GDS and no sign-off
-run exist from it.
+pins directly. The router had warned for every bank pin before it started:
+
+::
+
+  [WARNING DRT-0418] Term u_merge.g_bank\[0\].u_bank.u_macro/raddr_in[0] has no pins on routing grid
+
+(1,000 such lines, 152 for each bank, before the message limit). The banks
+stand at y = 140.670 um, which puts their pins 30 nm off the 48 nm M4 track
+grid (offset 12 nm); the table RAM at y = 136.080 um is on it. A bank origin
+on both a row and the M4 grid must lie on every eighth row (2.16 um). Moving
+the banks down to 140.400 um was tried on the floorplan alone: the power
+grid then left a 0.42 um channel above the banks that it could not repair
+(``PDN-0179``), so that change was withdrawn. The next pass must align the
+bank pins to the tracks and keep the grid whole, for instance with the
+banks on 142.560 um and a smaller halo above them, or with ``place_macro``.
+No GDS and no sign-off run exist from this pass.

@@ -122,7 +122,10 @@ Open:
 
 - Detailed routing of the first pass stopped on two nets at bank 4's pins
   (DRT-0255, r07), so there is no GDS, no fill and no `make signoff` run yet,
-  and `signoff/pending` holds only the own clock checks' misses.
+  and `signoff/pending` holds only the own clock checks' misses. Every bank
+  pin lies 30 nm off the M4 track grid (DRT-0418), because the banks stand
+  at y = 140.670 um; the floorplan must put them on every eighth row
+  without breaking the power grid above them (r07).
 - Clock tree targets (r07, global routes, SS): `clk_smp` insertion 421 ps
   against 350, `clk_div2` 561 and `clk_div4` 510 ps against 420, skew within
   `clk_div2` 148 ps against 80, and the region registers' divided leaves 33
