@@ -147,3 +147,19 @@ grid then left a 0.42 um channel above the banks that it could not repair
 bank pins to the tracks and keep the grid whole, for instance with the
 banks on 142.560 um and a smaller halo above them, or with ``place_macro``.
 No GDS and no sign-off run exist from this pass.
+
+Scan shift on the global-routed netlist
+---------------------------------------
+
+``make scan-shift SCAN_ODB=build/bootes_acs/grt/bootes_acs.odb`` traced all
+eight chains through the clock tree and the hold buffers and shifted two
+patterns through them (626 s):
+
+::
+
+  trace: 8304 scan flops, 8304 on chains, 0 flops without scan
+  scan shift: chain 0  clk_smp  length 1106  non-inverting  X flushed 1106  checked 1107  mismatches 0  X after flush 0  moved while idle 0  PASS
+  scan shift: chain 7  pclk     length  565  inverting      X flushed  565  checked  566  mismatches 0  X after flush 0  moved while idle 0  PASS
+  scan shift: PASS, 8 chains
+
+The netlist is not the routed one, which this pass did not reach.
