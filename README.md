@@ -106,7 +106,8 @@ Closed:
   four-state run, latency, SLVT share and utilization, clock insertion and
   skew, scan shift simulation (`doc/verification.rst`, section Own checks).
   The four-state run found `m_axis_tlast` unknown after reset, which the
-  RTL now resets.
+  RTL now resets. The scan shift simulation passes through all eight chains
+  on the global-routed netlist, with the tree and 5,400 hold buffers (r07).
 - Constraints for func and shift, and the Tcl flow through every stage to
   GDS under make, with a database saved after each stage. Scan chains are
   replaced and stitched on the placed database.
