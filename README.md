@@ -28,7 +28,7 @@ The placement figures come from run r05 of `runs/` (commit 44e9c75), the
 clock tree figures from run r07 (the tree stage of commit 44d9c46 on the
 placement of 4498abd, global-route parasitics), in the working tree. The RTL of
 this commit adds six sample reset copies and a reset on `m_axis_tlast`
-since r05. The bench, coverage and mutant figures are from this commit.
+since r05. The bench, coverage and mutant figures are from that frozen RTL (run r08).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
