@@ -54,6 +54,15 @@ stripes stay horizontal under the vertical M5 straps. Each macro has a halo
 of 2.16 um that is a placement blockage. ``flow/floorplan.tcl`` finds the
 macros by master name and places them by query.
 
+Every macro pin is a small M4 rectangle on the macro's edge, and the
+detailed router reaches it only on an M4 track (48 nm pitch, offset 12 nm).
+The rows (270 nm) and that track grid meet every eighth row, 2.16 um apart,
+so each macro stands on the highest such row at which it still fits: the
+banks at y = 142.56 um, with their tops 0.48 um below the core's top edge
+and their halo reaching past it, and the table at y = 136.08 um. The
+floorplan check (``scripts/check_floorplan.tcl``) misses any macro with an
+M4 pin off the tracks.
+
 Pins
 ----
 

@@ -97,7 +97,7 @@ proc place_fixed {inst x y orient} {
   set site_y [[$row getSite] getHeight]
   set core [$block getCoreArea]
   set x [expr {[$core xMin] + $site_x * round(($x * $dbu - [$core xMin]) / $site_x)}]
-  set y [expr {[$core yMin] + $site_y * int(($y * $dbu - [$core yMin]) / $site_y)}]
+  set y [expr {[$core yMin] + $site_y * int(($y * $dbu - [$core yMin]) / $site_y + 1e-6)}]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -178,11 +178,55 @@ set upper_x1 [expr {$x1 - $control_w - $gutter}]
 set upper_regions [expr {([llength $group_ids] - 4 + 3) / 4}]
 set part_w [expr {($upper_x1 - $x0) / ($upper_regions + 1)}]
 
+# A bank's pins lie on the M4 tracks only where its origin is on the
+# 48 nm track grid, and the rows and that grid meet every eighth row
+# (2.16 um). The banks therefore stand on the highest such row at which they
+# still fit in the core; their halo may reach past the core's top edge.
+proc track_aligned_y {master y_top} {
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  set row_h [[$row getSite] getHeight]
+  set core_y0 [[$block getCoreArea] yMin]
+  set grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+  set track_y0 [lindex [$grid getGridPatternY 0] 0]
+  set pitch [lindex [$grid getGridPatternY 0] 2]
+  set pin_y {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  if {$pin_y eq {}} {
+    error "[$master getName] has no M4 signal pins to align"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set y [expr {$core_y0 + $row_h * int((round($y_top * $dbu) - [$master getHeight] - $core_y0) / $row_h)}]
+  while {$y >= $core_y0} {
+    set off 0
+    foreach p $pin_y {
+      if {(($y + $p - $track_y0) % $pitch) != 0} {
+        incr off
+      }
+    }
+    if {$off == 0} {
+      return [expr {double($y) / $dbu}]
+    }
+    set y [expr {$y - $row_h}]
+  }
+  error "no row puts the pins of [$master getName] on the M4 tracks"
+}
 # The table stands at R0 over the correction's right edge, its pins facing
 # the correction and the stream pins. The banks follow in four mirrored
 # pairs, each pair's pins facing a channel of merge logic.
 set table_x [expr {$x0 + $part_w - $table_w}]
-set table_y [expr {$y1 - $halo_y - $table_h}]
+set table_y [track_aligned_y [$table getMaster] [expr {$y1 - $halo_y}]]
 place_fixed $table $table_x $table_y R0
 
 # back-to-back banks of neighbouring pairs stand 1.08 um apart
@@ -190,7 +234,8 @@ set back_gap 1.08
 set banks_x0 [expr {$table_x + $table_w + 3 * $halo_x}]
 set span [expr {min($::env(BANK_SPAN), $upper_x1 - $halo_x - $banks_x0)}]
 set pair_pitch [expr {($span + $back_gap) / 4}]
-set bank_y [expr {$y1 - $halo_y - $bank_h}]
+set bank_y [track_aligned_y [[lindex $banks 0] getMaster] $y1]
+puts [format "banks at y = %.3f um, pins on the M4 tracks" $bank_y]
 for {set pair 0} {$pair < 4} {incr pair} {
   set pair_x [expr {$banks_x0 + $pair * $pair_pitch}]
   place_fixed [lindex $banks [expr {2 * $pair}]] $pair_x $bank_y MY

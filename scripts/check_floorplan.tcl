@@ -206,6 +206,50 @@ foreach macro $macros {
 }
 puts "macros [llength $macros]"
 
+# macro pins: the router reaches a macro's M4 pins only on the M4 tracks
+set m4 [[$block getTech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+if {$m4_grid eq "NULL"} {
+  miss "macro pins: the block has no M4 tracks"
+} else {
+  set track_y {}
+  foreach y [$m4_grid getGridY] {
+    dict set track_y $y 1
+  }
+  foreach macro $macros {
+    set off 0
+    set count 0
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set on_m4 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] eq $m4} {
+            set on_m4 1
+          }
+        }
+      }
+      if {!$on_m4} {
+        continue
+      }
+      # each pin is one M4 rectangle, so the terminal's box is that pin
+      set pin_box [$iterm getBBox]
+      incr count
+      set doubled [expr {[$pin_box yMin] + [$pin_box yMax]}]
+      if {$doubled % 2 != 0 || ![dict exists $track_y [expr {$doubled / 2}]]} {
+        incr off
+      }
+    }
+    if {$count == 0} {
+      miss "macro pins: [$macro getName] has no M4 signal pins to judge"
+    } elseif {$off} {
+      miss "macro pins: $off of $count M4 pins of [$macro getName] lie off the M4 tracks"
+    }
+  }
+}
+
 # pins: sample on the notch's inner edges, stream on top, APB and test on the right
 proc pin_edge {bterm} {
   upvar #0 die_x1 die_x1 die_y1 die_y1 notch_x1 notch_x1 notch_y1 notch_y1 dbu dbu

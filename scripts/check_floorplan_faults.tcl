@@ -30,6 +30,20 @@ set faults {
     $macro setPlacementStatus LOCKED
   } {} {macro: .* is at R90}
 
+  off_track_macro {
+    set macro ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set macro $inst
+        break
+      }
+    }
+    lassign [$macro getLocation] x y
+    $macro setPlacementStatus PLACED
+    $macro setLocation $x [expr {$y - round(0.27 * [$block getDbUnitsPerMicron])}]
+    $macro setPlacementStatus LOCKED
+  } {} {macro pins: [0-9]+ of [0-9]+ M4 pins of .* lie off the M4 tracks}
+
   moved_pin {
     set die [$block getDieArea]
     set dbu [$block getDbUnitsPerMicron]
