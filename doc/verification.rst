@@ -403,7 +403,9 @@ test, and each test passes only when every fault that it plants is caught.
        most 350 ps, the divided clocks at most 420 ps), skew within each
        domain and between clk_smp and each divided clock at their crossing
        flops (at most 80 ps), and the region registers' divided leaves 0 to
-       60 ps after the clk_smp leaves
+       60 ps after the clk_smp leaves. The divider flops and the lockup
+       latch after them are clocked ahead of the tree by design; they are
+       listed on their own and count in no domain's skew
      - ``scripts/check_clocks_faults.sh``: a placed database without a
        tree, and a tree with a delay chain on one leaf net
    * - ``scan_shift``

@@ -292,6 +292,25 @@ if {$macro_count == 0} {
   judge 0 "sinks: the database holds no SRAM macro"
 }
 
+# The lockup latch after the divider flops shifts on their early clock, so
+# it is kept apart from the tree's sinks with them.
+set latch_cells {}
+dict for {name kind} $kinds {
+  if {$kind eq "latch"} {
+    dict set latch_cells [get_full_name [get_cells -of_objects [get_pins $name]]] 1
+  }
+}
+foreach divider [dict keys $dividers] {
+  foreach out [get_pins -of_objects [get_cells $divider] -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {
+      set cell [get_full_name [get_cells -of_objects $load]]
+      if {[dict exists $latch_cells $cell] && [get_property $load lib_pin_name] eq "D"} {
+        dict set dividers $cell [dict get $dividers $divider]
+      }
+    }
+  }
+}
+
 # With scan_en at 1, OpenSTA drops the CLK to GCLK arc of every clock gate,
 # and the registers behind the gates see no clock. Those sinks are counted,
 # and the shift arrivals are then taken with scan_en at 0, which leaves the
@@ -462,9 +481,9 @@ if {[llength $macro_lines] != $macro_pins} {
   judge 0 "sinks: [llength $macro_lines] of $macro_pins SRAM clock pins have an arrival"
 }
 
-# divider flops, clocked ahead of the tree
+# divider flops and their lockup latch, clocked ahead of the tree
 say
-say "divider flops"
+say "divider flops and lockup latch, clocked ahead of the tree"
 dict for {cell entry} $divider_times {
   lassign $entry clock time
   say [format "%-48s %-10s %8s" $cell $clock [ps $time]]
