@@ -144,8 +144,10 @@ reset cut short is not resumed.
 APB
 ---
 
-APB follows the AMBA APB protocol with wait states. Register accesses
-complete in their first access cycle. Table accesses wait until the table
+APB follows the AMBA APB protocol with wait states. A transfer is decoded
+from ``psel`` in its setup cycle and answered in the cycle after it, which
+the protocol makes the access phase, so ``penable`` is not read; nor are
+``paddr`` bits 1:0. Register accesses complete in their first access cycle. Table accesses wait until the table
 has been written or read. ``pready`` stays low while the pclk domain is in
 reset, including the two ``pclk`` cycles of its reset synchronizer after
 ``presetn`` rises, so a transfer started then waits and completes

@@ -93,6 +93,14 @@ what = "latch"
 names = ["scan_chain*_lockup*"]
 reason = "lockup latches between chain segments clocked from different tree branches"
 
+# APB inputs that the register file does not read (Bootes-ACS interface,
+# APB): registers are word-aligned, and a transfer is decoded from psel in
+# its first cycle and answered in the next, which is always the access phase
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "word-aligned registers ignore address bits 1:0; the transfer is decoded from psel and answered in the access phase without reading penable"
+
 # asynchronous resets into their two-flop synchronizers
 [[crossing]]
 scheme = "reset"
@@ -100,24 +108,18 @@ from = ["rst_smp_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets of the sample side and the APB side"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_smp_n", "presetn"]
-modes = ["shift"]
-reason = "the reset synchronizers shift as scan flops in shift mode"
-
 # toggles and reset levels between pclk and the sample side
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_req_toggle*", "u_regs.table_req_toggle*", "u_regs.status_ack_toggle*", "u_regs.apb_link_reset*"]
-gated_by = ["u_bridge.u_apb_reset_sync*", "u_clkgen.rst_q*"]
-reason = "request and acknowledge toggles and the APB link reset level, each into an acs_sync"
+gated_by = ["u_bridge.u_apb_reset_sync*", "u_clkgen.rst_q*", "u_clkgen.rst_sample*", "u_bridge.smp_link_reset*"]
+reason = "request and acknowledge toggles and the APB link reset level, each into an acs_sync whose stages the sample reset copies and the sample link reset clear"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.cfg_ack_toggle*", "u_bridge.table_ack_toggle*", "u_bridge.status_req_toggle*", "u_bridge.smp_link_reset*"]
-gated_by = ["u_regs.u_apb_reset_sync*", "u_regs.u_smp_reset_sync*"]
-reason = "acknowledge and request toggles and the sample link reset level, each into an acs_sync"
+gated_by = ["u_regs.u_apb_reset_sync*", "u_regs.u_smp_reset_sync*", "u_regs.apb_link_reset*"]
+reason = "acknowledge and request toggles and the sample link reset level, each into an acs_sync whose stages the APB link reset clears"
 
 # data held stable across its toggle
 [[crossing]]
