@@ -89,16 +89,18 @@ TREE := $(BUILD)/cts/tree.odb
 CTS := $(BUILD)/cts/$(DESIGN).odb
 GRT := $(BUILD)/grt/$(DESIGN).odb
 ROUTE := $(BUILD)/route/$(DESIGN).odb
+ECO := $(BUILD)/eco/$(DESIGN).odb
 FINAL := $(BUILD)/final/$(DESIGN).odb
 GDS := $(BUILD)/final/$(DESIGN).gds
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_TCL := flow/platform.tcl flow/setup.tcl flow/util.tcl flow/timing.tcl
 
-.PHONY: tree cts grt route final gds
+.PHONY: tree cts grt route eco final gds
 tree: $(TREE)
 cts: $(CTS)
 grt: $(GRT)
 route: $(ROUTE)
+eco: $(ECO)
 final: $(FINAL)
 gds: $(GDS)
 
@@ -149,6 +151,17 @@ $(BUILD)/route/inputs.sha256: $(GRT) FORCE
 $(ROUTE): $(BUILD)/route/inputs.sha256
 	$(call run,route,detail_route,GRT_DB=$(GRT) $(OPENROAD) -exit -no_init flow/detail_route.tcl)
 
+# Hold ECO on the routed database, with extracted parasitics at FF. It is
+# not in the chain to the GDS: its detailed routing did not converge (r09).
+$(BUILD)/eco/inputs.sha256: $(ROUTE) FORCE
+	$(call digest,$(ROUTE) flow/platform.tcl flow/util.tcl flow/eco.tcl $(SDC) $(wildcard constraints/*.sdc),\
+	  SDC=$(SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  ROUTE_THREADS=$(ROUTE_THREADS),$(OPENROAD) -version)
+
+$(ECO): $(BUILD)/eco/inputs.sha256
+	$(call run,eco,eco,ROUTE_DB=$(ROUTE) $(OPENROAD) -exit -no_init flow/eco.tcl)
+
 $(BUILD)/final/inputs.sha256: $(ROUTE) FORCE
 	$(call digest,$(ROUTE) $(FLOW_TCL) flow/finish.tcl $(SDC) $(wildcard constraints/*.sdc),\
 	  SDC=$(SDC),$(OPENROAD) -version)
@@ -167,9 +180,16 @@ $(GDS): $(FINAL)
 	$(call run,final,gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(BUILD)/final/$(DESIGN).def \
 	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd seal_file= -rd out_file=$@.new -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map= \
+	  -rd seal_file= -rd out_file=$(BUILD)/final/$(DESIGN).new.gds -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
-	mv $@.new $@
+	mv $(BUILD)/final/$(DESIGN).new.gds $@
+
+# picture of the routed layout, made from the GDS by flow/layout_image.py
+LAYOUT_PNG := $(BUILD)/final/$(DESIGN).png
+.PHONY: layout-image
+layout-image: $(LAYOUT_PNG)
+$(LAYOUT_PNG): $(GDS) flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$(GDS) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$@
 
 # the placement stage again, then every check on the placed database
 ci-place: $(PLACE)

@@ -302,6 +302,14 @@ command's bench check, and ``workload`` prints ``FIGURE samples_per_cycle
 branches, and the mutant bars. The figures of each run are in the run
 records.
 
+On the routed design of run r09, the sign-off command ran the bench on the
+synthesized and on the routed netlist, from three random starts and from
+all ones (``gatesim``, 24 items, all passing), proved the routed netlist
+equal to the synthesized one with ``scan_en`` and ``test_mode`` at 0
+(``equiv``; the scan outputs are not compared there), and ran the scan
+shift simulation below through all eight chains of the routed netlist,
+which passes.
+
 The testbench was first brought up on a behavioural model of the block
 written from the specification for that purpose and not kept. With faults
 planted in that model one at a time, the intended run failed every time.

@@ -27,3 +27,5 @@ export CLOCK_BALANCE_PS = 50
 # routing
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_THREADS = 12
+# hold margin of the ECO on the routed database, in ps
+export ECO_HOLD_MARGIN = 5

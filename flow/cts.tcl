@@ -31,15 +31,6 @@ foreach name {
     }
   }
 }
-foreach inst $cluster {
-  $inst setLocation $cluster_x $cluster_y
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst $cluster {
-  $inst setPlacementStatus FIRM
-}
-
 # The divider flops and the inverters after them drive the divided roots,
 # so they take the strongest sizes.
 set lib_db [ord::get_db]
@@ -51,6 +42,15 @@ foreach inst $cluster {
     $inst swapMaster [$lib_db findMaster INVx4_ASAP7_75t_$vt_primary]
   }
 }
+foreach inst $cluster {
+  $inst setLocation $cluster_x $cluster_y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $cluster {
+  $inst setPlacementStatus FIRM
+}
+
 # Every clock gate leaves synthesis as ICGx1, which drives a bank's clock
 # pin or the root of a gated tree too slowly. They take ICGx4.
 foreach inst [$block getInsts] {

@@ -6,10 +6,14 @@ source $flow_dir/timing.tcl
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC)
 
-# every empty site filled, decaps first
-set fill_masters [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  string cat ${name}_ASAP7_75t_$vt_primary
-}]
+# every empty site filled, decaps first, in each threshold flavour so that
+# each gap takes the implant of the cells beside it (DPL-0050 otherwise)
+set fill_masters {}
+foreach vt $vt_tags {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
+}
 filler_placement $fill_masters
 global_connect
 check_supply $reports/supply.rpt

@@ -84,3 +84,11 @@ Runs
      -
      -
      -
+   * - :doc:`r09_routed_signoff`, flow of the commit that adds it, RTL of 4498abd
+     - detailed routing, fill, GDS, first full sign-off run
+     - -116.0 (func SS, scan_in[0] into a divider flop's scan input); internal paths met
+     - -116.0
+     - -4.4 (func FF, 6 endpoints); -28 (shift SS, a scan input port)
+     - 0
+     - 0 after routing; sign-off DRC and LVS clean
+     - 12,500 placed, at global routing (51.2%)

@@ -10,7 +10,7 @@ normalized, offset- and gain-corrected spectra on a 64-bit AXI4-Stream at
 flat level, `bootes_acs`, in ASAP7, with an L-shaped outline and nine SRAM
 macros.
 
-![placed bootes_acs, cells coloured by unit](runs/r05_placement_radix8.png)
+![routed bootes_acs, metal 3 to 7](runs/r09_layout.png)
 
 The specification, ports and registers, microarchitecture, sizing,
 floorplan, verification plan and design review are in `doc/`
@@ -19,37 +19,39 @@ floorplan, verification plan and design review are in `doc/`
 ## Status
 
 The design is **not signed off**. RTL, bench, constraints and every flow
-stage exist, and the RTL is frozen at commit 4498abd. The first full pass
-reached global routing with no overflow and setup met at SS; its detailed
-routing stopped on the pins of one SRAM bank (DRT-0255, run r07), so there
-is no GDS and no sign-off verdict yet.
+stage exist, and the RTL is frozen at commit 4498abd. The second full pass
+(run r09) routed the design with no violation and made a GDS, and the
+first full sign-off run judged it: lock, placement, design, size, grid,
+equivalence, parasitics, corners, coverage, LVS, power, bench, constraints,
+SDC, routing, gate-level simulation, DRC and mutants pass; slack, clocks,
+electrical and IR drop miss, each item listed in `signoff/pending` with its
+figure and cause. Structure and crossings missed on configuration only and
+pass since. That pass ran in the working tree, not from a clean checkout.
 
-The placement figures come from run r05 of `runs/` (commit 44e9c75), the
-clock tree figures from run r07 (the tree stage of commit 44d9c46 on the
-placement of 4498abd, global-route parasitics), in the working tree. The RTL of
-this commit adds six sample reset copies and a reset on `m_axis_tlast`
-since r05. The bench, coverage and mutant figures are from that frozen RTL (run r08).
+The figures below come from run r09 (the flow of the commit that adds
+`runs/r09_routed_signoff.rst`, on the RTL of 4498abd), unless a row names
+another run. The bench, coverage and mutant figures are from the
+frozen RTL (run r08) and were met again in the r09 sign-off run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | sustained rate, samples per clk_smp cycle | at least 8 | 8.0000 | bench `workload` |
 | port to accumulator latency | at most 7 cycles | 5 cycles | bench `dr5`, `scripts/check_latency.sh` |
-| line and branch coverage of all runs | at least 90% | 100% and 100% | sign-off `coverage` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
-| clk_smp setup at SS, placed, ideal clocks | 0.8 ns | +74.1 ps | r05 |
-| clk_div2 setup at SS, placed | 1.6 ns | +66.5 ps | r05 |
-| clk_div4 setup at SS, placed | 3.2 ns | +88.3 ps | r05 |
-| starting utilization over the L | 48% | 48.5% | r05 |
-| SLVT share | at most 32% | 13.4% | r05 |
-| cells, placed | about 50,000 planned, 100,000 ceiling | 75,081 | r05 |
-| clk_smp insertion delay, SS | at most 350 ps | 421 ps | r07, global routes |
-| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 561 ps, 510 ps | r07 |
-| skew within clk_div2, SS | at most 80 ps | 148 ps | r07 |
-| region registers' clk_div2 leaves after clk_smp, SS | 0 to 60 ps | 33 to 107 ps | r07 |
-| setup after global routing and repair, SS | met | +5.1 ps (clk_div2), +8.3 ps (clk_div4) | r07 |
-| hold after repair, FF | met | +5.0 ps | r07 |
-| global-route overflow | 0 | 0 | r07 |
-| IR drop, DRC, LVS, routed timing | see `doc/specification.rst` | not measured yet | |
+| line and branch coverage of all runs | at least 90% | 100% and 100% | sign-off `coverage`, r08, r09 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants`, r08 |
+| starting utilization over the L | 48% | 48.4% | r09, placement |
+| SLVT share | at most 32% | 13.4% | r09, routed |
+| cells | about 50,000 planned, 100,000 ceiling | 81,404 routed, 76,447 synthesized | r09 |
+| setup at SS, routed, sign-off | met | one miss, -116 ps (scan_in[0] to a divider flop's scan input) | r09 |
+| hold, routed, sign-off | met | misses of 4 to 28 ps on 1 to 6 endpoints in each mode and corner | r09 |
+| clk_smp insertion delay, SS | at most 350 ps | 390 ps | r09, extracted |
+| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 515 ps, 459 ps | r09 |
+| skew within clk_div2, SS | at most 80 ps | 135 ps | r09 |
+| divided leaves after clk_smp at the crossing flops, SS | 0 to 60 ps | 13 to 109 ps (clk_div2), 28 to 97 ps (clk_div4) | r09 |
+| detailed-routing violations | 0 | 0 | r09 |
+| DRC, LVS (sign-off decks) | clean | clean | r09 |
+| IR drop on VDD | at most 3% | 4.31% | r09 |
+| scan shift, all eight chains, routed netlist | passes | passes | r09 |
 
 ## Test command
 
@@ -78,14 +80,18 @@ needs installed. `make ci` runs
 `make signoff` builds the layout to GDS (`make gds`: synthesis, floorplan,
 placement, clock trees, repair, hold repair at the fast corner, global and
 detailed routing, fill, GDS), runs `signoff run signoff/bootes_acs.toml`
-with both modes (`func`, `shift`) at the slow and fast corners, and then
+with both modes (`func`, `shift`) at the slow, typical and fast corners, and then
 `scripts/own_checks.sh`, which runs every own check (the above, the clock
 insertion and skew check in both modes at both corners, and the scan shift
 simulation on the routed netlist) and accepts a miss only while
 `signoff/pending` lists it. The design is flat, so the sign-off timing is
 the flat timing. Every stage reruns only when the content of its inputs
-changes. Other targets: `make synth`, `make place`, `make cts`, `make grt`,
-`make route`, `make cases`, `make clean`.
+changes. On this machine the layout takes about three hours (detailed
+routing 86 minutes at 12 threads, 28 GB) and the sign-off run about 40
+minutes (r09). Other targets: `make synth`, `make place`, `make cts`,
+`make grt`, `make route`, `make layout-image` (a picture of the routed GDS),
+`make eco` (the hold ECO on the routed database, outside the chain and not
+converging, r09), `make cases`, `make clean`.
 
 ## Closed and open
 
@@ -99,56 +105,56 @@ Closed:
   (`runs/r01_trial_synthesis.rst`). **RTL freeze at commit 4498abd**
   (`doc/verification.rst`, section RTL freeze): an RTL change now needs a
   reason from a report, a review finding or a failing test.
-- Self-checking testbench, twelve runs, all passing on the RTL. Coverage is
+- Self-checking testbench, twelve runs, all passing on the RTL, on the
+  synthesized and on the routed netlist (sign-off `gatesim`). Coverage is
   100% of lines and branches and runs in CI; mutants pass their bars (26 of
   30 and 18 of 20, r08).
 - Own checks, each with a bad-input test that fails on its planted faults:
   four-state run, latency, SLVT share and utilization, clock insertion and
-  skew, scan shift simulation (`doc/verification.rst`, section Own checks).
-  The four-state run found `m_axis_tlast` unknown after reset, which the
-  RTL now resets. The scan shift simulation passes through all eight chains
-  on the global-routed netlist, with the tree and 5,400 hold buffers (r07).
+  skew, scan shift simulation, floorplan and scan structure
+  (`doc/verification.rst`, section Own checks). The scan shift simulation
+  passes through all eight chains on the routed netlist (r09).
 - Constraints for func and shift, and the Tcl flow through every stage to
   GDS under make, with a database saved after each stage. Scan chains are
   replaced and stitched on the placed database.
+- Macros stand on rows that put their pins on the M4 tracks; the floorplan
+  check misses any pin off them (r09). Detailed routing ends with no
+  violation.
 - Clock trees to the plan's structure (`doc/microarchitecture.rst`, section
-  Clock trees): divider clustered at the `clk_smp` pin and clocked ahead of
-  the tree with its lockup latch, generated clocks on the buffers after the
-  divider flops, and a delay chain at the `clk_smp` root that brings the
-  region registers' `clk_div2` leaves after the `clk_smp` leaves (r06).
-- Hold repair in a fast-corner session of its own; global routing with no
-  overflow, setup met at SS after its repair (r07).
+  Clock trees), with the divider's cluster sized before it is legalized.
+- First full sign-off run on the routed design (r09), and every miss in
+  `signoff/pending` with its figure and cause.
 
 Open:
 
-- Detailed routing of the first pass stopped on two nets at bank 4's pins
-  (DRT-0255, r07), so there is no GDS, no fill and no `make signoff` run yet,
-  and `signoff/pending` holds only the own clock checks' misses. Every bank
-  pin lies 30 nm off the M4 track grid (DRT-0418), because the banks stand
-  at y = 140.670 um; the floorplan must put them on every eighth row
-  without breaking the power grid above them (r07).
-- Clock tree targets (r07, global routes, SS): `clk_smp` insertion 421 ps
-  against 350, `clk_div2` 561 and `clk_div4` 510 ps against 420, skew within
-  `clk_div2` 148 ps against 80, and the region registers' divided leaves 33
-  to 107 ps after `clk_smp` against 0 to 60. The tree stage balances the two
-  with both corners loaded, which mixes the corners' latencies of a
-  generated clock; the balance belongs in a session with the slow corner
-  alone. The clock check counts the divider's lockup latch, clocked ahead
-  of the tree by design, among the `clk_smp` sinks.
-- The tree stage resizes the clock generator cluster after legalizing it;
-  the repair stage legalizes it again.
+- Sign-off misses of r09, each a row of `signoff/pending`: setup at SS on
+  `scan_in[0]` into a divider flop, and the same flop as a port register
+  316 ps ahead of the others (the stitcher puts the divider flops at the
+  head of chain 0); scan ports with no buffer; hold misses of 4 to 28 ps on
+  the scan input paths at SS and TT and on internal paths at FF; three
+  slew misses of 1 to 8 ps; the divider flops with no tree between them and
+  the port; IR drop of 4.31% at bank 3. The fixes are in `runs/r09`; each
+  needs a new pass from placement or the floorplan.
+- Clock targets at SS (own check, `signoff/pending` rows `clocks_*`):
+  insertion 390, 515 and 459 ps against 350 and 420, skew within clk_div2
+  135 ps, divided leaves up to 109 ps after clk_smp. The divided roots start
+  about 205 ps after the edge, and the trees under them have four to six
+  levels.
+- The hold ECO on the routed database (`flow/eco.tcl`, `make eco`) does not
+  converge: its detailed routing worked on the whole design (r09). It is
+  not in the chain to the GDS.
 - In the shift mode, `scan_en` at 1 holds every clock gate's test enable,
-  and OpenSTA then passes no clock through the gates. `scripts/check_clocks.tcl`
-  measures shift with `scan_en` at 0 and says so.
-- The block is larger than planned: 75,197 cells placed at `LAGS` = 96,
-  81,641 after the tree and repair, against about 50,000 planned. Mapping
-  the 312.5 and 625 MHz units for area is the first step.
-- Six mutants survive with the bars met (r08). The new one, bit 7 of a
+  and OpenSTA then passes no clock through the gates.
+  `scripts/check_clocks.tcl` measures shift with `scan_en` at 0 and says so.
+- The block is larger than planned: 75,321 cells placed at `LAGS` = 96,
+  81,404 after the tree and repair, against about 50,000 planned.
+- Six mutants survive with the bars met (r08). The newest, bit 7 of a
   partial sum of the correction's normalization, is a gap in the test data
   until a case shows otherwise.
-- The `[[crossing]]` entries are written but not yet checked, because the
-  crossings check needs the final netlist.
 - The clk_div4 registers, `m_axis_aresetn` among them, take the power-up
   reset only in the sixteen cycles before `E0`, because the divider stops
   before its first clk_div4 edge (`doc/integration.rst`).
-- The first pass was run in the working tree, not from a clean checkout.
+- No pass has yet run from a clean checkout through `make signoff`; r09 ran
+  in the working tree. The flow's comment in `flow/cts_repair.tcl` on a
+  resize after legalization is out of date since the tree stage sizes the
+  cluster first; the second legalization it describes still runs.
