@@ -103,13 +103,14 @@ The clock tree stage (``flow/cts.tcl``) builds the trees in this order:
    the ``clk_smp`` pin. The divider flops become ``SDFHx4`` and the
    inverters ``INVx4``, and a ``BUFx16f`` root buffer follows each mux.
 2. The tree builder builds every tree, through the clock gates.
-3. The divider flops and the two matched delays are moved to the port's own
-   net, ahead of the ``clk_smp`` tree.
+3. The divider flops, the lockup latch after them and the two matched
+   delays are moved to the port's own net, ahead of the ``clk_smp`` tree.
 4. Delay buffers are added one at a time at the root of the ``clk_smp``
    tree until the mean ``clk_smp`` leaf arrives at most
    ``CLOCK_BALANCE_PS`` (``flow/config.mk``) ahead of the mean leaf of the
    region registers, which capture the dump crossing on ``clk_div2``.
-   ``reports/balance.rpt`` of the stage lists each step.
+   The means are the slow corner's arrivals. ``reports/balance.rpt`` of the
+   stage lists each step.
 
 The generated clocks stay on the divided clock buffers, after the divider
 flops. ``m_axis_aclk`` is taken from the ``clk_div4`` tree by

@@ -131,6 +131,20 @@ GDS (signoff 1.6d; log in ``build/signoff/bootes_acs``):
   SIGNOFF FAIL bootes_acs (not signed off): 21 passed; failed: rtl, structure, crossings, ir,
   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+With the configuration fixed and every remaining miss listed in
+``signoff/pending``, a second ``signoff run signoff/bootes_acs.toml -j 8``
+on the same database and GDS gave:
+
+::
+
+  PASS  lock, size, design, structure, grid, crossings, equiv, parasitics,
+        corners, coverage, lvs, bench, macros, constrained, exceptions, sdc,
+        power, routing, gatesim, drc, mutants, goals, record (18 of 18 figures
+        within 2% of runs/signoff.csv)
+  OPEN  electrical, slack, clocks, ir, rtl
+  SIGNOFF OPEN bootes_acs (not signed off): 24 passed; open: rtl, ir, slack,
+  clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Diagnosis of each miss, and what follows from it:
 
 * ``structure`` and ``crossings`` were configuration: the register file

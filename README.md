@@ -21,12 +21,12 @@ floorplan, verification plan and design review are in `doc/`
 The design is **not signed off**. RTL, bench, constraints and every flow
 stage exist, and the RTL is frozen at commit 4498abd. The second full pass
 (run r09) routed the design with no violation and made a GDS, and the
-first full sign-off run judged it: lock, placement, design, size, grid,
-equivalence, parasitics, corners, coverage, LVS, power, bench, constraints,
-SDC, routing, gate-level simulation, DRC and mutants pass; slack, clocks,
-electrical and IR drop miss, each item listed in `signoff/pending` with its
-figure and cause. Structure and crossings missed on configuration only and
-pass since. That pass ran in the working tree, not from a clean checkout.
+full sign-off run on it ends **SIGNOFF OPEN**: 24 checks pass (among them
+bench, gate-level simulation, equivalence, coverage, mutants, structure,
+crossings, constraints, power, routing, DRC and LVS), and slack, clocks,
+electrical, IR drop and the RTL comparison miss, each item listed in
+`signoff/pending` with its figure and cause. That pass ran in the working
+tree, not from a clean checkout.
 
 The figures below come from run r09 (the flow of the commit that adds
 `runs/r09_routed_signoff.rst`, on the RTL of 4498abd), unless a row names
@@ -122,8 +122,9 @@ Closed:
   violation.
 - Clock trees to the plan's structure (`doc/microarchitecture.rst`, section
   Clock trees), with the divider's cluster sized before it is legalized.
-- First full sign-off run on the routed design (r09), and every miss in
-  `signoff/pending` with its figure and cause.
+- Full sign-off run on the routed design (r09): SIGNOFF OPEN, with every
+  miss in `signoff/pending` with its figure and cause, and the run's
+  figures in `runs/signoff.csv`.
 
 Open:
 
@@ -133,8 +134,10 @@ Open:
   head of chain 0); scan ports with no buffer; hold misses of 4 to 28 ps on
   the scan input paths at SS and TT and on internal paths at FF; three
   slew misses of 1 to 8 ps; the divider flops with no tree between them and
-  the port; IR drop of 4.31% at bank 3. The fixes are in `runs/r09`; each
-  needs a new pass from placement or the floorplan.
+  the port; IR drop of 4.31% at bank 3; the RTL comparison, which finds
+  no partner for the two state machines' registers because synthesis
+  re-encodes them one-hot. The fixes are in `runs/r09_routed_signoff.rst`;
+  each needs a new pass from synthesis, the floorplan or placement.
 - Clock targets at SS (own check, `signoff/pending` rows `clocks_*`):
   insertion 390, 515 and 459 ps against 350 and 420, skew within clk_div2
   135 ps, divided leaves up to 109 ps after clk_smp. The divided roots start
