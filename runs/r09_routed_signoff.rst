@@ -1,5 +1,5 @@
 Second full pass: banks on the tracks, detailed routing, first sign-off
-=====================================================================
+=======================================================================
 
 The flow was run from synthesis to GDS on the frozen RTL (commit 4498abd)
 with the flow files of the commit that adds this record (the floorplan of
@@ -43,7 +43,7 @@ Figures by stage
    * - tree and setup repair
      - 76,657
      - 49.8%
-     - clk_div2 +23.7, clk_div4 +10.6; clk_smp -146.1 on the flow-only path into ``u_clkgen.div4_q_reg/SI``
+     - clk_div2 +23.7, clk_div4 +10.6; clk_smp -146.1 on the path into ``u_clkgen.div4_q_reg/SI`` (see the sign-off run below)
      - 2,445 endpoints failing, worst -154.3 ps; 4,734 hold buffers, then +5.0 ps
    * - global routing and repair
      - 81,404
