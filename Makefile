@@ -120,10 +120,11 @@ $(BUILD)/cts/setup.odb: $(BUILD)/cts/repair.sha256
 
 $(BUILD)/cts/hold.sha256: $(BUILD)/cts/setup.odb FORCE
 	$(call digest,$(BUILD)/cts/setup.odb flow/platform.tcl flow/util.tcl flow/hold.tcl \
-	  $(SDC) $(wildcard constraints/*.sdc),SDC=$(SDC),$(OPENROAD) -version)
+	  $(SDC) $(wildcard constraints/*.sdc),SDC=$(SDC) HOLD_MARGIN=$(CTS_HOLD_MARGIN),$(OPENROAD) -version)
 
 $(CTS): $(BUILD)/cts/hold.sha256
 	$(call run,cts,hold,HOLD_DB=$(BUILD)/cts/setup.odb HOLD_PARASITICS=placement HOLD_OUT=$@ \
+	  HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
 	  $(OPENROAD) -exit -no_init flow/hold.tcl)
 
 $(BUILD)/grt/inputs.sha256: $(CTS) FORCE
@@ -137,10 +138,18 @@ $(BUILD)/grt/setup.odb: $(BUILD)/grt/inputs.sha256
 $(BUILD)/grt/hold.sha256: $(BUILD)/grt/setup.odb FORCE
 	$(call digest,$(BUILD)/grt/setup.odb flow/platform.tcl flow/util.tcl flow/hold.tcl \
 	  $(SDC) $(wildcard constraints/*.sdc),SDC=$(SDC) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	  HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER),$(OPENROAD) -version)
 
-$(GRT): $(BUILD)/grt/hold.sha256
+$(BUILD)/grt/hold_func.odb: $(BUILD)/grt/hold.sha256
 	$(call run,grt,hold,HOLD_DB=$(BUILD)/grt/setup.odb HOLD_PARASITICS=global_routing HOLD_OUT=$@ \
+	  HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
+	  $(OPENROAD) -exit -no_init flow/hold.tcl)
+
+# a second hold repair with the shift constraints, at the fast corner
+$(GRT): $(BUILD)/grt/hold_func.odb
+	$(call run,grt,hold_shift,HOLD_DB=$(BUILD)/grt/hold_func.odb HOLD_PARASITICS=global_routing HOLD_OUT=$@ \
+	  HOLD_MARGIN=$(GRT_HOLD_MARGIN) HOLD_TAG=shift SDC=constraints/flow_shift.sdc \
 	  $(OPENROAD) -exit -no_init flow/hold.tcl)
 
 $(BUILD)/route/inputs.sha256: $(GRT) FORCE

@@ -91,6 +91,9 @@ the fix now in the specification and the test or run that covers it.
      - moderate
      - A matched delay on each bypass mux's test input. The divider flops
        head a chain behind a lockup latch. Skew is measured in both modes.
+       Amended after run r09: one ``clk_smp`` flop now leads the divider
+       flops in chain 0, because as the first flops they were port
+       registers clocked 316 ps ahead of the others.
      - skew script on the clock tree database in shift (clock tree stage)
    * - DR-11
      - Banks rotated to face their pins down made the top band 151 to 156

@@ -104,7 +104,8 @@ The clock tree stage (``flow/cts.tcl``) builds the trees in this order:
    inverters ``INVx4``, and a ``BUFx16f`` root buffer follows each mux.
 2. The tree builder builds every tree, through the clock gates.
 3. The divider flops, the lockup latch after them and the two matched
-   delays are moved to the port's own net, ahead of the ``clk_smp`` tree.
+   delays are moved ahead of the ``clk_smp`` tree, onto one ``BUFx4``
+   clock buffer of their own (``clk_smp_early_buffer``) on the port's net.
 4. Delay buffers are added one at a time at the root of the ``clk_smp``
    tree until the mean ``clk_smp`` leaf arrives at most
    ``CLOCK_BALANCE_PS`` (``flow/config.mk``) ahead of the mean leaf of the

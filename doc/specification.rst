@@ -355,8 +355,12 @@ Test
 
 Every flop is scanned. There are eight chains of at most about 1,200 flops.
 No chain mixes pclk flops with sample-side flops, and no chain ends on a
-synchronizer's first stage. The divider flops head a chain and are followed
-by a lockup latch, because they are clocked ahead of the tree. ASAP7's scan
+synchronizer's first stage. The divider flops are clocked ahead of the
+tree, so a lockup latch follows them, and one ``clk_smp`` flop leads them at
+the head of chain 0: as a chain's first flops they would be port registers
+clocked ahead of every other port register, and the scan input's budget
+would not hold for them. Every scan input passes a buffer at its port.
+ASAP7's scan
 flop has only an inverted output, so chains invert. In shift mode
 ``test_mode`` and ``scan_en`` are 1, the ``clk_smp`` port carries
 ``scan_clk`` at 100 MHz, and every sample-side domain runs on it through the

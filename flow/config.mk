@@ -24,6 +24,11 @@ export PLACE_ROUTABILITY = 0
 # clock tree: the region registers' clk_div2 leaves at most this much after the clk_smp leaves
 export CLOCK_BALANCE_PS = 50
 
+# hold margins of the repair after the tree and after global routing, in ps;
+# the global-route one covers what extraction of the routed wires takes
+export CTS_HOLD_MARGIN = 5
+export GRT_HOLD_MARGIN = 12
+
 # routing
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_THREADS = 12

@@ -112,10 +112,24 @@ foreach {name pin} $early_pins {
     $iterm connect $port_net
   }
 }
+# One clock buffer of their own drives the early pins, so that no register
+# hangs on the port's net with no tree between (the sign-off clock check
+# missed the divider flops and their lockup latch on the port net, run r09).
+set early_loads [lmap {name pin} $early_pins { get_pins $name/$pin }]
+insert_buffer -net [$port_net getName] -load_pins $early_loads -buffer_cell BUFx4_ASAP7_75t_$vt_primary \
+  -location [list [$block dbuToMicrons $cluster_x] [$block dbuToMicrons $cluster_y]] \
+  -buffer_name clk_smp_early_buffer -net_name clk_smp_early
+# the buffer and its net, found from a divider flop's clock pin
+set early_net [[[$block findInst u_clkgen.div2_q_reg] findITerm CLK] getNet]
+set early_buffer [[$early_net getFirstOutput] getInst]
+if {![string match BUF* [[$early_buffer getMaster] getName]] || [[$early_buffer findITerm A] getNet] ne $port_net} {
+  error "clock tree: the early pins' buffer was not inserted on the clk_smp port net"
+}
+set early_buffer_pin [$early_buffer getName]/A
 set_dont_touch $wrapper_cells
 set out [open $reports/early_pins.rpt w]
-foreach iterm [$port_net getITerms] {
-  puts $out "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]"
+foreach iterm [concat [$port_net getITerms] [$early_net getITerms]] {
+  puts $out "[[$iterm getNet] getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName]"
 }
 close $out
 
@@ -142,7 +156,7 @@ proc mean_arrival {clock pattern} {
   }
   return [expr {$sum / $count * 1e12}]
 }
-set early_names [lmap {name pin} $early_pins { string cat $name/$pin }]
+set early_names [list $early_buffer_pin]
 set out [open $reports/balance.rpt w]
 for {set step 0} {$step <= 24} {incr step} {
   set smp [mean_arrival clk_smp *]

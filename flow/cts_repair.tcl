@@ -10,7 +10,8 @@ read_sdc_checked $::env(SDC)
 estimate_parasitics -placement
 
 # The clock generator's cluster is FIRM so that repair leaves it beside the
-# pin. It was resized after its first legalization, so it is legalized again.
+# pin. The whole design is legalized once more before repair, with the
+# cluster free for that step only.
 set firm {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {

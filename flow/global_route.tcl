@@ -32,8 +32,10 @@ estimate_parasitics -global_routing
 file mkdir $reports/before_repair
 report_placed_timing $reports/before_repair
 
-# repair against global-route parasitics, rerouting what moved
-repair_design
+# Repair against global-route parasitics, rerouting what moved. Detailed
+# routing lengthens wires, and three pins came 1 to 8 ps over the 320 ps
+# slew limit in run r09, so slew and capacitance keep a 15% margin here.
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

@@ -9,7 +9,7 @@ source $flow_dir/util.tcl
 set_thread_count 4
 set design $::env(DESIGN)
 set stage $::env(STAGE_DIR)
-set reports $stage/reports/hold
+set reports $stage/reports/hold[expr {[info exists ::env(HOLD_TAG)] ? "_$::env(HOLD_TAG)" : ""}]
 file mkdir $reports
 suppress_message STA 1212
 
@@ -60,7 +60,10 @@ if {$routed} {
 estimate_parasitics -$::env(HOLD_PARASITICS)
 report_checks -path_delay min -group_path_count 20 -format end > $reports/before.rpt
 
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+# The margin is the stage's own: global routing takes a larger one, because
+# the 5 ps it took in run r09 did not survive extraction (misses of up to
+# 4.4 ps at FF in the sign-off run).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
 if {$routed} {
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt

@@ -81,8 +81,10 @@ while 1 {
 }
 hierarchy -top $top
 
-# generic synthesis, hierarchy kept
-synth -top $top -noabc -booth \
+# Generic synthesis, hierarchy kept. State machines keep the RTL's encoding
+# (-nofsm): re-encoded one-hot, their registers had no partner in the RTL,
+# and the sign-off comparison of registers with the RTL missed (run r09).
+synth -top $top -noabc -booth -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 yosys rename -wire -suffix _reg t:\$_*DFF*

@@ -471,14 +471,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     if {$member in $dividers} {
       set domain divider
-      if {$index > 1 || [lindex $latched 0] != 2} {
-        miss "scan: divider flop $name does not head chain $chain ahead of a lockup latch"
+      if {$index ni {1 2} || [lindex $latched 0] != 3 || [clock_of [lindex $members 0]] ne "clk_smp"} {
+        miss "scan: divider flop $name does not follow the first flop, a clk_smp flop, of chain $chain ahead of a lockup latch"
       }
     }
     if {$domain ni $domains} {
       lappend domains $domain
     }
-    if {$previous ne "" && $domain ne $previous && $index ni $latched} {
+    if {$previous ne "" && $domain ne $previous && $index ni $latched && !($previous eq "clk_smp" && $domain eq "divider")} {
       miss "scan: chain $chain goes from $previous to $domain at $name without a lockup latch"
     }
     set previous $domain

@@ -53,6 +53,11 @@ set faults {
 
   broken_chain {
     set port_net [[$block findBTerm {scan_in[3]}] getNet]
+    # through the port buffer
+    set port_load [lindex [$port_net getITerms] 0]
+    if {[[$port_load getMTerm] getName] ne "SI"} {
+      set port_net [[[$port_load getInst] findITerm Y] getNet]
+    }
     foreach iterm [$port_net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         set first [$iterm getInst]
@@ -65,6 +70,28 @@ set faults {
       }
     }
   } {} {scan: chain 3 is broken}
+
+  divider_latch_bypassed {
+    # the lockup latch after the divider flops, found from its D net
+    set latch ""
+    foreach inst [$block getInsts] {
+      if {[string match DLL* [[$inst getMaster] getName]]} {
+        set driver [[[$inst findITerm D] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match *div*_q_reg [[$driver getInst] getName]]} {
+          set latch $inst
+        }
+      }
+    }
+    set in [[$latch findITerm D] getNet]
+    set out [[$latch findITerm Q] getNet]
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] ne $latch} {
+        $iterm disconnect
+        $iterm connect $in
+      }
+    }
+    odb::dbInst_destroy $latch
+  } {} {scan: divider flop .* does not follow the first flop}
 
   wrong_layer {} {MAX_ROUTING_LAYER M8} {layers: the flow routes signals on M2 to M8}
 

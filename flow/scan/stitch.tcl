@@ -116,11 +116,24 @@ proc by_location {records} {
   return $ordered
 }
 
-# the divider flops lead chain 0, then the sample domains follow one another
-set sample [by_location $dividers]
-lset sample 0 1 divider
-lset sample 1 1 divider
-foreach domain {clk_smp clk_div2 clk_div4} {
+# Chain 0 starts with one clk_smp flop, then the divider flops and the
+# lockup latch after them, then the sample domains follow one another. The
+# divider flops are clocked ahead of the tree, so as the first flops of a
+# chain they were port registers whose clock came before every other port
+# register's, and the scan input's budget, taken at the port registers' mean
+# clock arrival, missed setup into them (run r09). Behind a tree-clocked flop
+# they capture on their early edge what that flop launched on its late edge
+# of the edge before, so that step needs no lockup latch.
+set smp_flops [by_location [dict get $flops clk_smp]]
+if {![llength $smp_flops]} {
+  utl::error FLW 822 "scan stitch: no clk_smp flop to lead chain 0"
+}
+set sample [list [lindex $smp_flops 0]]
+foreach record [by_location $dividers] {
+  lappend sample [list [lindex $record 0] divider]
+}
+set sample [concat $sample [lrange $smp_flops 1 end]]
+foreach domain {clk_div2 clk_div4} {
   set sample [concat $sample [by_location [dict get $flops $domain]]]
 }
 set pclk_flops [by_location [dict get $flops pclk]]
@@ -221,7 +234,7 @@ dict for {chain members} [lsort -integer -stride 2 -index 0 $chains] {
   set position 0
   foreach member $members {
     lassign $member inst domain
-    if {$previous ne "" && $domain ne [lindex $previous 1]} {
+    if {$previous ne "" && $domain ne [lindex $previous 1] && !([lindex $previous 1] eq "clk_smp" && $domain eq "divider")} {
       set source [lindex $previous 0]
       incr lockups
       set latch [odb::dbInst_create $block $latch_master scan_chain${chain}_lockup$lockups]
@@ -256,6 +269,38 @@ dict for {chain members} [lsort -integer -stride 2 -index 0 $chains] {
   puts "scan stitch: $line"
 }
 close $report
+
+# Every scan input passes a buffer of its own at the port: the chains are
+# stitched after the port buffers went in, so the scan inputs had none, and
+# the sign-off check of port buffers missed them (run r09).
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt_primary]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm scan_in\[$chain\]]
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      continue
+    }
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_in${chain}_port_buffer]
+  set buffered [odb::dbNet_create $block scan_in${chain}_port_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  # at the pin, inside the core; placement legalizes it
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan stitch: scan_in\[$chain\] buffered by scan_in${chain}_port_buffer"
+}
 
 set scan_in_low [$block findNet scan_si_low]
 if {$scan_in_low ne "NULL"} {
