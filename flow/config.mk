@@ -24,10 +24,12 @@ export PLACE_ROUTABILITY = 0
 # clock tree: the region registers' clk_div2 leaves at most this much after the clk_smp leaves
 export CLOCK_BALANCE_PS = 50
 
-# hold margins of the repair after the tree and after global routing, in ps;
-# the global-route one covers what extraction of the routed wires takes
+# hold margins of the repair after the tree and after global routing, in ps.
+# 12 ps after global routing, to cover what extraction took in run r09
+# (misses of up to 4.4 ps beyond a 5 ps margin), put in 2,005 hold buffers
+# and left global routing congested (GRT-0116, run r11), so it stays at 5.
 export CTS_HOLD_MARGIN = 5
-export GRT_HOLD_MARGIN = 12
+export GRT_HOLD_MARGIN = 5
 
 # routing
 export ROUTE_ADJUSTMENT = 0.25

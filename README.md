@@ -78,8 +78,9 @@ needs installed. `make ci` runs
    (`make fourstate-faults check-targets-faults`).
 
 `make signoff` builds the layout to GDS (`make gds`: synthesis, floorplan,
-placement, clock trees, repair, hold repair at the fast corner, global and
-detailed routing, fill, GDS), runs `signoff run signoff/bootes_acs.toml`
+placement with scan stitching, clock trees, repair, hold repair at the fast
+corner, global routing with repair and hold repair in func and then in
+shift, detailed routing, fill, GDS), runs `signoff run signoff/bootes_acs.toml`
 with both modes (`func`, `shift`) at the slow, typical and fast corners, and then
 `scripts/own_checks.sh`, which runs every own check (the above, the clock
 insertion and skew check in both modes at both corners, and the scan shift
