@@ -92,3 +92,11 @@ Runs
      - 0
      - 0 after routing; sign-off DRC and LVS clean
      - 12,500 placed, at global routing (51.2%)
+   * - :doc:`r10_clean_checkout`, commit e3f67de, clean checkout
+     - ``make signoff`` whole: layout to GDS, sign-off run, own checks
+     - -116.0, as r09
+     - -116.0
+     - as r09
+     - 0
+     - 0 after routing; sign-off DRC and LVS clean
+     - as r09

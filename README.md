@@ -25,12 +25,16 @@ full sign-off run on it ends **SIGNOFF OPEN**: 24 checks pass (among them
 bench, gate-level simulation, equivalence, coverage, mutants, structure,
 crossings, constraints, power, routing, DRC and LVS), and slack, clocks,
 electrical, IR drop and the RTL comparison miss, each item listed in
-`signoff/pending` with its figure and cause. That pass ran in the working
-tree, not from a clean checkout.
+`signoff/pending` with its figure and cause. Run r10 then ran `make
+signoff` whole from a clean checkout of commit e3f67de, in an empty folder:
+the layout, the sign-off run (SIGNOFF OPEN, the same 24 checks passing and
+the same figures) and every own check (all pass or are listed), in 4 hours
+36 minutes (`runs/r10_clean_checkout.rst`).
 
 The figures below come from run r09 (the flow of the commit that adds
-`runs/r09_routed_signoff.rst`, on the RTL of 4498abd), unless a row names
-another run. The bench, coverage and mutant figures are from the
+`runs/r09_routed_signoff.rst`, on the RTL of 4498abd), which run r10
+rebuilt unchanged from a clean checkout of commit e3f67de, unless a row
+names another run. The bench, coverage and mutant figures are from the
 frozen RTL (run r08) and were met again in the r09 sign-off run.
 
 | target (specification) | limit | measured | run |
@@ -158,7 +162,5 @@ Open:
 - The clk_div4 registers, `m_axis_aresetn` among them, take the power-up
   reset only in the sixteen cycles before `E0`, because the divider stops
   before its first clk_div4 edge (`doc/integration.rst`).
-- No pass has yet run from a clean checkout through `make signoff`; r09 ran
-  in the working tree. The flow's comment in `flow/cts_repair.tcl` on a
-  resize after legalization is out of date since the tree stage sizes the
-  cluster first; the second legalization it describes still runs.
+- The whole pass takes 4 hours 36 minutes here (r10), detailed routing 90
+  minutes and the sign-off run's RTL comparison 65 minutes of it.
