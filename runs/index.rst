@@ -100,3 +100,11 @@ Runs
      - 0
      - 0 after routing; sign-off DRC and LVS clean
      - as r09
+   * - :doc:`r11_third_pass`, flow of aae48f7, RTL of 4498abd, working tree
+     - detailed routing, fill, GDS; sign-off checks in two partial runs; own checks
+     - -43.1 (func SS, scan_in[6] into a clk_div4 flop's scan input, behind nine hold buffers)
+     - -60.9
+     - -4.7 (func FF, 2 endpoints); met in every other mode and corner
+     - 0
+     - 0 after routing; sign-off DRC and LVS clean
+     - 12,519 placed, at global routing (51.5%)
