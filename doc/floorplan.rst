@@ -89,8 +89,10 @@ Power grid
 ----------
 
 Cell rails run on M1 and M2, straps on M5 (5.4 um pitch) and M6, and M7
-straps join them to an M8 and M9 mesh (21.6 um pitch, 1.6 um wide) that
-carries the block's supply pins. The M6 to M7 and M8 to M9 via arrays are
+straps join them to an M8 and M9 mesh that carries the block's supply
+pins: M9 at a 21.6 um pitch and M8 at 10.8 um, both 1.6 um wide. M8 went
+to half the M9 pitch after run r09, whose banks along the top edge saw
+4.31% of VDD drop against the 3% limit (1.92% in run r11). The M6 to M7 and M8 to M9 via arrays are
 spread (cut pitch 0.078 and 0.114 um), because the default arrays break the
 kit's spacing and wire rules. Over each macro, M5 straps at 2.16 um cross
 its M4 supply stripes. Signals route on M2 to M7.
