@@ -100,9 +100,9 @@ insertion and skew check in both modes at both corners, and the scan shift
 simulation on the routed netlist) and accepts a miss only while
 `signoff/pending` lists it. The design is flat, so the sign-off timing is
 the flat timing. Every stage reruns only when the content of its inputs
-changes. On this machine the layout takes about three hours (detailed
-routing 86 minutes at 12 threads, 28 GB) and the sign-off run about 40
-minutes (r09). Other targets: `make synth`, `make place`, `make cts`,
+changes. On this machine, from a clean checkout, the layout takes 2 hours
+28 minutes (detailed routing 90 minutes at 12 threads, 27.7 GB), the
+sign-off run 65 minutes and the own checks about 45 (r10). Other targets: `make synth`, `make place`, `make cts`,
 `make grt`, `make route`, `make layout-image` (a picture of the routed GDS),
 `make eco` (the hold ECO on the routed database, outside the chain and not
 converging, r09), `make cases`, `make clean`.
