@@ -86,3 +86,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8
+
+# outline fixed at RTL freeze: 185.76 x 162.00 um bounding box at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30100
