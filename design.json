@@ -5,7 +5,6 @@
     "rtl/acs_reset_sync.sv",
     "rtl/acs_clock_gate.sv",
     "rtl/acs_clock_buf.sv",
-    "rtl/acs_clock_mux.sv",
     "rtl/acs_clkgen.sv",
     "rtl/acs_capture.sv",
     "rtl/acs_dump_ctrl.sv",

@@ -21,10 +21,9 @@ source $constraints/apb_ports.sdc
 # the scan ports idle, and half a clk_smp period each way keeps them timed
 set scan_budget 400
 source $constraints/test_ports.sdc
-# Implementation only: the flow repairs hold in func at the fast corner,
-# where the port registers' clocks spread least, and the scan inputs missed
-# hold by up to 12 ps in func and 28 ps in shift at the slow corner (run
-# r09). Their hold budget here starts 50 ps before the port registers' mean
-# clock; the sign-off constraints keep 0.
-set_input_delay {*}$tester -min -50 $sample_scan_in
 source $constraints/func_crossings.sdc
+
+# Implementation only: repair keeps every data net to 32 loads. A placement
+# buffer drove 106 AND2 inputs in u_capture, and its routed wire broke the
+# 320 ps slew limit at every corner (run r11).
+set_max_fanout 32 [current_design]

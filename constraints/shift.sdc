@@ -5,9 +5,6 @@ source $constraints/pclk.sdc
 source $constraints/scan_clock.sdc
 source $constraints/derates.sdc
 
-# shift: every flop takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 source $constraints/boundary.sdc
 source $constraints/sample_ports.sdc
 source $constraints/stream_ports.sdc

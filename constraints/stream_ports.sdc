@@ -8,6 +8,12 @@ set_output_delay {*}$receiver -min 0 $stream_outputs
 set_input_delay {*}$receiver -max 1300 [get_ports m_axis_tready]
 set_input_delay {*}$receiver -min 0 [get_ports m_axis_tready]
 
-# the clock port itself carries no data, and its zero delay only keeps it
-# among the constrained outputs for check_setup
-set_output_delay -clock $stream_source 0 [get_ports m_axis_aclk]
+# In func the clock port carries no data, and its zero delay only keeps it
+# among the constrained outputs for check_setup. In shift it is the output
+# of a scan flop and takes the stream's budget.
+if {$stream_clock eq $stream_source} {
+  set_output_delay {*}$receiver -max 1300 [get_ports m_axis_aclk]
+  set_output_delay {*}$receiver -min 0 [get_ports m_axis_aclk]
+} else {
+  set_output_delay -clock $stream_source 0 [get_ports m_axis_aclk]
+}

@@ -3,8 +3,17 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the Bootes-ACS architecture, each working concrete cases
-through it. A second reading of the architecture followed. Every finding that held is listed below with
-the fix now in the specification and the test or run that covers it.
+through it. A second reading of the architecture followed, and a third
+after the divided clocks were changed from flop dividers to root clock
+gates (run r11 measured 394, 530 and 475 ps of insertion and 135 ps of
+clk_div2 skew with the flop dividers), which gave DR-14 to DR-18. The
+clock generator's departures from the revised plan (the run-on length, the
+counter loaded two cycles after the gates close, the release count, the
+forwarded clock's flop) had one reading of their own, which gave DR-19.
+Every finding that held is listed
+below with the fix now in the specification and the test or run that covers
+it. Rows DR-8, DR-10 and DR-12 describe the flop dividers and are kept with
+a note of what replaced them.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +85,8 @@ the fix now in the specification and the test or run that covers it.
        rising interval on ``clk_div4`` and ``m_axis_aclk``.
      - moderate
      - The divider runs to the end of the next clk_div4 cycle and stops
-       low. ``m_axis_aresetn`` falls on a clk_div4 edge.
+       low. ``m_axis_aresetn`` falls on a clk_div4 edge. With the root
+       clock gates, a gate only drops whole pulses (DR-15).
      - bench ``dr8`` (interval assertion), four-state run
    * - DR-9
      - Lowering ``INT_ROUNDS`` from 19,532 to 5,000 at round 10,000 ran the
@@ -93,7 +103,9 @@ the fix now in the specification and the test or run that covers it.
        head a chain behind a lockup latch. Skew is measured in both modes.
        Amended after run r09: one ``clk_smp`` flop now leads the divider
        flops in chain 0, because as the first flops they were port
-       registers clocked 316 ps ahead of the others.
+       registers clocked 316 ps ahead of the others. Replaced by the root
+       clock gates, which take ``test_mode`` on their test enable, so there
+       is no bypass, matched delay or divider lockup latch.
      - skew script on the clock tree database in shift (clock tree stage)
    * - DR-11
      - Banks rotated to face their pins down made the top band 151 to 156
@@ -111,7 +123,9 @@ the fix now in the specification and the test or run that covers it.
      - serious
      - Divided leaves arrive 0 to 60 ps after ``clk_smp`` at crossing flops,
        and the crossing is at the 448 region register flops instead of the
-       lags.
+       lags. The crossing stays at the region registers (336 flops at
+       ``LAGS`` = 96), and with the root gates every leaf is to arrive
+       within 40 ps of the ``clk_smp`` mean.
      - insertion and skew script on the clock tree database, hold at FF on
        the crossing (clock tree stage)
    * - DR-13
@@ -131,3 +145,70 @@ the fix now in the specification and the test or run that covers it.
        overrun and the next half are settled at the last round's decision
        point, before group 0's first dump of the next integration.
      - bench ``workload`` (``samples_per_cycle``)
+   * - DR-14
+     - A phase counter clocked at the root buffer, about 30 ps into the
+       tree, would exchange data with ``clk_smp`` leaves near 300 ps at SS:
+       about 270 ps of skew in one domain, and about 120 ps of delay cells
+       on each such path at FF.
+     - serious
+     - The counter and the ``m_axis_aclk`` flop are ordinary ``clk_smp``
+       leaves, the counter beside the gates. Its enables launch at the
+       leaf edge and the gates' latches are closed while ``clk_smp`` is
+       high, so the gate enables have most of a cycle at SS.
+     - insertion and skew script in func and shift at SS and FF, setup and
+       hold at the gate enables (clock tree stage, run r12)
+   * - DR-15
+     - With the run-on and restart taken from the counter's own phase, a
+       four-state run stayed X (the counter is X at power-up), and loading
+       the counter at release shortened intervals after a two-cycle reset
+       (``clk_div2`` edges 0.8 ns apart).
+     - serious
+     - A shift register of the synchronized reset times the run-on and
+       closes the gates for at least four cycles. The counter is then
+       loaded with its stopped phase and restarts from it, so it is known
+       after reset and a gate only drops whole pulses.
+     - four-state run (``rise_at_e0``, ``intervals_clk_div2``,
+       ``intervals_clk_div4``, ``intervals_m_axis_aclk``, ``short_resets``),
+       bench ``dr8`` (four two-cycle sample resets, one from each frame
+       phase) and the ``m_axis_aclk`` interval assertion in every bench run
+   * - DR-16
+     - The rule that every clock gate is enabled in reset, applied to the
+       root gates, made ``clk_div2`` and ``clk_div4`` rise on every
+       ``clk_smp`` edge during reset, and a four-state check would pass
+       without showing anything.
+     - moderate
+     - The root gates are the named exception and follow the reset sequence
+       alone.
+     - four-state run ``long_reset_quiet`` and ``reset_taken``, bench
+       ``dr8`` (``m_axis_aclk`` stopped low in a long reset)
+   * - DR-17
+     - ``m_axis_aclk``, a flop output, changes in the same time step as the
+       clk_div4 stream registers, so a simulated receiver on its rising edge
+       saw the beat launched at that edge and miscounted under backpressure.
+     - moderate
+     - The receiver takes the stream values from before the forwarded
+       rising edge, as the formatter does at the pins, and the
+       specification states the order.
+     - bench backpressure runs (``dr2``, ``apb``, ``overrun``) and the
+       bench's check that the stream changes only with a rising edge of
+       ``m_axis_aclk``
+   * - DR-18
+     - The floorplan text still described 128 lags. At ``LAGS`` = 96 the
+       upper leg above the notch holds no groups, and the crossing has 336
+       capture flops, not 448.
+     - moderate
+     - The region table gives that part of the upper leg to the correction,
+       and figures that depend on ``LAGS`` are stated at 96.
+     - floorplan check and utilization on the fixed outline
+   * - DR-19
+     - The release count stayed at 15 in normal running and was cleared
+       only when the gates closed, six edges after the request. A
+       two-cycle sample reset in steady state cleared the internal reset
+       two edges later, before any clk_div4 edge, so ``m_axis_aresetn``
+       never fell and every later frame start was two cycles off
+       ``clk_div4``. Requests of up to five cycles failed in some phase.
+     - serious
+     - The release count is also cleared while the request or any stage of
+       the run-on is set.
+     - four-state run ``short_resets`` (one to eight-cycle requests in every
+       phase), bench two-cycle sample reset

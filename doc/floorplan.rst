@@ -4,11 +4,13 @@ Floorplan
 The outline is an L: a rectangle of 185.76 x 162.00 um whose lower-left
 corner, 40% of the width by 35% of the height (74.30 x 56.70 um), belongs to
 the sampler's clock and deserializer block. The die is drawn as that
-polygon. The L's area, 24,396 um2, comes from the synthesized netlist at
+polygon. The outline was fixed at RTL freeze. The trial netlist at
 ``LAGS`` = 96 (10,619 um2 of cells with scan flops and 1,178 um2 of macros)
-at the starting utilization of 48%, with the width 1.15 times the height.
-The floorplan stage derives it afresh from each netlist, so the outline
-follows the RTL. The figures are those of the floorplan of commit 4498abd.
+at the starting utilization of 48%, with the width 1.15 times the height,
+gave an L of 24,396 um2 of core, and the floorplan stage now takes the die
+as the fixed dimensions ``DIE_SIZE`` (``flow/config.mk``). The utilization
+of each netlist is measured on that outline (48.1% at the floorplan of the
+revised clocking, run r12) and held by the floorplan check to 47% to 65%.
 
 Data flow
 ---------
@@ -31,7 +33,8 @@ the spectrum leaves on the top edge above the correction.
      - groups 4 to 11, a guide box each, with the history chain laid in
        group order
    * - upper leg, above the notch
-     - ``acs_correct``, under the stream pins
+     - ``acs_correct``, under the stream pins, and the ``m_axis_aclk`` flop
+       and its buffer right under their pin
    * - band along the top edge
      - the eight banks and the table, with the merge logic under and
        between them

@@ -111,12 +111,14 @@ Ports
      - in
      - 1
      - static
-     - selects ``clk_smp`` for the divided clocks
+     - opens the two root clock gates, so every divided domain runs on the
+       ``clk_smp`` port's clock
    * - ``scan_en``
      - in
      - 1
      - scan_clk, pclk
-     - scan shift enable, and test enable of every clock gate
+     - scan shift enable, and test enable of every clock gate but the two
+       root gates
    * - ``scan_in``
      - in
      - 8

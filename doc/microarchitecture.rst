@@ -2,7 +2,7 @@ Microarchitecture
 =================
 
 The block is written as one module for each unit, with every SRAM, clock
-gate, clock buffer, clock mux and synchronizer behind a wrapper. It is
+gate, clock buffer and synchronizer behind a wrapper. It is
 synthesized flat, so replicated registers carry ``keep`` attributes.
 
 Units
@@ -19,7 +19,7 @@ Units
      - top level, ``parameter LAGS = 128``
    * - ``acs_clkgen``
      - clk_smp
-     - dividers, clock buffers, test bypass muxes, sample reset sequencing
+     - phase counter, root clock gates, forwarded clock, sample reset sequencing
    * - ``acs_capture``
      - clk_smp
      - input register, history, broadcast copies, valid and level counts
@@ -59,9 +59,9 @@ Units
    * - ``acs_sync``, ``acs_reset_sync``
      -
      - two-flop synchronizer, two-flop reset synchronizer
-   * - ``acs_clock_gate``, ``acs_clock_buf``, ``acs_clock_mux``
+   * - ``acs_clock_gate``, ``acs_clock_buf``
      -
-     - ``ICGx1_ASAP7_75t_R``, clock buffer, clock mux of two cells
+     - ``ICGx1_ASAP7_75t_R``, clock buffer
 
 The SRAM macros are simulated with the behavioural models in ``rtl/models``,
 because the kit's models are unusable (one ORs writes, the other is an empty
@@ -72,16 +72,21 @@ never needs.
 Clock structure
 ---------------
 
-``acs_clkgen`` holds the divider flops ``div2_q`` and ``div4_q``, the clock
-buffers ``u_div2_buf`` and ``u_div4_buf`` (where the generated clocks are
-defined), the bypass muxes ``u_div2_mux`` and ``u_div4_mux`` (test input
-behind the matched delay ``u_div2_dly`` and ``u_div4_dly``), and the
-forwarded clock buffer ``u_aclk_buf`` that drives ``m_axis_aclk``. Each
-wrapper holds one cell instance named ``u_cell`` (the mux two, ``u_and`` and
-``u_or`` style names inside ``acs_clock_mux``). Constraints name these pins.
+``acs_clkgen`` holds the root clock gates ``u_div2_gate`` and
+``u_div4_gate`` (where the generated clocks ``clk_div2`` and ``clk_div4`` are
+defined, on the cells' ``GCLK`` pins), the phase counter ``phase_q`` with
+its run flag ``run_q``, the run-on shift register ``runon_q`` of the
+synchronized reset, and the forwarded clock flop ``aclk_q`` behind the
+buffer ``u_aclk_buf`` that drives ``m_axis_aclk``. Each wrapper holds one
+cell instance named ``u_cell``. Constraints name these pins.
 
-The divider state after each ``clk_smp`` edge runs (div2, div4) = (1,1),
-(0,1), (1,0), (0,0). The edge that gives (1,1) is a frame start.
+The counter counts 0, 1, 2, 3 while ``run_q`` is set. The ``clk_div2`` gate
+is enabled in phases 1 and 3 and the ``clk_div4`` gate in phase 3, so the
+edge that ends phase 3 is a frame start. ``aclk_q`` is set by the
+``clk_div4`` enable and held through phase 0, so it rises with ``clk_div4``
+and is high for two cycles. When ``run_q`` is clear the counter runs on to
+phase 3 and parks there. ``runon_q[6:3]`` clears ``run_q``, and
+``runon_q[5]`` loads phase 3.
 
 Reset distribution
 ------------------
@@ -98,38 +103,43 @@ Clock trees
 
 The clock tree stage (``flow/cts.tcl``) builds the trees in this order:
 
-1. The divider flops, the inverters after them, the divided clock buffers,
-   the matched delays and the bypass muxes are moved into one cluster beside
-   the ``clk_smp`` pin. The divider flops become ``SDFHx4`` and the
-   inverters ``INVx4``, and a ``BUFx16f`` root buffer follows each mux.
+1. Every clock gate becomes ``ICGx4``, and the two root gates are placed
+   beside the ``clk_smp`` pin.
 2. The tree builder builds every tree, through the clock gates.
-3. The divider flops, the lockup latch after them and the two matched
-   delays are moved ahead of the ``clk_smp`` tree, onto one ``BUFx4``
-   clock buffer of their own (``clk_smp_early_buffer``) on the port's net.
-4. Delay buffers are added one at a time at the root of the ``clk_smp``
-   tree until the mean ``clk_smp`` leaf arrives at most
-   ``CLOCK_BALANCE_PS`` (``flow/config.mk``) ahead of the mean leaf of the
-   region registers, which capture the dump crossing on ``clk_div2``.
-   The means are the slow corner's arrivals. ``reports/balance.rpt`` of the
-   stage lists each step.
+3. The tree builder hangs the root gates among the ``clk_smp`` leaves, so
+   they move onto one ``BUFx8`` clock buffer of their own
+   (``clk_smp_gate_buffer``) on the port's net, beside the ``clk_smp`` root
+   buffer, and the divided root nets are buffered again. The divided trees
+   then start one gate delay after the ``clk_smp`` tree.
+4. Delay buffers are added one at a time at the root of whichever side is
+   early, the ``clk_smp`` tree or the root gates, until the mean leaf of
+   the region registers, which capture the dump crossing on ``clk_div2``,
+   arrives within ``CLOCK_BALANCE_PS`` (``flow/config.mk``) of the mean
+   ``clk_smp`` leaf. The means are the slow corner's arrivals.
+   ``reports/balance.rpt`` of the stage lists each step.
 
-The generated clocks stay on the divided clock buffers, after the divider
-flops. ``m_axis_aclk`` is taken from the ``clk_div4`` tree by
-``u_aclk_buf``.
+5. The tree builder puts chains of delay buffers ahead of the SRAM clock
+   pins. Each pin moves up its chain one buffer at a time, while it lands
+   more than 12 ps after the mean ``clk_div2`` leaf at SS
+   (``reports/macro_clocks.rpt``).
+
+The phase counter and the ``m_axis_aclk`` flop are ordinary ``clk_smp``
+leaves. The forwarded clock's flop, inverter and buffer are placed under
+the ``m_axis_aclk`` pin before the trees are built, and repair leaves their
+nets alone.
 
 Timing contracts between units
 ------------------------------
 
-The divided clocks come from flops, so in a zero-delay simulation (RTL and
-gate level) they rise one delta after ``clk_smp`` and their registers see
-the values that ``clk_smp`` registers take on that edge, while the hardware
-sees the values before it. To keep both alike, a ``clk_smp`` register that a
-divided-clock register reads never changes on an edge at which that
-register samples it. The dump registers change only on frame starts and are
-read two cycles later, the tags change on the edge where ``c`` becomes 63,
-``rst_sample`` is released on the edge before ``E0``, and the stored counts
-are read long after they change. Reads in the other direction (a divided
-register read by ``clk_smp``) agree in both.
+The divided clocks come from clock gates, so in a zero-delay simulation
+they rise in the same time step as ``clk_smp``, before any register takes
+its new value, and their registers see the values from before the edge, as
+the hardware does. The dump registers still change only on frame starts
+and are read two cycles later, the tags change on the edge where ``c``
+becomes 63, ``rst_sample`` is released on the edge before ``E0``, and the
+stored counts are read long after they change. ``m_axis_aclk`` is a flop
+output, so it changes in the same time step as the stream registers, and a
+receiver in simulation takes the stream values from before its rising edge.
 
 ``c`` is the round counter of ``acs_dump_ctrl``. "During ``c = x``" means
 the ``clk_smp`` cycle after the edge that made ``c`` equal to ``x``.

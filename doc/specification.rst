@@ -272,21 +272,28 @@ Clocks
      - port, from the sampler's clock block
    * - ``clk_div2``
      - 625 MHz
-     - divider flop, clock buffer, test bypass mux
+     - ``clk_smp`` through a root clock gate, open every second cycle
    * - ``clk_div4``
      - 312.5 MHz
-     - divider flop, clock buffer, test bypass mux
+     - ``clk_smp`` through a root clock gate, open every fourth cycle
    * - ``m_axis_aclk``
      - 312.5 MHz
-     - ``clk_div4`` through its own branch to the port
+     - a ``clk_smp`` flop beside the stream pins, through its own buffer
    * - ``pclk``
      - 100 MHz
      - port, asynchronous to the others
 
-Two ``clk_smp`` flops divide by 2 and by 4 with 50% duty cycle, and both
-rise with ``clk_smp`` at every frame start. In test mode (``test_mode`` = 1)
-both divided clocks are ``clk_smp`` through the bypass muxes, whose test
-inputs have a delay matched to the divider flop and buffer.
+A two-bit phase counter on ``clk_smp`` opens the ``clk_div2`` gate for
+every second ``clk_smp`` pulse and the ``clk_div4`` gate for every fourth, so
+every divided rising edge is a ``clk_smp`` rising edge, the divided clocks
+are high for half a ``clk_smp`` period, and all three rise together at
+every frame start. The counter's flops are ordinary ``clk_smp`` leaves
+beside the gates. ``m_axis_aclk`` is a ``clk_smp`` flop that rises with
+``clk_div4`` and stays high for two ``clk_smp`` cycles (50% duty cycle). It
+has no load inside the block. At the pins the stream data changes after the
+forwarded rising edge, so a receiver takes the values from before that
+edge. In test mode (``test_mode`` = 1) both root gates are open, so every
+divided domain runs on the ``clk_smp`` port's clock.
 
 Resets
 ------
@@ -299,22 +306,27 @@ that control logic qualifies have no reset.
 Sample reset sequence:
 
 1. When the synchronized sample reset asserts, the internal reset of the
-   sample side asserts at once. The divider runs to the end of the next
-   clk_div4 cycle, so that both divided domains take the reset on their own
-   edges, and then stops with both divided clocks low. A rising-edge
-   interval is never shortened.
-2. When the synchronized reset is released, the divider restarts. The
-   internal reset is held sixteen more ``clk_smp`` cycles and released so
-   that every register of the three domains takes its first edge out of
-   reset on one frame start, ``E0``, the first dump frame. The round counter
-   is 0 after ``E0``. After a reset too short for the divider to stop, the
-   sixteen cycles count from the release. At power-up the divider is
-   loaded with its stopped state after eight cycles of reset, which is the
-   state it has reached by then in any case.
+   sample side asserts at once. The root gates keep running for the next
+   four ``clk_smp`` edges, which hold one ``clk_div4`` and two ``clk_div2``
+   rising edges, so that both divided domains take the reset on their own
+   edges. They then close for at least four cycles, however short the
+   reset was, and the phase counter is loaded with its stopped phase two
+   cycles after they close. The run-on is timed by a shift register of the
+   synchronized reset alone, so the counter is known after reset even from
+   an unknown power-up state. A gate only ever drops whole pulses, so a
+   rising-edge interval of ``clk_div2``, ``clk_div4`` or ``m_axis_aclk`` is
+   never shortened.
+2. When the synchronized reset has been released and the gates have been
+   closed for four cycles, the counter restarts from its stopped phase, and
+   the next edge is a frame start. The internal reset is held sixteen more
+   ``clk_smp`` cycles and released so that every register of the three
+   domains takes its first edge out of reset on one frame start, ``E0``,
+   the first dump frame. The round counter is 0 after ``E0``.
 3. ``m_axis_aresetn`` is a clk_div4 register. It falls on a clk_div4 edge
    after the internal reset asserts and rises at ``E0``.
 
-Every clock gate is enabled while its domain is in reset.
+Every clock gate except the two root gates is enabled while its domain is
+in reset. The root gates follow the reset sequence above.
 
 What each reset alone does is given in :doc:`interface`.
 
@@ -355,15 +367,14 @@ Test
 
 Every flop is scanned. There are eight chains of at most about 1,200 flops.
 No chain mixes pclk flops with sample-side flops, and no chain ends on a
-synchronizer's first stage. The divider flops are clocked ahead of the
-tree, so a lockup latch follows them, and one ``clk_smp`` flop leads them at
-the head of chain 0: as a chain's first flops they would be port registers
-clocked ahead of every other port register, and the scan input's budget
-would not hold for them. Every scan input passes a buffer at its port.
-ASAP7's scan
-flop has only an inverted output, so chains invert. In shift mode
-``test_mode`` and ``scan_en`` are 1, the ``clk_smp`` port carries
+synchronizer's first stage. A lockup latch stands wherever a chain passes
+from one clock domain to the next. The phase counter and the
+``m_axis_aclk`` flop are ordinary leaves of the ``clk_smp`` tree and need
+no latch of their own. Every scan input passes a buffer at its port.
+ASAP7's scan flop has only an inverted output, so chains invert. In shift
+mode ``test_mode`` and ``scan_en`` are 1, the ``clk_smp`` port carries
 ``scan_clk`` at 100 MHz, and every sample-side domain runs on it through the
-bypass muxes. The pclk chain shifts on ``pclk``. Clock gates take their test
+root clock gates, whose test enable is ``test_mode``. The pclk chain shifts
+on ``pclk``. The other clock gates take their test
 enable from ``scan_en``. The scan ports stand in the RTL, with
 ``scan_out`` tied low until scan insertion.

@@ -5,9 +5,11 @@ export DESIGN = bootes_acs
 export LAGS =
 export SLVT_MAP_PENALTY = 1.2
 
-# floorplan
+# floorplan: the outline fixed at RTL freeze, the bounding box that the
+# trial netlist gave at the starting utilization; the checks hold the
+# measured utilization to the starting figure
+export DIE_SIZE = 185.76 162.00
 export CORE_UTILIZATION = 48
-export CORE_ASPECT = 1.15
 export NOTCH_SHARE = 0.40 0.35
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.16 2.16
@@ -21,8 +23,10 @@ export SDC = constraints/flow.sdc
 export PLACE_DENSITY = 0.62
 export PLACE_ROUTABILITY = 0
 
-# clock tree: the region registers' clk_div2 leaves at most this much after the clk_smp leaves
-export CLOCK_BALANCE_PS = 50
+# clock tree: the region registers' clk_div2 leaves within this much of the
+# clk_smp mean, the clock plan's figure. At 20 ps a third delay buffer took
+# the clk_smp leaves to 376 ps at SS (run r12).
+export CLOCK_BALANCE_PS = 40
 
 # hold margins of the repair after the tree and after global routing, in ps.
 # 12 ps after global routing, to cover what extraction took in run r09
@@ -34,5 +38,14 @@ export GRT_HOLD_MARGIN = 5
 # routing
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_THREADS = 12
-# hold margin of the ECO on the routed database, in ps
+# ECO on the routed database: hold margin in ps, slew and capacitance margin
+# in percent, and its own routing threads
 export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 10
+export ECO_ROUTE_THREADS = 8
+
+# continuous integration: make's job slots, and the cores of the sign-off
+# runs on the bench and on the placed database (six timing views)
+export CI_JOBS = 8
+export CI_BENCH_CORES = 6
+export CI_EARLY_CORES = 6

@@ -32,17 +32,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# L outline: the notch is the sampler's corner, and cells and macros fill
-# the rest at the starting utilization
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# L outline, fixed at RTL freeze: the notch is the sampler's corner
+lassign $::env(DIE_SIZE) die_width die_height
 lassign $::env(NOTCH_SHARE) notch_share_x notch_share_y
 set margin $::env(CORE_MARGIN)
 set grid_x 0.432
 set grid_y 0.54
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt($l_area / $::env(CORE_ASPECT) / (1 - $notch_share_x * $notch_share_y))}]
-set die_width [expr {$grid_x * round(($::env(CORE_ASPECT) * $height + 2 * $margin) / $grid_x)}]
-set die_height [expr {$grid_y * round(($height + 2 * $margin) / $grid_y)}]
 set notch_x [expr {$grid_x * round($notch_share_x * $die_width / $grid_x)}]
 set notch_y [expr {$grid_y * round($notch_share_y * $die_height / $grid_y)}]
 
@@ -280,8 +275,26 @@ set boxes {}
 lappend boxes [add_guide control $control_insts \
   [expr {$x1 - $control_w}] [expr {$yn + $gutter}] $x1 [expr {$band_y - $gutter}]]
 
-# clock generator at the notch's reflex corner, beside the clk_smp pin
-set clkgen_insts [insts_matching {u_clkgen.*}]
+# the forwarded clock's flop, its buffer and any inverter between them
+set forwarded [list [$block findInst u_clkgen.u_aclk_buf.u_cell]]
+for {set depth 0} {$depth < 4} {incr depth} {
+  set driver [[[lindex $forwarded end] findITerm A] getNet]
+  set inst [[$driver getFirstOutput] getInst]
+  lappend forwarded $inst
+  if {[string match u_clkgen.aclk_q* [$inst getName]]} {
+    break
+  }
+}
+if {![string match u_clkgen.aclk_q* [[lindex $forwarded end] getName]]} {
+  error "no forwarded clock flop found behind u_clkgen.u_aclk_buf.u_cell"
+}
+# the rest of the clock generator at the notch's reflex corner, beside the clk_smp pin
+set clkgen_insts {}
+foreach inst [insts_matching {u_clkgen.*}] {
+  if {$inst ni $forwarded} {
+    lappend clkgen_insts $inst
+  }
+}
 set clkgen_side [expr {max(5.0, sqrt([insts_area $clkgen_insts] / $density))}]
 lappend boxes [add_guide clkgen $clkgen_insts [expr {$xn + $gutter}] \
   [expr {$yn - $gutter - $clkgen_side}] [expr {$xn + $gutter + $clkgen_side}] [expr {$yn - $gutter}]]
@@ -332,13 +345,6 @@ foreach a $boxes {
     }
   }
 }
-set out [open $reports/guides.rpt w]
-puts $out [format "%-10s %6s %8s %8s %8s %8s %8s" guide cells x_min y_min x_max y_max density]
-foreach guide $guides {
-  lassign $guide name count bx0 by0 bx1 by1 fill
-  puts $out [format "%-10s %6d %8.2f %8.2f %8.2f %8.2f %8.2f" $name $count $bx0 $by0 $bx1 $by1 $fill]
-}
-close $out
 
 # Pins by interface, on tracks: sample on the notch's inner edges from its
 # corner out, stream on the top edge above the correction and left of the
@@ -405,6 +411,19 @@ foreach name $stream {
   place_edge_pin $name top $position
   set position [expr {$position + $pin_pitch}]
 }
+
+# the forwarded clock's cells under its pin
+set aclk_box [[lindex [[$block findBTerm m_axis_aclk] getBPins] 0] getBBox]
+set aclk_x [expr {[$aclk_box xMin] / double($dbu)}]
+add_guide forwarded $forwarded [expr {$aclk_x - 3}] [expr {$y1 - 4}] [expr {$aclk_x + 3}] $y1
+
+set out [open $reports/guides.rpt w]
+puts $out [format "%-10s %6s %8s %8s %8s %8s %8s" guide cells x_min y_min x_max y_max density]
+foreach guide $guides {
+  lassign $guide name count bx0 by0 bx1 by1 fill
+  puts $out [format "%-10s %6d %8.2f %8.2f %8.2f %8.2f %8.2f" $name $count $bx0 $by0 $bx1 $by1 $fill]
+}
+close $out
 
 set control [ports_matching pclk presetn psel penable pwrite pready pslverr irq paddr* pwdata* prdata*]
 set test [ports_matching test_mode scan_en scan_in* scan_out*]

@@ -47,7 +47,6 @@ module bootes_acs #(
     .clk_smp     (clk_smp),
     .rst_smp_n   (rst_smp_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .clk_div2    (clk_div2),
     .clk_div4    (clk_div4),
     .m_axis_aclk (m_axis_aclk),

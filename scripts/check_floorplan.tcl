@@ -117,6 +117,16 @@ foreach {name measured share total} [list width [expr {$notch_x1 - $notch_x0}] 0
 puts [format "outline %.2f x %.2f um, notch %.2f x %.2f um" [expr {double($width) / $dbu}] \
   [expr {double($height) / $dbu}] [expr {double($notch_x1 - $notch_x0) / $dbu}] [expr {double($notch_y1 - $notch_y0) / $dbu}]]
 
+# the outline fixed at RTL freeze, in the flow's settings and in the database
+lassign [setting DIE_SIZE] set_width set_height
+if {$set_width != 185.76 || $set_height != 162.00} {
+  miss "outline: the flow's DIE_SIZE is $set_width x $set_height um, not the 185.76 x 162.00 um fixed at RTL freeze"
+}
+if {$width != round(185.76 * $dbu) || $height != round(162.00 * $dbu)} {
+  miss [format "outline: the die is %.2f x %.2f um, not the 185.76 x 162.00 um fixed at RTL freeze" \
+    [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+}
+
 # cells and macros
 set cell_area 0.0
 set macros {}
@@ -335,7 +345,7 @@ proc clock_of {inst} {
       return ""
     }
     set cell [$source getInst]
-    if {[regexp {u_clkgen[./]u_div([24])_} [$cell getName] -> ratio]} {
+    if {[regexp {u_clkgen[./]u_div([24])_gate} [$cell getName] -> ratio]} {
       return clk_div$ratio
     }
     set next "NULL"
@@ -380,22 +390,26 @@ proc successors {net} {
   return $found
 }
 
-# the divider flops are the ones that drive the divided clocks' buffers
-set dividers {}
+# The root clock gates open on test_mode, through buffers at most, so that
+# every divided domain shifts on scan_clk.
 foreach ratio {2 4} {
-  set buffer [$block findInst u_clkgen.u_div${ratio}_buf.u_cell]
-  set net [expr {$buffer eq "NULL" ? "NULL" : [[$buffer findITerm A] getNet]}]
-  while {$net ne "NULL" && [driver $net] ne ""} {
-    set inst [[driver $net] getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend dividers $inst
+  set gate [$block findInst u_clkgen.u_div${ratio}_gate.u_cell]
+  if {$gate eq "NULL"} {
+    miss "scan: root clock gate u_clkgen.u_div${ratio}_gate.u_cell not found"
+    continue
+  }
+  set net [[$gate findITerm SE] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr depth} {
+    set source [driver $net]
+    if {$source eq "" || ![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
+      set net "NULL"
       break
     }
-    set net [expr {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] ? [[$inst findITerm A] getNet] : "NULL"}]
+    set net [[[$source getInst] findITerm A] getNet]
   }
-}
-if {[llength $dividers] != 2} {
-  miss "scan: the divider flops behind u_clkgen.u_div2_buf and u_div4_buf are not both found"
+  if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] test_mode] < 0} {
+    miss "scan: the test enable of u_clkgen.u_div${ratio}_gate.u_cell does not come from test_mode"
+  }
 }
 
 set scan_flops 0
@@ -469,16 +483,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$domain eq ""} {
       miss "scan: no clock port found for $name"
     }
-    if {$member in $dividers} {
-      set domain divider
-      if {$index ni {1 2} || [lindex $latched 0] != 3 || [clock_of [lindex $members 0]] ne "clk_smp"} {
-        miss "scan: divider flop $name does not follow the first flop, a clk_smp flop, of chain $chain ahead of a lockup latch"
-      }
-    }
     if {$domain ni $domains} {
       lappend domains $domain
     }
-    if {$previous ne "" && $domain ne $previous && $index ni $latched && !($previous eq "clk_smp" && $domain eq "divider")} {
+    if {$previous ne "" && $domain ne $previous && $index ni $latched} {
       miss "scan: chain $chain goes from $previous to $domain at $name without a lockup latch"
     }
     set previous $domain

@@ -71,29 +71,18 @@ set faults {
     }
   } {} {scan: chain 3 is broken}
 
-  divider_latch_bypassed {
-    # the lockup latch after the divider flops, found from its D net
-    set latch ""
-    foreach inst [$block getInsts] {
-      if {[string match DLL* [[$inst getMaster] getName]]} {
-        set driver [[[$inst findITerm D] getNet] getFirstOutput]
-        if {$driver ne "NULL" && [string match *div*_q_reg [[$driver getInst] getName]]} {
-          set latch $inst
-        }
-      }
-    }
-    set in [[$latch findITerm D] getNet]
-    set out [[$latch findITerm Q] getNet]
-    foreach iterm [$out getITerms] {
-      if {[$iterm getInst] ne $latch} {
-        $iterm disconnect
-        $iterm connect $in
-      }
-    }
-    odb::dbInst_destroy $latch
-  } {} {scan: divider flop .* does not follow the first flop}
+  root_gate_on_scan_en {
+    # the clk_div2 root gate's test enable moved from test_mode to scan_en
+    set gate [$block findInst u_clkgen.u_div2_gate.u_cell]
+    $gate setDoNotTouch 0
+    set enable [$gate findITerm SE]
+    $enable disconnect
+    $enable connect [[$block findBTerm scan_en] getNet]
+  } {} {scan: the test enable of u_clkgen.u_div2_gate.u_cell does not come from test_mode}
 
   wrong_layer {} {MAX_ROUTING_LAYER M8} {layers: the flow routes signals on M2 to M8}
+
+  grown_outline {} {DIE_SIZE {190.08 162.00}} {outline: the flow's DIE_SIZE is 190.08 x 162.00 um}
 
   high_wire {
     set net [[$block findBTerm {smp_data[0]}] getNet]

@@ -6,7 +6,7 @@ set chain_limit 1200
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 
 # clock of a clock net: back through buffers, inverters and clock gates to a
-# port, or to the divided clock's buffer or mux in acs_clkgen
+# port, or to a root clock gate of acs_clkgen
 proc clock_domain {net} {
   for {set depth 0} {$depth < 100} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -24,7 +24,7 @@ proc clock_domain {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {[regexp {u_clkgen[./]u_div([24])_} [$inst getName] -> ratio]} {
+    if {[regexp {u_clkgen[./]u_div([24])_gate} [$inst getName] -> ratio]} {
       return clk_div$ratio
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -45,31 +45,8 @@ proc clock_domain {net} {
   return ""
 }
 
-# divider flops, found from the buffer that each one drives
-proc divider_flop {block ratio} {
-  set buffer [$block findInst u_clkgen.u_div${ratio}_buf.u_cell]
-  if {$buffer eq "NULL"} {
-    utl::error FLW 819 "scan stitch: u_clkgen.u_div${ratio}_buf.u_cell not found"
-  }
-  set net [[$buffer findITerm A] getNet]
-  for {set depth 0} {$depth < 8 && [$net getFirstOutput] ne "NULL"} {incr depth} {
-    set inst [[$net getFirstOutput] getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      return $inst
-    }
-    if {![regexp {^(INV|BUF)} $master]} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  utl::error FLW 813 "scan stitch: no divider flop drives u_clkgen.u_div${ratio}_buf.u_cell"
-}
-set dividers_found [list [divider_flop $block 2] [divider_flop $block 4]]
-
 # flops by clock, in rows of bands that alternate direction
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set dividers {}
 set flops [dict create clk_smp {} clk_div2 {} clk_div4 {} pclk {}]
 set first_stages {}
 set untraced {}
@@ -89,10 +66,6 @@ foreach inst [$block getInsts] {
   set row [expr {$y / $band}]
   set key [expr {$row % 2 ? -$x : $x}]
   set record [list $inst $row $key $domain]
-  if {$inst in $dividers_found} {
-    lappend dividers $record
-    continue
-  }
   set qn [[$inst findITerm QN] getNet]
   if {[string match *stage1_q* [$inst getName]] || ($qn ne "NULL" && [string match *stage1_q* [$qn getName]])} {
     lappend first_stages $inst
@@ -116,24 +89,9 @@ proc by_location {records} {
   return $ordered
 }
 
-# Chain 0 starts with one clk_smp flop, then the divider flops and the
-# lockup latch after them, then the sample domains follow one another. The
-# divider flops are clocked ahead of the tree, so as the first flops of a
-# chain they were port registers whose clock came before every other port
-# register's, and the scan input's budget, taken at the port registers' mean
-# clock arrival, missed setup into them (run r09). Behind a tree-clocked flop
-# they capture on their early edge what that flop launched on its late edge
-# of the edge before, so that step needs no lockup latch.
-set smp_flops [by_location [dict get $flops clk_smp]]
-if {![llength $smp_flops]} {
-  utl::error FLW 822 "scan stitch: no clk_smp flop to lead chain 0"
-}
-set sample [list [lindex $smp_flops 0]]
-foreach record [by_location $dividers] {
-  lappend sample [list [lindex $record 0] divider]
-}
-set sample [concat $sample [lrange $smp_flops 1 end]]
-foreach domain {clk_div2 clk_div4} {
+# the sample domains one after another, with a lockup latch at each change
+set sample {}
+foreach domain {clk_smp clk_div2 clk_div4} {
   set sample [concat $sample [by_location [dict get $flops $domain]]]
 }
 set pclk_flops [by_location [dict get $flops pclk]]
@@ -212,6 +170,15 @@ proc tie_low_load {block port} {
   utl::error FLW 817 "scan stitch: $port is not tied low"
 }
 
+# The forwarded clock's flop drives a don't-touch net, which takes its
+# chain link all the same.
+proc connect_link {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
 proc link_net {block inst chain index} {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
@@ -234,12 +201,14 @@ dict for {chain members} [lsort -integer -stride 2 -index 0 $chains] {
   set position 0
   foreach member $members {
     lassign $member inst domain
-    if {$previous ne "" && $domain ne [lindex $previous 1] && !([lindex $previous 1] eq "clk_smp" && $domain eq "divider")} {
+    # A lockup latch also follows a flop whose output net repair may not
+    # buffer, so that the next scan input needs no hold buffer.
+    if {$previous ne "" && ($domain ne [lindex $previous 1] || [$net isDoNotTouch])} {
       set source [lindex $previous 0]
       incr lockups
       set latch [odb::dbInst_create $block $latch_master scan_chain${chain}_lockup$lockups]
       [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
-      [$latch findITerm D] connect $net
+      connect_link [$latch findITerm D] $net
       set net [odb::dbNet_create $block scan_chain${chain}_lockup${lockups}_out]
       [$latch findITerm Q] connect $net
       lassign [$source getLocation] x y
@@ -247,7 +216,7 @@ dict for {chain members} [lsort -integer -stride 2 -index 0 $chains] {
       $latch setPlacementStatus PLACED
     }
     [$inst findITerm SI] disconnect
-    [$inst findITerm SI] connect $net
+    connect_link [$inst findITerm SI] $net
     set net [link_net $block $inst $chain [incr position]]
     if {$domain ni $domains} {
       lappend domains $domain
@@ -257,7 +226,7 @@ dict for {chain members} [lsort -integer -stride 2 -index 0 $chains] {
 
   lassign [tie_low_load $block scan_out\[$chain\]] load tie_net tie
   $load disconnect
-  $load connect $net
+  connect_link $load $net
   if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
