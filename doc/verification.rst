@@ -139,9 +139,10 @@ lag's value does not depend on ``LAGS``.
 E0 is the clk_smp edge at which ``m_axis_aresetn`` rises, and rounds are
 counted from it. A script wait resumes half a clk_smp cycle after its edge,
 and a configuration write that the model times starts at the next pclk
-edge. Samples are driven on the falling edge of ``clk_smp``, and stream
-beats are taken on the falling edge of ``m_axis_aclk`` and counted on its
-next rising edge.
+edge. Samples are driven on the falling edge of ``clk_smp``. Stream beats
+are taken on the falling ``clk_smp`` edge before each rising edge of
+``m_axis_aclk`` and counted on that rising edge, so the receiver sees the
+values from before the edge, as the formatter does at the pins.
 
 These checks run in every run, from the first E0 on:
 
@@ -159,7 +160,13 @@ These checks run in every run, from the first E0 on:
    * - end of each spectrum
      - within the model's window of clk_smp edges, with 8 edges of margin
    * - ``m_axis_aclk`` intervals
-     - rising edges at least 3.2 ns apart, high and low at least 1.6 ns
+     - from the end of the power-up reset on, across every later reset
+       entry and release: rising edges at least 3.2 ns apart, high exactly
+       1.6 ns, low at least 1.6 ns, every edge on a rising edge of
+       ``clk_smp``
+   * - stream timing
+     - ``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast`` change only
+       in the time step of a rising edge of ``m_axis_aclk``
    * - frame alignment
      - ``m_axis_aclk`` rises on every fourth clk_smp edge from E0
    * - ``m_axis_aresetn``
@@ -243,9 +250,11 @@ Runs
      - DR-7, presetn alone
    * - ``dr8``
      - ``rst_smp_n`` asserted at each of the four clk_smp phases of
-       ``m_axis_aclk`` in mid-traffic, with the clock interval checks, then
-       an exact spectrum.
-     - DR-8
+       ``m_axis_aclk`` in mid-traffic, long enough for ``m_axis_aclk`` to
+       stop low, then four two-cycle sample resets, one from each frame
+       phase (the first cuts a readout after 45 beats), each followed by an
+       exact spectrum, with the clock interval checks throughout.
+     - DR-8, DR-15, DR-16, DR-19
    * - ``dr9``
      - ``INT_ROUNDS`` lowered from 20 to 16 in round 17 of an integration,
        then raised to 24: each integration keeps the value latched at its
@@ -367,6 +376,15 @@ unknown from E0 until the first beat. From the freeze on, an RTL change
 needs a reason from a report, a review finding or a failing test, given in
 its commit and in the run records.
 
+One such change followed run r11, whose clock report showed that the flop
+dividers, with about 205 ps of divider, inverter, buffer and bypass mux
+ahead of the divided trees, could not meet the insertion limits and the
+crossing skew together (394, 530 and 475 ps of insertion at SS). The
+divided clocks now come from two root clock gates in ``acs_clkgen``
+(specification, section Clocks), and the review of that change gave DR-14
+to DR-19. Only ``acs_clkgen`` and its instance in ``bootes_acs`` changed,
+and ``acs_clock_mux`` went with the bypass muxes.
+
 Own checks
 ----------
 
@@ -385,14 +403,27 @@ test, and each test passes only when every fault that it plants is caught.
      - bad-input test
    * - ``fourstate``
      - ``scripts/fourstate.sh``: Icarus Verilog, four-state, every flop and
-       SRAM starting at X. From E0 on, no control output (``m_axis_aresetn``,
+       SRAM starting at X (``unknown_at_power_up`` confirms it for the
+       clock generator). From E0 on, no control output (``m_axis_aresetn``,
        ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_aclk``, ``pready``,
-       ``pslverr``, ``irq``, ``scan_out``) is X or Z, APB reads return no
-       unknown bit, and ``clk_div2`` and ``clk_div4`` rise on the clk_smp
-       edge at E0 and at every frame start after it.
-     - ``scripts/fourstate_faults.sh``: five RTL faults (resets removed,
-       divider phase or release moved, divider never loaded) and seven
-       faults of the run itself (time-out, compile error, stray lines)
+       ``pslverr``, ``irq``, ``scan_out``) is X or Z and APB reads return no
+       unknown bit. ``clk_div2``, ``clk_div4`` and ``m_axis_aclk`` rise with
+       ``clk_smp`` at every E0 (``rise_at_e0``) and keep their intervals
+       from the first E0 on, probed at the root gates' outputs
+       (``intervals_clk_div2``, ``intervals_clk_div4``,
+       ``intervals_m_axis_aclk``). In a long reset both divided clocks take
+       edges in the run-on and then stay low with the stream
+       (``reset_taken``, ``long_reset_quiet``), and 32 requests of one to
+       eight cycles from every frame phase are each taken and end at an E0
+       (``short_resets``). The bench cannot probe the divided clocks, because
+       the sign-off design check refuses a bench that reaches inside the
+       design, so these clock checks live here.
+     - ``scripts/fourstate_faults.sh``: nine RTL faults (release phase
+       moved, counter never loaded, no run-on, forwarded clock a cycle late,
+       an initial value that hides X, the counter forced in reset, the
+       release count not held in a request, two missing resets), each
+       caught, and the runs that give no verdict (time-out, compile error,
+       an ``initial`` statement, doctored logs) refused
    * - ``latency``
      - ``scripts/check_latency.sh``: the ``dr5`` run on its own, at most
        seven clk_smp cycles from the ports to the accumulators
@@ -406,16 +437,21 @@ test, and each test passes only when every fault that it plants is caught.
      - ``scripts/check_targets_faults.sh``: a database swapped to 40% SLVT,
        one with cells removed, an unknown master, a missing block
    * - ``clocks_MODE_CORNER``
-     - ``scripts/check_clocks.tcl`` on the routed database, in ``func`` and
-       ``shift`` at SS and FF: insertion delay of each domain (clk_smp at
-       most 350 ps, the divided clocks at most 420 ps), skew within each
-       domain and between clk_smp and each divided clock at their crossing
-       flops (at most 80 ps), and the region registers' divided leaves 0 to
-       60 ps after the clk_smp leaves. The divider flops and the lockup
-       latch after them are clocked ahead of the tree by design; they are
-       listed on their own and count in no domain's skew
+     - ``scripts/check_clocks.tcl`` on the routed database with its
+       extracted parasitics, in ``func`` and ``shift`` at SS and FF, with the
+       sign-off constraints as read: every register clocked (none unclocked
+       in either mode), a built tree for every clock, insertion delay of
+       each domain (``clk_smp`` at most 350 ps, ``clk_div2``, ``clk_div4``
+       and ``m_axis_aclk`` at its pin at most 420 ps; in shift each branch
+       of ``scan_clk`` against the same figures), skew within each domain
+       and between ``clk_smp`` and each divided clock at their crossing
+       flops (at most 80 ps). Leaves are traced to the ``clk_smp`` port or
+       to a root clock gate. ``MODE=handoff`` writes the crossing skew of
+       both modes at both corners for the hand-off views
      - ``scripts/check_clocks_faults.sh``: a placed database without a
-       tree, and a tree with a delay chain on one leaf net
+       tree, 24 buffers before one region register (also in the hand-off
+       mode), a root gate held closed in shift, and ``scan_en`` held at 1 in
+       shift, each caught
    * - ``scan_shift``
      - ``scripts/scan_shift/run.sh``: the netlist written from the routed
        database, in Icarus Verilog with the kit's cell models. Each chain is

@@ -398,6 +398,15 @@ def dr8():
         scenario.op("wait_e0", timeout_ns=2000)
     scenario.op("poll", addr=m.REG_STATUS, mask=m.STATUS_SMP_RESET, value=0)
     scenario.op("wait_spectra", count=1, timeout_ns=6000)
+
+    # rst_smp_n low for two cycles at each phase, the first during the next readout
+    for phase in range(4):
+        edge = ROUND * 41 if phase == 0 else ROUND * 5 + 16 * phase + phase
+        scenario.op("wait_edge", edge=edge)
+        scenario.op("smp_reset", active=True, cycles=2)
+        scenario.op("wait_e0", timeout_ns=2000)
+    scenario.op("poll", addr=m.REG_STATUS, mask=m.STATUS_SMP_RESET, value=0)
+    scenario.op("wait_spectra", count=3, timeout_ns=6000)
     scenario.op("write", addr=m.REG_CTRL, data=0)
     scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32, value=1)
     read_counts(scenario)

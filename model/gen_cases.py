@@ -65,7 +65,11 @@ def encode_op(op):
         return [word(code, 2000, args["addr"]), args["mask"] << 32 | args["value"]]
     if op.kind == "smp_reset":
         delay_ps = int(round(args.get("delay_ns", 0) * 1000))
-        return [code << 56 | delay_ps << 16 | int(args["active"])]
+        cycles = args.get("cycles", 0)
+        # a pulse starts at once and ends on its own
+        if not 0 <= cycles < 256 or (cycles and (delay_ps or not args["active"])):
+            raise ScenarioError("reset pulse of %s clk_smp cycles" % cycles)
+        return [code << 56 | delay_ps << 16 | cycles << 8 | int(args["active"])]
     if op.kind == "p_reset":
         return [word(code, int(args["active"]) | int(args.get("access_next", False)) << 1)]
     if op.kind == "tready":

@@ -95,8 +95,9 @@ fi
 [ -f "$log" ] || fail "no simulator log $log"
 
 # every output line parsed, every check reported once, and a consistent verdict
-checks="e0 aresetn_at_e0 rise_at_e0 frames_clk_div2 frames_clk_div4 frames_m_axis_aclk
-  known_clk_div2 known_clk_div4 known_m_axis_aresetn known_m_axis_tvalid known_m_axis_tlast
+checks="unknown_at_power_up e0 aresetn_at_e0 rise_at_e0 frames_clk_div2 frames_clk_div4
+  frames_m_axis_aclk intervals_clk_div2 intervals_clk_div4 intervals_m_axis_aclk reset_taken
+  long_reset_quiet short_resets known_clk_div2 known_clk_div4 known_m_axis_aresetn known_m_axis_tvalid known_m_axis_tlast
   known_pready known_pslverr known_irq known_m_axis_aclk known_scan_out apb_read stream"
 
 unparsed=$(grep -Ev '^(CHECK [a-z0-9_]+ (PASS|FAIL)( .*)?|FOURSTATE (PASS|FAIL.*)|[0-9]+\.[0-9]{3} ns: .*|divided clocks first known at .*|[^ ]+fourstate_tb\.sv:[0-9]+: \$finish called at .*)$' \

@@ -5,6 +5,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 base=build/fourstate/faults
+while [ $# -gt 0 ]; do
+  case $1 in
+    --out) base=$2; shift 2 ;;
+    *) echo "usage: scripts/fourstate_faults.sh [--out DIR]" >&2
+       exit 2 ;;
+  esac
+done
 rm -rf "$base"
 mkdir -p "$base"
 
@@ -28,17 +35,27 @@ plant() {
 
 # design faults, each to be caught by a check of the testbench
 plant tvalid_reset acs_correct.sv "/^      out_valid_q <= 1'b0;\$/d" 1 "check known_m_axis_tvalid"
-plant release_phase acs_clkgen.sv 's/& div2_q & ~div4_q;/\& ~div2_q \& div4_q;/' 2 "check rise_at_e0"
-plant div4_phase acs_clkgen.sv 's/div4_q <= div4_q ^ ~div2_q;/div4_q <= div4_q ^ div2_q;/' 2 \
-  "check rise_at_e0"
 plant pready_reset acs_regs.sv "/^    if (apb_reset) begin\$/{n;/^      pready_q <= 1'b0;\$/d}" 1 \
   "check known_pready"
-plant divider_unloaded acs_clkgen.sv "s/if (settled | stop) begin/if (1'b0) begin/" 2 "check e0"
+plant release_phase acs_clkgen.sv "s/(release_q == 4'd15) & (phase_q == 2'd2)/(release_q == 4'd15) \& (phase_q == 2'd0)/" \
+  2 "check rise_at_e0"
+plant counter_unloaded acs_clkgen.sv "s/^  assign load = runon_q\[5\];\$/  assign load = 1'b0;/" 2 "check e0"
+plant runon_none acs_clkgen.sv "s/^  assign close = |runon_q\[6:3\];\$/  assign close = request | (|runon_q[6:3]);/" 2 \
+  "check reset_taken"
+plant counter_forced acs_clkgen.sv "s/^    if (load) begin\$/    if (load | request) begin/" 2 \
+  "check intervals_clk_div4"
+plant aclk_phase acs_clkgen.sv \
+  "s/aclk_q <= div4_enable | (aclk_q & (phase_q == 2'd0));/aclk_q <= (run_q \& (phase_q == 2'd0)) | (aclk_q \& (phase_q == 2'd1));/" \
+  2 "check rise_at_e0"
+plant release_unheld acs_clkgen.sv "s/^    if (!run_q || request || (|runon_q)) begin\$/    if (!run_q) begin/" 2 \
+  "check short_resets"
+plant phase_initialized acs_clkgen.sv "s/^  logic \[1:0\] phase_q;\$/  logic [1:0] phase_q = 2'd3;/" 2 \
+  "check unknown_at_power_up"
 
 # runs that cannot give a verdict, each to be failed by the driver
 plant time_out acs_clkgen.sv "" 0 "message simulation timed out" 10
 plant compile_error acs_clock_buf.sv '/^endmodule$/d' 1 "message compile errors"
-plant initial_value acs_clkgen.sv "/^  logic       div2_q;\$/a\\  initial div2_q = 1'b0;" 1 \
+plant initial_value acs_clkgen.sv "/^  logic       aclk_q;\$/a\\  initial aclk_q = 1'b0;" 1 \
   "message initial statement in the design sources"
 
 for i in "${!names[@]}"; do
@@ -107,7 +124,7 @@ doctor stray_line '$a WARNING: fourstate_tb.sv:1: stray simulator line' "unparse
 doctor missing_check '/^CHECK stream /d' "check stream reported 0 times"
 doctor no_verdict '/^FOURSTATE /d' "no single FOURSTATE verdict"
 if grep -q '^FOURSTATE PASS' "$baseline"; then
-  doctor false_verdict 's/^FOURSTATE PASS$/FOURSTATE FAIL 1 of 18 checks/' "but the bench says"
+  doctor false_verdict 's/^FOURSTATE PASS$/FOURSTATE FAIL 1 of 25 checks/' "but the bench says"
 else
   doctor false_verdict 's/^FOURSTATE FAIL.*/FOURSTATE PASS/' "but the bench says"
 fi

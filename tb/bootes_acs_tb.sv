@@ -159,6 +159,7 @@ module bootes_acs_tb;
   bit reset_acted = 1'b0;
   bit e0_armed = 1'b0;
   bit reset_held = 1'b0;
+  bit reset_requested = 1'b0;
   int reset_low_edges = 0;
   logic aclk_at_negedge = 1'b0;
   int anchor_index = 0;
@@ -190,6 +191,12 @@ module bootes_acs_tb;
     edge_count = edge_count + 1;
   end
 
+  // Any fall of rst_smp_n arms the next E0, because a pulse of two clk_smp
+  // cycles never sets reset_held.
+  always @(negedge rst_smp_n) begin
+    reset_requested = 1'b1;
+  end
+
   function automatic int rel_edge();
     return edge_count - e0_edge;
   endfunction
@@ -203,7 +210,7 @@ module bootes_acs_tb;
     if (reset_low_edges > 24) begin
       reset_held = 1'b1;
     end
-    if (reset_held && m_axis_aresetn === 1'b0) begin
+    if ((reset_held || (reset_requested && epoch >= 0)) && m_axis_aresetn === 1'b0) begin
       e0_armed = 1'b1;
       reset_acted = 1'b1;
     end
@@ -216,6 +223,7 @@ module bootes_acs_tb;
       end
       e0_armed = 1'b0;
       reset_held = 1'b0;
+      reset_requested = 1'b0;
       epoch = epoch + 1;
       e0_edge = edge_count;
       epoch_open = 1'b1;
@@ -237,13 +245,25 @@ module bootes_acs_tb;
     aclk_at_negedge = m_axis_aclk;
   endtask
 
-  // divided clock intervals, never shortened across reset entry
+  // forwarded clock intervals, from the end of the power-up reset on
 
   realtime aclk_rise = -1.0;
   realtime aclk_fall = -1.0;
 
+  // clk_smp rises half a period after each multiple of its period
+  function automatic bit on_smp_rise(input realtime at);
+    longint picoseconds;
+    longint period;
+    picoseconds = longint'(at * 1000.0);
+    period = longint'(SMP_PERIOD * 1000.0);
+    return clk_smp === 1'b1 && (picoseconds - period / 2) % period == 0;
+  endfunction
+
   always @(posedge m_axis_aclk) begin
-    if (reset_acted && epoch >= 0 && aclk_rise >= 0.0) begin
+    if (reset_acted && aclk_rise >= 0.0) begin
+      if (!on_smp_rise($realtime)) begin
+        fail("m_axis_aclk rises away from a rising edge of clk_smp");
+      end
       if ($realtime - aclk_rise < 4.0 * SMP_PERIOD - 0.001) begin
         fail($sformatf("m_axis_aclk rising edges %0.3f ns apart", $realtime - aclk_rise));
       end
@@ -255,13 +275,41 @@ module bootes_acs_tb;
   end
 
   always @(negedge m_axis_aclk) begin
-    if (reset_acted && epoch >= 0 && aclk_rise >= 0.0) begin
-      if ($realtime - aclk_rise < 2.0 * SMP_PERIOD - 0.001) begin
+    if (reset_acted && aclk_rise >= 0.0) begin
+      if (!on_smp_rise($realtime)) begin
+        fail("m_axis_aclk falls away from a rising edge of clk_smp");
+      end
+      if ($realtime - aclk_rise < 2.0 * SMP_PERIOD - 0.001
+          || $realtime - aclk_rise > 2.0 * SMP_PERIOD + 0.001) begin
         fail($sformatf("m_axis_aclk high for %0.3f ns", $realtime - aclk_rise));
       end
     end
     aclk_fall = $realtime;
   end
+
+  // The stream may change only in the time step of a rising edge of
+  // m_axis_aclk. The receiver below relies on it, because it takes the values
+  // from before that edge.
+
+  realtime stream_first_change = -1.0;
+  realtime stream_last_change = -1.0;
+
+  always @(m_axis_tdata or m_axis_tvalid or m_axis_tlast) begin
+    if (stream_first_change < 0.0) begin
+      stream_first_change = $realtime;
+    end
+    stream_last_change = $realtime;
+  end
+
+  task automatic check_stream_timing();
+    if (reset_acted && stream_first_change >= 0.0
+        && (stream_first_change != aclk_rise || stream_last_change != aclk_rise)) begin
+      fail($sformatf("stream changed at %0.3f ns, not with a rising edge of m_axis_aclk (last at %0.3f ns)",
+                     stream_first_change != aclk_rise ? stream_first_change : stream_last_change,
+                     aclk_rise));
+    end
+    stream_first_change = -1.0;
+  endtask
 
   // sample stimulus from periodic vectors
 
@@ -415,6 +463,7 @@ module bootes_acs_tb;
   endtask
 
   always @(negedge clk_smp) begin
+    check_stream_timing();
     follow_epoch();
     check_stream();
     drive_stimulus();
@@ -741,6 +790,11 @@ module bootes_acs_tb;
               rst_smp_n = 1'b0;
             end
             epoch_at_reset = epoch;
+            // a pulse of that many clk_smp cycles, released on a falling edge
+            if (op[15:8] != 0) begin
+              repeat (int'(op[15:8])) @(negedge clk_smp);
+              rst_smp_n = 1'b1;
+            end
           end else begin
             rst_smp_n = 1'b1;
           end
