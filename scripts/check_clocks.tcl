@@ -11,21 +11,27 @@ proc setting {name {default ""}} {
   return $default
 }
 
-set database [setting ODB]
+proc optional {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return ""
+}
+
 set mode [setting MODE]
-set corner [setting CORNER]
-if {$mode ni {func shift}} {
-  puts "ERROR MODE is $mode, not func or shift"
+if {$mode ni {func shift handoff}} {
+  puts "ERROR MODE is $mode, not func, shift or handoff"
   exit 1
 }
-if {$corner ni {ss ff}} {
-  puts "ERROR CORNER is $corner, not ss or ff"
+set database [optional ODB]
+set netlist [optional NETLIST]
+if {($database eq "") == ($netlist eq "")} {
+  puts "ERROR give exactly one of ODB and NETLIST"
   exit 1
 }
-set report_file [file normalize [setting REPORT $root/build/clock_check/${mode}_$corner.rpt]]
-set pair_file [file rootname $report_file]_pairs.txt
-file mkdir [file dirname $report_file]
-file delete $report_file $pair_file
+set constraints [file normalize [setting CONSTRAINTS $root/constraints]]
+set sample_limits {clk_smp 350 clk_div2 420 clk_div4 420 m_axis_aclk 420}
+set crossing_limit 80
 
 # report lines, and the verdicts that close the report
 set lines {}
@@ -66,9 +72,134 @@ proc stats {values} {
   list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
 }
 
+proc source_text {} {
+  set path [expr {$::database ne "" ? $::database : $::netlist}]
+  if {![file exists $path]} {
+    return "$path (not found)"
+  }
+  return "$path, written [clock format [file mtime $path] -format {%Y-%m-%d %H:%M} -gmt 1] UTC"
+}
+
+# The hand-off report runs the check once for each mode and corner, each in
+# a session of its own, because a generated clock's latency mixes corners
+# when several are loaded. It judges the crossing skew alone.
+if {$mode eq "handoff"} {
+  set report_file [file normalize [setting REPORT $root/build/clock_check/crossing_skew.rpt]]
+  file mkdir [file dirname $report_file]
+  file delete $report_file
+  set openroad [setting OPENROAD openroad]
+
+  set runs {}
+  foreach run_mode {func shift} {
+    foreach run_corner {ss ff} {
+      set child [file rootname $report_file]_${run_mode}_$run_corner.rpt
+      set summary [file rootname $child]_crossings.txt
+      set log [file rootname $child].log
+      file delete $child $summary
+      set ::env(MODE) $run_mode
+      set ::env(CORNER) $run_corner
+      set ::env(REPORT) $child
+      puts "hand-off: $run_mode at $run_corner, log in $log"
+      set status 0
+      if {[catch {exec $openroad -exit -no_init [file normalize [info script]] >& $log}]} {
+        set status [expr {[lindex $::errorCode 0] eq "CHILDSTATUS" ? [lindex $::errorCode 2] : "none"}]
+      }
+      lappend runs [list $run_mode $run_corner $child $summary $status]
+    }
+  }
+
+  say "crossing skew between clk_smp and the divided clocks at their crossing flops"
+  say "database [source_text]"
+  say "limit $crossing_limit ps (Bootes-ACS specification, Targets)"
+  say "crossing flops: both ends of every timed path between clk_smp leaves and the leaves of one divided clock"
+  say "late arrival of each clock's rising edge from the clk_smp port, SDC derates applied, in ps"
+  set arrival_lines {}
+  set pair_lines {}
+  set run_lines {}
+  foreach run $runs {
+    lassign $run run_mode run_corner child summary status
+    set ending [expr {$status eq "none" ? "no exit status" : "exit $status"}]
+    lappend run_lines [format "%-6s %-6s %-9s %s" $run_mode $run_corner $ending $child]
+    set entries {}
+    if {[file exists $summary]} {
+      set in [open $summary]
+      set entries [split [string trim [read $in]] \n]
+      close $in
+    }
+    if {![llength $entries]} {
+      judge 0 "$run_mode $run_corner: the crossings were not measured, see [file rootname $child].log"
+      continue
+    }
+    set header [lindex $entries 0]
+    if {[catch {dict get $header parasitics} parasitics]} {
+      judge 0 "$run_mode $run_corner: the crossing summary $summary cannot be read"
+      continue
+    }
+    lappend run_lines [format "%-23s parasitics %s" "" $parasitics]
+    foreach divided {clk_div2 clk_div4} {
+      set entry {}
+      foreach line [lrange $entries 1 end] {
+        if {![catch {dict get $line crossing} name] && $name eq $divided} {
+          set entry $line
+        }
+      }
+      if {![llength $entry] || [catch {
+        foreach clock [list clk_smp $divided] {
+          lassign [dict get $entry $clock] count low mean high
+          lappend arrival_lines [format "%-6s %-6s %-9s %-9s %6d %8s %8s %8s" $run_mode $run_corner \
+            $divided $clock $count $low $mean $high]
+        }
+        lassign [dict get $entry worst] lag launch capture
+        set pairs [dict get $entry pairs]
+        set complete [dict get $entry complete]
+      }]} {
+        judge 0 "$run_mode $run_corner: no crossing of clk_smp and $divided measured, see $child"
+        continue
+      }
+      lappend pair_lines [format "%-6s %-6s %-9s %6d %8s  %s -> %s" $run_mode $run_corner $divided $pairs \
+        $lag $launch $capture]
+      if {!$complete} {
+        judge 0 "$run_mode $run_corner: clk_smp and $divided not measured in full ([dict get $entry incomplete]), see $child"
+        continue
+      }
+      set size [expr {abs($lag)}]
+      judge [expr {$size <= $crossing_limit}] \
+        "$run_mode $run_corner crossing skew clk_smp and $divided $size ps over $pairs pairs, limit $crossing_limit"
+    }
+  }
+  say
+  say [format "%-6s %-6s %-9s %-9s %6s %8s %8s %8s" mode corner crossing clock flops least mean greatest]
+  foreach line $arrival_lines {
+    say $line
+  }
+  say
+  say "worst pair of each crossing, as the divided clock's arrival less the clk_smp arrival"
+  say [format "%-6s %-6s %-9s %6s %8s  %s" mode corner crossing pairs worst "launch -> capture"]
+  foreach line $pair_lines {
+    say $line
+  }
+  say
+  say "full checks of each mode and corner"
+  foreach line $run_lines {
+    say $line
+  }
+  finish
+}
+
+set corner [setting CORNER]
+if {$corner ni {ss ff}} {
+  puts "ERROR CORNER is $corner, not ss or ff"
+  exit 1
+}
+set report_file [file normalize [setting REPORT $root/build/clock_check/${mode}_$corner.rpt]]
+set pair_file [file rootname $report_file]_pairs.txt
+set crossing_file [file rootname $report_file]_crossings.txt
+file mkdir [file dirname $report_file]
+file delete $report_file $pair_file $crossing_file
+
 # Late arrival of each clock's rising edge at a pin. A pin that sees a clock
 # only inverted keeps the arrival of its falling transition. Ideal clocks
-# and clock tags that cannot be read are returned apart.
+# are flagged, and clock tags that cannot be read are returned apart.
 proc arrivals {pin} {
   set found {}
   set vertex [lindex [$pin vertices] end]
@@ -85,7 +216,6 @@ proc arrivals {pin} {
       }
       if {$kind eq "ideal"} {
         dict set found ideal $clock
-        continue
       }
       if {$edge ne "^"} {
         continue
@@ -112,9 +242,9 @@ proc arrivals {pin} {
   return $result
 }
 
-# Root of the clock path that ends at a pin (a clock port or a bypass mux),
-# the buffers and inverters passed on the way, and the net of largest fanout
-# on it. Each net of the clock network is traced once.
+# Root of the clock path that ends at a pin (a clock port or a root clock
+# gate), the buffers and inverters passed on the way, and the net of
+# largest fanout on it. Each net of the clock network is traced once.
 proc branch_of {pin} {
   global traced branch_roots
   set net [get_nets -quiet -of_objects $pin]
@@ -183,26 +313,42 @@ if {[catch {
   foreach lib [corner_libs $corner] {
     read_liberty -corner $corner $lib
   }
-  read_db $database
-  if {[ord::get_db_block] eq "NULL"} {
-    error "no block in $database"
+  if {$database ne ""} {
+    read_db $database
+  } else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+      read_lef $lef
+    }
+    read_verilog $netlist
+    link_design [setting DESIGN bootes_acs]
+  }
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    error "no block in [expr {$database ne "" ? $database : $netlist}]"
   }
 
   # The mode's constraints go through the flow's own timing setup, so that
   # wire RC, derates and dont_touch match the flow. The SDC takes its port
   # budgets from the mean register arrival once the tree is marked built.
-  set ::clock_tree_built 1
-  set ::env(SDC) $root/constraints/$mode.sdc
+  # A netlist has no tree, and its clocks stay ideal.
+  set ::clock_tree_built [expr {$database ne ""}]
+  set ::env(SDC) $constraints/$mode.sdc
   source $root/flow/timing.tcl
-  set_propagated_clock [all_clocks]
+  if {$database ne ""} {
+    set_propagated_clock [all_clocks]
+  }
 
   # parasitics
-  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    if {![file exists $::env(SPEF)]} {
-      error "SPEF $::env(SPEF) not found"
+  set spef [optional SPEF]
+  if {$spef ne ""} {
+    if {![file exists $spef]} {
+      error "SPEF $spef not found"
     }
-    read_spef $::env(SPEF)
-    set parasitics "read from $::env(SPEF)"
+    read_spef $spef
+    set parasitics "read from $spef"
+  } elseif {$database eq ""} {
+    set parasitics "none, ideal clocks on a netlist"
   } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set parasitics "estimated from the global routes"
@@ -217,11 +363,18 @@ if {[catch {
   finish
 }
 
-say "database $database"
-say "mode $mode, corner $corner, parasitics $parasitics"
-say "late arrival of each clock's rising edge from its source port, SDC derates applied, in ps"
+say "database [source_text]"
+say "mode $mode, corner $corner, constraints $constraints/$mode.sdc"
+say "parasitics $parasitics"
+set measured [expr {$database ne ""}]
+if {$measured} {
+  say "late arrival of each clock's rising edge from its source port, SDC derates applied, in ps"
+} else {
+  say "a netlist has no clock tree: its arrivals, in ps, are cell delays on unbuffered nets and are not judged"
+  judge 0 "tree: a netlist has no clock tree, so no insertion delay or skew is measured"
+}
 
-set expected [dict get {func {clk_smp clk_div2 clk_div4 m_axis_aclk pclk} shift {scan_clk m_axis_aclk pclk}} $mode]
+set expected [dict get {func {clk_smp clk_div2 clk_div4 m_axis_aclk pclk} shift {scan_clk pclk}} $mode]
 set defined {}
 foreach clock [all_clocks] {
   lappend defined [get_name $clock]
@@ -229,43 +382,25 @@ foreach clock [all_clocks] {
 foreach clock $expected {
   if {$clock ni $defined} {
     judge 0 "clocks: $clock is not defined in $mode"
-  } elseif {![get_property [get_clocks $clock] is_propagated]} {
+  } elseif {$measured && ![get_property [get_clocks $clock] is_propagated]} {
     judge 0 "clocks: $clock is not propagated"
   }
 }
 
-set registers {}
-foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
-}
-
-# the bypass muxes root the divided branches in both modes
+# divided branches from the root clock gates
 set branch_roots {}
-set dividers {}
-foreach {branch mux} {clk_div2 u_clkgen.u_div2_mux.u_ao clk_div4 u_clkgen.u_div4_mux.u_ao} {
-  if {[get_cells -quiet $mux] eq ""} {
-    judge 0 "branches: the bypass mux $mux is missing"
+foreach {branch gate} {clk_div2 u_clkgen.u_div2_gate.u_cell clk_div4 u_clkgen.u_div4_gate.u_cell} {
+  if {[get_cells -quiet $gate] eq ""} {
+    judge 0 "branches: the root clock gate $gate is missing"
     continue
   }
-  dict set branch_roots $mux $branch
-
-  # divider flop behind the clock buffer on the divided input
-  set pin [get_pins $mux/B1]
-  for {set depth 0} {$depth < 6} {incr depth} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {$driver eq ""} {
-      break
+  dict set branch_roots $gate $branch
+  if {$mode eq "func" && $branch in $defined} {
+    set sources [lmap pin [get_property [get_clocks $branch] sources] { get_full_name $pin }]
+    if {$sources ne [list $gate/GCLK]} {
+      judge 0 "branches: $branch is defined at $sources, not at the root gate $gate/GCLK"
     }
-    set cell [get_cells -of_objects $driver]
-    if {[dict exists $registers [get_full_name $cell]]} {
-      dict set dividers [get_full_name $cell] $branch
-      break
-    }
-    set pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
   }
-}
-if {[dict size $dividers] != 2} {
-  judge 0 "branches: the divider flops behind the bypass muxes are not both found"
 }
 
 # sinks: flop, latch and SRAM clock pins
@@ -277,7 +412,7 @@ foreach pin [all_registers -level_sensitive -clock_pins] {
   dict set kinds [get_full_name $pin] latch
 }
 set macro_count 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
@@ -289,58 +424,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {$macro_count == 0} {
-  judge 0 "sinks: the database holds no SRAM macro"
+  judge 0 "sinks: the design holds no SRAM macro"
+}
+proc cell_of {pin} {
+  if {[catch {get_full_name [get_cells -of_objects $pin]} name]} {
+    return ""
+  }
+  return $name
 }
 
-# The lockup latch after the divider flops shifts on their early clock, so
-# it is kept apart from the tree's sinks with them.
-set latch_cells {}
-dict for {name kind} $kinds {
-  if {$kind eq "latch"} {
-    dict set latch_cells [get_full_name [get_cells -of_objects [get_pins $name]]] 1
-  }
-}
-foreach divider [dict keys $dividers] {
-  foreach out [get_pins -of_objects [get_cells $divider] -filter "direction == output"] {
-    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {
-      set cell [get_full_name [get_cells -of_objects $load]]
-      if {[dict exists $latch_cells $cell] && [get_property $load lib_pin_name] eq "D"} {
-        dict set dividers $cell [dict get $dividers $divider]
-      }
-    }
-  }
-}
-
-# With scan_en at 1, OpenSTA drops the CLK to GCLK arc of every clock gate,
-# and the registers behind the gates see no clock. Those sinks are counted,
-# and the shift arrivals are then taken with scan_en at 0, which leaves the
-# bypass muxes and every clock cell as they are. Every flop in shift times
-# only its scan input, so scan_en at 0 also exposes the functional crossings.
-if {$mode eq "shift"} {
-  set lost 0
-  dict for {name kind} $kinds {
-    if {![dict exists [arrivals [get_pins $name]] clocks]} {
-      incr lost
-    }
-  }
-  if {$lost} {
-    judge 0 "sinks: $lost clock pins see no clock under the shift constraints as read, with the clock gates cut at scan_en 1"
-  }
-  set_case_analysis 0 [get_ports scan_en]
-  sta::worst_slack_cmd max
-  say "shift arrivals and crossings are taken with scan_en at 0"
-}
-
-# arrivals at every sink, the divider flops kept apart
+# arrivals at every sink
 set sinks {}
 set arrival_at {}
-set divider_times {}
 set unclocked {}
 set ideal {}
 set unread {}
 dict for {name kind} $kinds {
   set pin [get_pins $name]
-  set cell [get_full_name [get_cells -of_objects $pin]]
   set found [arrivals $pin]
   if {[dict exists $found ideal]} {
     lappend ideal $name
@@ -355,20 +455,31 @@ dict for {name kind} $kinds {
   lassign [branch_of $pin] source levels widest widest_net
   dict for {clock time} [dict get $found clocks] {
     dict set arrival_at $name [list $clock $time $source]
-    if {[dict exists $dividers $cell]} {
-      dict set divider_times $cell [list $clock $time]
-    } else {
-      dict lappend sinks $clock [list $name $kind $time $source $levels $widest $widest_net]
-    }
+    dict lappend sinks $clock [list $name $kind $time $source $levels $widest $widest_net]
   }
 }
+
+# registers that no clock reaches under the constraints as read
+set lost_cells {}
+foreach name $unclocked {
+  dict set lost_cells [cell_of [get_pins $name]] 1
+}
+say "registers with no clock: [dict size $lost_cells] ([llength $unclocked] of [dict size $kinds] clock pins)"
+judge [expr {![llength $unclocked]}] "sinks: [dict size $lost_cells] registers ([llength $unclocked] clock pins)\
+  see no clock under the $mode constraints as read, limit 0[expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]"
+set incomplete {}
+if {[llength $unclocked]} {
+  lappend incomplete "[llength $unclocked] clock pins unclocked"
+}
+
 # a clock net left out of the SPEF would be timed without its wire
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+if {[optional SPEF] ne ""} {
   utl::teeStringBegin
   report_parasitic_annotation -report_unannotated
   set log [utl::teeStringEnd]
   if {![regexp {Found \d+ unannotated drivers} $log]} {
     judge 0 "parasitics: the annotation report cannot be read"
+    lappend incomplete "annotation unread"
   }
   set bare {}
   foreach line [split $log \n] {
@@ -393,26 +504,34 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     }
   }
   judge [expr {![llength $bare]}] "parasitics: [llength $bare] clock nets without SPEF parasitics[expr {[llength $bare] ? ", first [lindex $bare 0]" : ""}]"
-}
-
-foreach {list text} [list $ideal "see an ideal clock" $unread "carry clock tags that cannot be read" \
-                          $unclocked "are reached by no clock"] {
-  if {[llength $list]} {
-    judge 0 "sinks: [llength $list] clock pins $text, first [lindex $list 0]"
+  if {[llength $bare]} {
+    lappend incomplete "[llength $bare] clock nets without parasitics"
   }
 }
 
-# the branch that each sample clock must come through
+if {[llength $ideal] && $measured} {
+  judge 0 "sinks: [llength $ideal] clock pins see an ideal clock, first [lindex $ideal 0]"
+  lappend incomplete "ideal clocks"
+}
+if {[llength $unread]} {
+  judge 0 "sinks: [llength $unread] clock pins carry clock tags that cannot be read, first [lindex $unread 0]"
+  lappend incomplete "unread clock tags"
+}
+if {!$measured} {
+  lappend incomplete "ideal clocks on a netlist"
+}
+
+# the branches that each clock's leaves must come through
 set branches [dict get {
   func {clk_smp clk_smp clk_div2 clk_div2 clk_div4 clk_div4 pclk pclk}
   shift {scan_clk {clk_smp clk_div2 clk_div4} pclk pclk}
 } $mode]
 
 say
-say [format "%-10s %6s %6s %6s %6s %8s %8s %8s %8s %7s %7s" clock sinks flops latches macros \
+say [format "%-18s %6s %6s %6s %6s %8s %8s %8s %8s %7s %7s" clock sinks flops latches macros \
   min mean max skew levels fanout]
 set skews {}
-set insertions {}
+set sample_times {}
 set macro_lines {}
 foreach clock $expected {
   if {$clock eq "m_axis_aclk"} {
@@ -429,6 +548,7 @@ foreach clock $expected {
   set widest 0
   set widest_net ""
   set strays {}
+  set by_branch {}
   foreach sink [dict get $sinks $clock] {
     lassign $sink name kind time source level fanout net
     lappend times $time
@@ -442,25 +562,42 @@ foreach clock $expected {
       lappend strays "$name from $source"
     }
     if {$kind eq "macro"} {
-      lappend macro_lines [format "%-48s %-10s %8s" $name $clock [ps $time]]
+      lappend macro_lines [format "%-48s %-10s %-9s %8s" $name $clock $source [ps $time]]
     } else {
       lappend register_times $time
     }
+    dict lappend by_branch $source $time
   }
   lassign [stats $times] low mean high
-  dict set skews $clock [expr {$high - $low}]
-  dict set insertions $clock $high
-  say [format "%-10s %6d %6d %6d %6d %8s %8s %8s %8s %3d-%-3d %7d" $clock [llength $times] \
+  dict set skews $clock [list [expr {$high - $low}] [llength $times]]
+  say [format "%-18s %6d %6d %6d %6d %8s %8s %8s %8s %3d-%-3d %7d" $clock [llength $times] \
     [dict get $counts flop] [dict get $counts latch] [dict get $counts macro] \
     [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]] \
     [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] $widest]
   if {[dict get $counts macro] && [llength $register_times]} {
     lassign [stats $register_times] low mean high
-    say [format "%-10s %6d %27s %8s %8s %8s %8s" "  no SRAM" [llength $register_times] "" \
+    say [format "%-18s %6d %27s %8s %8s %8s %8s" "  no SRAM" [llength $register_times] "" \
       [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]]]
   }
   if {[llength $strays]} {
     judge 0 "branches: [llength $strays] $clock sinks come through another branch, first [lindex $strays 0]"
+  }
+
+  # In shift the sample branches share scan_clk, and each is listed apart.
+  if {$clock eq "scan_clk"} {
+    foreach branch {clk_smp clk_div2 clk_div4} {
+      if {![dict exists $by_branch $branch]} {
+        judge 0 "branches: no scan_clk sink comes through the $branch branch"
+        continue
+      }
+      set branch_times [dict get $by_branch $branch]
+      lassign [stats $branch_times] low mean high
+      say [format "%-18s %6d %27s %8s %8s %8s %8s" "  $branch branch" [llength $branch_times] "" \
+        [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]]]
+      dict set sample_times $branch $branch_times
+    }
+  } elseif {$clock ne "pclk"} {
+    dict set sample_times $clock $times
   }
 
   # The tree leaves of this block drive about 25 pins each, while a clock
@@ -481,37 +618,46 @@ if {[llength $macro_lines] != $macro_pins} {
   judge 0 "sinks: [llength $macro_lines] of $macro_pins SRAM clock pins have an arrival"
 }
 
-# divider flops and their lockup latch, clocked ahead of the tree
-say
-say "divider flops and lockup latch, clocked ahead of the tree"
-dict for {cell entry} $divider_times {
-  lassign $entry clock time
-  say [format "%-48s %-10s %8s" $cell $clock [ps $time]]
+# insertion of each sample clock
+set insertions {}
+dict for {branch times} $sample_times {
+  dict set insertions $branch [tcl::mathfunc::max {*}$times]
 }
 
-# forwarded clock at its port
-set aclk_pin [sta::get_port_pin [get_ports -quiet m_axis_aclk]]
-set found [arrivals $aclk_pin]
-if {[dict exists $found clocks m_axis_aclk]} {
-  set aclk_time [dict get $found clocks m_axis_aclk]
-  dict set insertions m_axis_aclk $aclk_time
-  say
-  say [format "%-48s %-10s %8s" "port m_axis_aclk" m_axis_aclk [ps $aclk_time]]
-} else {
-  judge 0 "sinks: m_axis_aclk has no arrival at its port"
+# The forwarded clock is defined in func alone. In shift its port is a scan
+# flop's output.
+if {$mode eq "func"} {
+  set found [arrivals [sta::get_port_pin [get_ports -quiet m_axis_aclk]]]
+  if {[dict exists $found clocks m_axis_aclk]} {
+    set aclk_time [dict get $found clocks m_axis_aclk]
+    dict set insertions m_axis_aclk $aclk_time
+    say
+    say [format "%-48s %-10s %-9s %8s" "port m_axis_aclk" m_axis_aclk "" [ps $aclk_time]]
+  } else {
+    judge 0 "sinks: m_axis_aclk has no arrival at its port"
+  }
+}
+
+# every sample leaf against the clk_smp mean
+say
+if {[dict exists $sample_times clk_smp]} {
+  lassign [stats [dict get $sample_times clk_smp]] low smp_mean high
+  say "sample leaves against the clk_smp mean of [ps $smp_mean] ps (the clock plan aims at 40 ps either way)"
+  say [format "%-16s %6s %8s %8s" branch sinks earliest latest]
+  foreach branch {clk_smp clk_div2 clk_div4} {
+    if {[dict exists $sample_times $branch]} {
+      set times [dict get $sample_times $branch]
+      say [format "%-16s %6d %8s %8s" $branch [llength $times] \
+        [ps [expr {[tcl::mathfunc::min {*}$times] - $smp_mean}]] [ps [expr {[tcl::mathfunc::max {*}$times] - $smp_mean}]]]
+    }
+  }
 }
 
 # A start that is a register output stands for the clock pin of that
 # register with an arc to it, which tells a macro's clocks apart.
 set clock_pins {}
 dict for {name kind} $kinds {
-  dict lappend clock_pins [get_full_name [get_cells -of_objects [get_pins $name]]] $name
-}
-proc cell_of {pin} {
-  if {[catch {get_full_name [get_cells -of_objects $pin]} name]} {
-    return ""
-  }
-  return $name
+  dict lappend clock_pins [cell_of [get_pins $name]] $name
 }
 proc launch_pin {start} {
   set cell [cell_of $start]
@@ -535,19 +681,20 @@ set groups {}
 dict for {name entry} $arrival_at {
   dict lappend groups [lindex $entry 2] $name
 }
-set lags {}
 set pair_out [open $pair_file w]
 say
 if {$mode eq "shift"} {
-  say "scan_clk leaves are paired by branch: the clk_smp port, and the clk_div2 and clk_div4 bypass muxes"
+  say "scan_clk leaves are paired by branch: the clk_smp port and the clk_div2 and clk_div4 root gates"
 }
 say [format "%-22s %6s %8s %8s %8s   %s" "crossing" pairs min mean max "capture - launch"]
 set worst_lines {}
+set crossings {}
 
 # Each endpoint that a launch leaf reaches by a timed path is paired with
 # every launch register in its fan-in, over the arcs the constraints leave
 # enabled. Paths counted for each endpoint would stop at a cap.
 foreach divided {clk_div2 clk_div4} {
+  set lags {}
   foreach {launch capture} [list clk_smp $divided $divided clk_smp] {
     set direction "$launch -> $capture"
     if {![dict exists $groups $launch] || ![dict exists $groups $capture]} {
@@ -570,6 +717,9 @@ foreach divided {clk_div2 clk_div4} {
       }
       foreach pin [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs enabled] {
         set start [get_full_name $pin]
+        if {[string first / $start] < 0} {
+          continue
+        }
         if {![dict exists $arrival_at $start]} {
           set start [launch_pin $pin]
         }
@@ -602,9 +752,12 @@ foreach divided {clk_div2 clk_div4} {
       lassign [stats $region] low mean high
       say [format "%-22s %6d %8s %8s %8s" "  region registers" [llength $region] [ps $low] [ps $mean] [ps $high]]
     }
-    set sign [expr {$launch eq "clk_smp" ? 1 : -1}]
-    foreach difference $differences {
-      dict lappend lags $divided [expr {$sign * $difference}]
+
+    # each pair as the divided leaf's lead over or lag behind the clk_smp leaf
+    dict for {key difference} $pairs {
+      lassign $key start stop
+      set sign [expr {$launch eq "clk_smp" ? 1 : -1}]
+      lappend lags [list [expr {$sign * $difference}] $difference $direction $start $stop]
     }
 
     # worst pairs by size of the difference
@@ -617,6 +770,9 @@ foreach divided {clk_div2 clk_div4} {
       lappend worst_lines [format "%-22s %8s  %s -> %s" $direction [ps $difference] $start $stop]
     }
   }
+  if {[llength $lags]} {
+    dict set crossings $divided $lags
+  }
 }
 close $pair_out
 say
@@ -625,35 +781,68 @@ foreach line $worst_lines {
   say $line
 }
 
-# limits of the specification
-set insertion_limits {clk_smp 350 clk_div2 420 clk_div4 420 m_axis_aclk 420}
-if {$mode eq "shift"} {
-  say "note: the insertion limits hold in func only"
-} else {
-  dict for {clock limit} $insertion_limits {
-    if {[dict exists $insertions $clock]} {
-      set figure [ps [dict get $insertions $clock]]
-      judge [expr {$figure <= $limit}] "insertion $clock $figure ps, limit $limit"
+# each clock at the crossing flops, for the hand-off report
+set summary [list [list mode $mode corner $corner parasitics $parasitics]]
+say
+say "crossing flops, at either end of a timed path between clk_smp and a divided clock"
+say [format "%-9s %-9s %6s %8s %8s %8s" crossing clock flops least mean greatest]
+dict for {divided lags} $crossings {
+  set entry [list crossing $divided pairs [llength $lags]]
+  foreach clock [list clk_smp $divided] {
+    set flops {}
+    foreach lag $lags {
+      lassign $lag value difference direction start stop
+      foreach pin [list $start $stop] {
+        if {[lindex [dict get $arrival_at $pin] 2] eq $clock} {
+          dict set flops $pin [lindex [dict get $arrival_at $pin] 1]
+        }
+      }
     }
+    lassign [stats [dict values $flops]] low mean high
+    say [format "%-9s %-9s %6d %8s %8s %8s" $divided $clock [dict size $flops] [ps $low] [ps $mean] [ps $high]]
+    lappend entry $clock [list [dict size $flops] [ps $low] [ps $mean] [ps $high]]
   }
+  set worst [lindex [lsort -real -decreasing -index 0 [lmap lag $lags { list [expr {abs([lindex $lag 0])}] {*}$lag }]] 0]
+  lassign $worst size value difference direction start stop
+  lappend entry worst [list [ps $value] $start $stop]
+  lappend entry complete [expr {![llength $incomplete]}] incomplete [join $incomplete ", "]
+  lappend summary $entry
 }
-dict for {clock skew} $skews {
-  set figure [ps $skew]
-  judge [expr {$figure <= 80}] "skew $clock $figure ps over [llength [dict get $sinks $clock]] sinks, limit 80"
+set out [open $crossing_file w]
+puts $out [join $summary \n]
+close $out
+
+# limits of the specification
+if {$measured} {
+  set names [dict get {func {clk_smp clk_div2 clk_div4 m_axis_aclk} shift {clk_smp clk_div2 clk_div4}} $mode]
+  foreach branch $names {
+    set name [expr {$mode eq "shift" ? "$branch branch of scan_clk" : $branch}]
+    if {![dict exists $insertions $branch]} {
+      judge 0 "insertion $name not measured"
+      continue
+    }
+    set figure [ps [dict get $insertions $branch]]
+    set limit [dict get $sample_limits $branch]
+    judge [expr {$figure <= $limit}] "insertion $name $figure ps, limit $limit"
+  }
+  dict for {clock entry} $skews {
+    lassign $entry skew count
+    set figure [ps $skew]
+    judge [expr {$figure <= 80}] "skew $clock $figure ps over $count sinks, limit 80"
+  }
 }
 foreach divided {clk_div2 clk_div4} {
-  if {![dict exists $lags $divided]} {
-    judge 0 "crossing $divided: no pairs measured"
+  if {![dict exists $crossings $divided]} {
+    judge 0 "crossing $divided: no timed path between clk_smp and $divided leaves"
     continue
   }
-  lassign [stats [dict get $lags $divided]] low mean high
-  set widest [ps [expr {max(abs($low), abs($high))}]]
-  judge [expr {$widest <= 80}] "crossing skew clk_smp and $divided $widest ps at the crossing flops, limit 80"
-  set text "$divided leaves [ps $low] to [ps $high] ps after clk_smp at the crossing flops, plan 0 to 60"
-  if {$mode eq "func"} {
-    judge [expr {[ps $low] >= 0 && [ps $high] <= 60}] $text
-  } else {
-    say "note: $text in func only"
+  if {!$measured} {
+    continue
   }
+  set values [lmap lag [dict get $crossings $divided] { lindex $lag 0 }]
+  lassign [stats $values] low mean high
+  set widest [ps [expr {max(abs($low), abs($high))}]]
+  judge [expr {$widest <= $crossing_limit}] \
+    "crossing skew clk_smp and $divided $widest ps at the crossing flops, limit $crossing_limit"
 }
 finish

@@ -6,7 +6,7 @@ cd "$root"
 openroad=${OPENROAD:-openroad}
 tree_db=${ODB:-build/bootes_acs/cts/bootes_acs.odb}
 placed_db=${PLACED_ODB:-build/bootes_acs/place/bootes_acs.odb}
-out=build/clock_check/faults
+out=${FAULTS_OUT:-build/clock_check/faults}
 mkdir -p "$out"
 
 for database in "$tree_db" "$placed_db"; do
@@ -16,10 +16,10 @@ for database in "$tree_db" "$placed_db"; do
   fi
 done
 
-# runs the check in func at SS, and keeps its exit status, log and report
+# runs the check at SS, and keeps its exit status, log and report
 check() {
-  local name=$1 database=$2
-  ODB=$database MODE=func CORNER=ss REPORT=$out/$name.rpt \
+  local name=$1 database=$2 mode=$3 constraints=${4:-constraints}
+  ODB=$database MODE=$mode CORNER=ss CONSTRAINTS=$constraints REPORT=$out/$name.rpt SPEF= OPENROAD=$openroad \
     "$openroad" -exit -no_init scripts/check_clocks.tcl > "$out/$name.log" 2>&1
   echo $? > "$out/$name.status"
   if [[ ! -s $out/$name.rpt ]]; then
@@ -56,16 +56,31 @@ EOF
     && [[ -f $out/delayed_leaf.odb ]]
 }
 
+# a copy of the constraints with lines added to the shift mode
+constrain() {
+  local name=$1
+  shift
+  rm -rf "$out/${name}_constraints"
+  cp -r constraints "$out/${name}_constraints"
+  printf '%s\n' "$@" >> "$out/${name}_constraints/shift.sdc"
+}
+
+# registers with no clock, from the verdict line of a report
+unclocked() {
+  sed -n 's/^FAIL sinks: \([0-9]*\) registers (\([0-9]*\) clock pins) see no clock.*/\2/p' "$out/$1.rpt"
+}
+
 failed=0
 
 # the database as built, whose pairs give the leaf to delay
 echo "faults: checking $tree_db as built"
-check built "$tree_db" || exit 1
+check built "$tree_db" func || exit 1
 echo "faults: built database exits $(cat "$out/built.status")"
 
 # A delay chain before a region register that the built run pairs with a
 # dump register. The pair must come out at least 300 ps later, which is
-# well under the chain's delay, and the crossing verdict must cover it.
+# well under the chain's delay, and the crossing verdicts of the check and
+# of its hand-off report must cover it in both modes at both corners.
 read -r launch leaf < <(awk '$1 == "clk_smp" && $3 == "clk_div2" && $5 ~ /dump_q/ && $7 ~ /g_region/ {
   print $5, $7; exit }' "$out/built_pairs.txt")
 if [[ -z ${leaf:-} ]]; then
@@ -78,28 +93,30 @@ if ! plant "$leaf"; then
   exit 1
 fi
 echo "faults: delayed_leaf planted before $leaf"
-check delayed_leaf "$out/delayed_leaf.odb" || exit 1
+check delayed_leaf "$out/delayed_leaf.odb" handoff || exit 1
 pair() {
   awk -v launch="$launch" -v leaf="$leaf" '$5 == launch && $7 == leaf { print $4 }' "$out/$1_pairs.txt"
 }
 before=$(pair built)
-after=$(pair delayed_leaf)
-crossing=$(sed -n 's/^FAIL crossing skew clk_smp and clk_div2 \([0-9.]*\) ps.*/\1/p' "$out/delayed_leaf.rpt")
+after=$(pair delayed_leaf_func_ss)
+crossing=$(sed -n 's/^FAIL crossing skew clk_smp and clk_div2 \([0-9.]*\) ps.*/\1/p' "$out/delayed_leaf_func_ss.rpt")
 status=$(cat "$out/delayed_leaf.status")
-if [[ $status -ne 0 && -n $before && -n $after && -n $crossing ]] \
-    && grep -q '^FAIL skew clk_div2 ' "$out/delayed_leaf.rpt" \
+handoff=$(grep -c '^FAIL \(func\|shift\) \(ss\|ff\) crossing skew clk_smp and clk_div2 ' "$out/delayed_leaf.rpt")
+if [[ $status -ne 0 && -n $before && -n $after && -n $crossing && $handoff -eq 4 ]] \
+    && grep -q '^FAIL skew clk_div2 ' "$out/delayed_leaf_func_ss.rpt" \
     && awk -v before="$before" -v after="$after" -v crossing="$crossing" \
       'BEGIN { exit !(after >= before + 300 && crossing >= after) }'; then
   echo "faults: delayed_leaf caught, exit $status, $launch -> $leaf $before -> $after ps"
-  grep -E '^FAIL (skew clk_div2|crossing skew clk_smp and clk_div2) ' "$out/delayed_leaf.rpt"
+  grep -E '^FAIL (skew clk_div2|crossing skew clk_smp and clk_div2) ' "$out/delayed_leaf_func_ss.rpt"
+  grep '^FAIL .* crossing skew clk_smp and clk_div2 ' "$out/delayed_leaf.rpt"
 else
   echo "faults: delayed_leaf NOT caught, exit $status, pair ${before:-none} -> ${after:-none} ps," \
-    "crossing skew ${crossing:-none} ps"
+    "crossing skew ${crossing:-none} ps, $handoff of 4 hand-off verdicts"
   failed=1
 fi
 
 # the placed database, whose clocks have no tree
-check no_tree "$placed_db" || exit 1
+check no_tree "$placed_db" func || exit 1
 status=$(cat "$out/no_tree.status")
 missing=""
 for clock in clk_smp clk_div2 clk_div4 pclk; do
@@ -110,6 +127,36 @@ if [[ $status -ne 0 && -z $missing ]]; then
   grep '^FAIL tree ' "$out/no_tree.rpt"
 else
   echo "faults: no_tree NOT caught, exit $status, no tree failure for:$missing"
+  failed=1
+fi
+
+# The clk_div4 root gate held closed in shift, its enable and test enable
+# at 0. Every clk_div4 leaf of the built run must then count as unclocked.
+constrain closed_gate 'set_case_analysis 0 [get_pins u_clkgen.u_div4_gate.u_cell/ENA]' \
+  'set_case_analysis 0 [get_ports test_mode]'
+check closed_gate "$tree_db" shift "$out/closed_gate_constraints" || exit 1
+status=$(cat "$out/closed_gate.status")
+leaves=$(awk '$1 == "clk_div4" && $2 ~ /^[0-9]+$/ { print $2; exit }' "$out/built.rpt")
+lost=$(unclocked closed_gate)
+if [[ $status -ne 0 && -n $leaves && -n $lost && $lost -ge $leaves ]]; then
+  echo "faults: closed_gate caught, exit $status, $lost clock pins unclocked for $leaves clk_div4 leaves"
+  grep '^FAIL sinks: ' "$out/closed_gate.rpt"
+else
+  echo "faults: closed_gate NOT caught, exit $status, ${lost:-no} unclocked clock pins for ${leaves:-no} clk_div4 leaves"
+  failed=1
+fi
+
+# scan_en held at 1 in shift, which holds the test enable of every clock
+# gate inside the units
+constrain scan_enable_held 'set_case_analysis 1 [get_ports scan_en]'
+check scan_enable_held "$tree_db" shift "$out/scan_enable_held_constraints" || exit 1
+status=$(cat "$out/scan_enable_held.status")
+lost=$(unclocked scan_enable_held)
+if [[ $status -ne 0 && -n $lost && $lost -gt 0 ]]; then
+  echo "faults: scan_enable_held caught, exit $status, $lost clock pins unclocked"
+  grep '^FAIL sinks: ' "$out/scan_enable_held.rpt"
+else
+  echo "faults: scan_enable_held NOT caught, exit $status, ${lost:-no} unclocked clock pins"
   failed=1
 fi
 
