@@ -6,18 +6,12 @@ source $flow_dir/timing.tcl
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC)
 
-# The divider flops' outputs feed both the divider's own logic and the
-# divided clock roots. Repair must not buffer those nets, or the buffers
-# land inside the divided clocks' source latency.
-foreach divider {div2 div4} {
-  set output [[[$block findInst u_clkgen.${divider}_q_reg] findITerm QN] getNet]
-  $output setDoNotTouch 1
-  foreach iterm [$output getITerms] {
-    set load [$iterm getInst]
-    if {[string match INV* [[$load getMaster] getName]]} {
-      [[$load findITerm Y] getNet] setDoNotTouch 1
-    }
-  }
+# The root clock gates are don't-touch, and repair stops with RSZ-3006 when
+# it would buffer the net into a don't-touch load pin (run r12, on
+# u_clkgen.div2_enable). Their enable nets stay as placed: the phase counter
+# stands beside the gates.
+foreach name {u_clkgen.u_div2_gate.u_cell u_clkgen.u_div4_gate.u_cell} {
+  [[[$block findInst $name] findITerm ENA] getNet] setDoNotTouch 1
 }
 
 # routing layers, the tree on M4 and up

@@ -23,8 +23,24 @@ foreach macro $macro_masters {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
-# the clock generator's buffers, delays and muxes stand as the RTL has them
-set wrapper_cells [get_cells -quiet {u_clkgen.*_buf.u_cell u_clkgen.*_dly.u_cell u_clkgen.*_mux.u_*}]
+# the root clock gates and the forwarded clock's buffer stand as the RTL has them
+set wrapper_cells [get_cells -quiet {u_clkgen.u_*_gate.u_cell u_clkgen.u_aclk_buf.u_cell}]
 if {[llength $wrapper_cells] > 0} {
   set_dont_touch $wrapper_cells
+}
+
+# The forwarded clock leaves the block through its flop, an inverter and
+# its buffer. Repair must not buffer those nets, or the buffers land inside
+# the forwarded clock's source latency (and a buffer on the flop's output
+# stopped global placement with an assertion in the timer).
+set forwarded_buffer [$block findInst u_clkgen.u_aclk_buf.u_cell]
+[[$forwarded_buffer findITerm Y] getNet] setDoNotTouch 1
+set forwarded_net [[$forwarded_buffer findITerm A] getNet]
+for {set depth 0} {$depth < 4} {incr depth} {
+  $forwarded_net setDoNotTouch 1
+  set driver [[$forwarded_net getFirstOutput] getInst]
+  if {[string match u_clkgen.aclk_q* [$driver getName]]} {
+    break
+  }
+  set forwarded_net [[$driver findITerm A] getNet]
 }
