@@ -60,7 +60,7 @@ $(SYNTH): $(BUILD)/synth/inputs.sha256
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH) FORCE
 	$(call digest,$(SYNTH) flow/platform.tcl flow/setup.tcl flow/util.tcl flow/floorplan.tcl \
 	  flow/pdn.tcl $(SCAN_REPLACE),\
-	  CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) "NOTCH_SHARE=$(NOTCH_SHARE)" \
+	  "DIE_SIZE=$(DIE_SIZE)" "NOTCH_SHARE=$(NOTCH_SHARE)" \
 	  CORE_MARGIN=$(CORE_MARGIN) "MACRO_HALO=$(MACRO_HALO)" BANK_SPAN=$(BANK_SPAN) \
 	  GUIDE_DENSITY=$(GUIDE_DENSITY) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
@@ -160,23 +160,36 @@ $(BUILD)/route/inputs.sha256: $(GRT) FORCE
 $(ROUTE): $(BUILD)/route/inputs.sha256
 	$(call run,route,detail_route,GRT_DB=$(GRT) $(OPENROAD) -exit -no_init flow/detail_route.tcl)
 
-# Hold ECO on the routed database, with extracted parasitics at FF. It is
-# not in the chain to the GDS: its detailed routing did not converge (r09).
+# Hold ECO on the routed database, with parasitics extracted from its
+# wires. The repair runs at FF alone; SS and FF are read before and after,
+# each in its own session, into eco/reports/timing.rpt.
 $(BUILD)/eco/inputs.sha256: $(ROUTE) FORCE
 	$(call digest,$(ROUTE) flow/platform.tcl flow/util.tcl flow/eco.tcl $(SDC) $(wildcard constraints/*.sdc),\
-	  SDC=$(SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	  SDC=$(SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-	  ROUTE_THREADS=$(ROUTE_THREADS),$(OPENROAD) -version)
+	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS),$(OPENROAD) -version)
+
+ECO_SCRIPT = $(OPENROAD) -exit -no_init flow/eco.tcl
 
 $(ECO): $(BUILD)/eco/inputs.sha256
-	$(call run,eco,eco,ROUTE_DB=$(ROUTE) $(OPENROAD) -exit -no_init flow/eco.tcl)
+	@rm -f $(BUILD)/eco/reports/timing.rpt $(BUILD)/eco/reports/eco.rpt
+	$(call run,eco,extract_before,ECO_STEP=extract ECO_CORNER=ss ECO_TAG=before ECO_DB=$(ROUTE) \
+	  ECO_SPEF=$(BUILD)/eco/before.spef $(ECO_SCRIPT))
+	$(call run,eco,repair,ECO_STEP=repair ECO_CORNER=ff ECO_TAG=before ECO_DB=$(ROUTE) \
+	  ECO_SPEF=$(BUILD)/eco/before.spef ECO_OUT=$@ $(ECO_SCRIPT))
+	$(call run,eco,extract_after,ECO_STEP=extract ECO_CORNER=ss ECO_TAG=after ECO_DB=$@ \
+	  ECO_SPEF=$(BUILD)/eco/after.spef $(ECO_SCRIPT))
+	$(call run,eco,report_after,ECO_STEP=report ECO_CORNER=ff ECO_TAG=after ECO_DB=$@ \
+	  ECO_SPEF=$(BUILD)/eco/after.spef $(ECO_SCRIPT))
+	@cat $(BUILD)/eco/reports/eco.rpt $(BUILD)/eco/reports/timing.rpt
 
-$(BUILD)/final/inputs.sha256: $(ROUTE) FORCE
-	$(call digest,$(ROUTE) $(FLOW_TCL) flow/finish.tcl $(SDC) $(wildcard constraints/*.sdc),\
+$(BUILD)/final/inputs.sha256: $(ECO) FORCE
+	$(call digest,$(ECO) $(FLOW_TCL) flow/finish.tcl $(SDC) $(wildcard constraints/*.sdc),\
 	  SDC=$(SDC),$(OPENROAD) -version)
 
 $(FINAL): $(BUILD)/final/inputs.sha256
-	$(call run,final,finish,ROUTE_DB=$(ROUTE) $(OPENROAD) -exit -no_init flow/finish.tcl)
+	$(call run,final,finish,ROUTE_DB=$(ECO) $(OPENROAD) -exit -no_init flow/finish.tcl)
 
 # The SRAM views have no layout, so their cells stay empty in the GDS.
 # The technology file's LEF paths count from the DEF's folder.
@@ -214,12 +227,35 @@ FORCE:
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
-CHECK_ENV = ODB=$(PLACE) CORE_UTILIZATION=$(CORE_UTILIZATION) \
+CHECK_ENV = ODB=$(PLACE) CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_SIZE="$(DIE_SIZE)" \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MACRO_HALO="$(MACRO_HALO)"
 
-.PHONY: ci model bench early check-floorplan cases
-ci: model bench ci-place early check-floorplan check-design check-latency fourstate fourstate-faults check-targets-faults
+# The steps run side by side under one make with CI_JOBS job slots. Each
+# step's output is printed whole when it ends, followed by its finishing
+# time, and a failed step lets the others finish.
+CI_STEPS = model bench ci-place early check-floorplan check-floorplan-faults check-design \
+  check-latency fourstate fourstate-faults check-targets-faults
+
+.PHONY: ci model bench early check-floorplan check-floorplan-faults cases
+ci:
+	@start=$$(date +%s); status=0; \
+	CI_START=$$start $(MAKE) --no-print-directory --jobs=$(CI_JOBS) --output-sync=target \
+	  --keep-going $(addprefix ci-step-,$(CI_STEPS)) || status=$$?; \
+	echo "ci: $$(test $$status = 0 && echo passed || echo FAILED) in $$(($$(date +%s) - start)) s"; \
+	exit $$status
+
+ci-step-%: %
+	@echo "$*: finished $$(($$(date +%s) - CI_START)) s after the start of ci"
+
+# The light checks run one after another beside the bench, so that
+# synthesis, at the head of the flow, keeps a core to itself. The target
+# faults rebuild the latency check's bench in its folder, so they follow it.
+ifneq ($(filter ci-step-%,$(MAKECMDGOALS)),)
+check-latency: | model
+fourstate-faults: | check-latency
+check-targets-faults: | check-latency
+endif
 
 # model tests, and the committed case files against the model
 model:
@@ -228,14 +264,16 @@ model:
 
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/ci_bench -j $(SIGNOFF_CORES)
+	  --out build/signoff/ci_bench -j $(CI_BENCH_CORES)
 
 early: $(PLACE)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE) --out build/signoff/ci_early \
-	  -j $(SIGNOFF_CORES)
+	  -j $(CI_EARLY_CORES)
 
 check-floorplan: $(PLACE)
 	$(CHECK_ENV) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-faults: $(PLACE)
 	$(CHECK_ENV) $(OPENROAD) -exit -no_init scripts/check_floorplan_faults.tcl
 
 # model tests, then the case files the bench reads
@@ -287,6 +325,7 @@ own-checks: $(GDS)
 signoff: $(GDS)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
 	scripts/own_checks.sh
+	$(MAKE) handoff
 
 # clock insertion delay and skew, on the routed database unless CLOCK_ODB is given
 CLOCK_SPEF ?= $(if $(filter $(FINAL),$(CLOCK_ODB)),$(BUILD)/final/$(DESIGN).spef)
@@ -297,3 +336,4 @@ check-clocks: $(CLOCK_ODB)
 # the same check on a leaf delayed by a buffer chain and on the placed database
 check-clocks-faults: $(CTS) $(PLACE)
 	ODB=$(CTS) PLACED_ODB=$(PLACE) OPENROAD=$(OPENROAD) scripts/check_clocks_faults.sh
+include flow/handoff.mk

@@ -1,7 +1,3 @@
-# Hold ECO on the routed database, at the fast corner alone and with
-# parasitics extracted from the routed wires. Only new and resized cells
-# move; the nets on their pins lose their wires and are routed again.
-# With no hold miss the database goes out unchanged.
 set flow_dir [file dirname [info script]]
 source $flow_dir/platform.tcl
 source $flow_dir/util.tcl
@@ -13,11 +9,16 @@ set reports $stage/reports
 file mkdir $reports
 suppress_message STA 1212
 
-define_corners ff
-foreach lib [corner_libs ff] {
-  read_liberty -corner ff $lib
+# One corner per session. With both loaded, a divided clock takes the slow
+# corner's latency at the fast corner too, and hold repair chases misses
+# that sign-off does not see.
+set step $::env(ECO_STEP)
+set corner $::env(ECO_CORNER)
+define_corners $corner
+foreach lib [corner_libs $corner] {
+  read_liberty -corner $corner $lib
 }
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
 source $platform_dir/setRC.tcl
@@ -25,102 +26,234 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC)
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
-foreach macro $macro_masters {
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
-}
-set_dont_touch [get_cells {u_clkgen.*_buf.u_cell u_clkgen.*_dly.u_cell u_clkgen.*_mux.u_*}]
 
-# the divider's outputs stay as built (see hold.tcl)
-foreach divider {div2 div4} {
-  set output [[[$block findInst u_clkgen.${divider}_q_reg] findITerm QN] getNet]
-  $output setDoNotTouch 1
-  foreach iterm [$output getITerms] {
-    set load [$iterm getInst]
-    if {[string match INV* [[$load getMaster] getName]]} {
-      [[$load findITerm Y] getNet] setDoNotTouch 1
+# Extraction rewrites the wires of every net in memory, so a session that
+# extracts never writes the database or routes.
+set spef $::env(ECO_SPEF)
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef -corner $corner $spef
+
+# worst slack, total negative slack and failing endpoints in ps
+set tag $::env(ECO_TAG)
+set summary [open $reports/timing.rpt a]
+foreach {check side} {hold min setup max} {
+  puts $summary [format "%-6s %-3s %-6s %9.2f %10.2f %6d" $tag $corner $check \
+    [sta::worst_slack -$side] [sta::total_negative_slack -$side] [sta::endpoint_violation_count $side]]
+}
+puts $summary [format "%-6s %-3s %-6s %9.2f %10s %6d" $tag $corner slew \
+  [sta::max_slew_check_slack] - [sta::max_slew_violation_count]]
+close $summary
+report_checks -path_delay min -group_path_count 20 -format end > $reports/hold_${tag}_$corner.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/setup_${tag}_$corner.rpt
+report_check_types -max_slew -violators > $reports/slew_${tag}_$corner.rpt
+if {$step ne "repair"} {
+  exit
+}
+
+# clock generator cells stay as built: the root clock gates, and the
+# forwarded clock's flop and buffer, with the nets that they drive
+set clock_cells [get_cells -quiet {u_clkgen.u_div*_gate.u_cell u_clkgen.aclk_q* u_clkgen.u_aclk_buf.u_cell}]
+puts "clock generator cells kept: [llength $clock_cells]"
+foreach cell $clock_cells {
+  set_dont_touch $cell
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set_dont_touch $net
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [get_cells -of_objects $load]
+      if {[string match INV* [get_property $inst ref_name]]} {
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+      }
     }
   }
 }
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage/routed.spef
-read_spef -corner ff $stage/routed.spef
-report_checks -path_delay min -group_path_count 20 -format end > $reports/before.rpt
-report_worst_slack -min > $reports/worst_before.rpt
-
-# what stands before the repair
+# masters and places before the repair
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set guides_before {}
+foreach net [$block getNets] {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  dict set guides_before [$net getName] $boxes
 }
 
+# The incremental session starts from no global routes of its own, so it
+# routes only the nets that the repair and the legalizer mark, and every
+# other net keeps its guides and its wires.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 
-# new and resized cells
+# only new and resized cells move
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lsearch -exact $changed $inst] < 0
+      && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    lappend moved $inst
+  }
+}
+set removed {}
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed "$name [lindex $record 0]"
+  }
+}
+
+# every net on a changed or moved cell loses its wires
+set nets {}
+foreach inst [concat $changed $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+utl::teeStringBegin
+set failed [catch {check_placement -verbose -report_file_name $reports/placement.rpt} message]
+utl::teeStringEnd
+if {$failed || ($message ne "" && $message != 0)} {
+  error "placement is not legal: $message"
+}
+global_connect
+
+# New global routes or lost wires on any other net would send the router
+# over the whole design.
+set touched {}
+foreach inst [concat $changed $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set regrouted {}
+set unwired {}
+set strays {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  set old [expr {[dict exists $guides_before $name] ? [dict get $guides_before $name] : {}}]
+  set new_guides [expr {$boxes ne $old}]
+  set no_wire [expr {[$net getWire] eq "NULL" && [$net getTermCount] > 1}]
+  if {$new_guides} {
+    lappend regrouted $name
+  }
+  if {$no_wire} {
+    lappend unwired $name
+  }
+  if {($new_guides || $no_wire) && ![dict exists $touched $name]} {
+    lappend strays $name
+  }
+}
+
 set out [open $reports/eco.rpt w]
 puts $out "new or resized cells: [llength $changed]"
-
-if {[llength $changed] > 0} {
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  # every net on a changed cell is routed again
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-        lappend nets $net
-      }
-    }
-  }
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts $out "nets routed again: [llength $nets]"
-  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-  utl::teeStringBegin
-  set failed [catch {check_placement -verbose -report_file_name $reports/placement.rpt} message]
-  utl::teeStringEnd
-  if {$failed || ($message ne "" && $message != 0)} {
-    error "placement is not legal: $message"
-  }
-  global_connect
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $reports/route_drc.rpt -or_seed 1 -verbose 1
-} else {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
+foreach inst $changed {
+  set name [$inst getName]
+  set was [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 0] : "new"}]
+  lassign [$inst getLocation] x y
+  puts $out [format "  %-56s %-24s %-24s %9.3f %9.3f" $name $was [[$inst getMaster] getName] \
+    [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
+}
+puts $out "cells removed: [llength $removed]"
+foreach line $removed {
+  puts $out "  $line"
+}
+puts $out "other cells moved: [llength $moved]"
+foreach inst $moved {
+  puts $out "  [$inst getName]"
+}
+puts $out "nets with new guides: [llength $regrouted]"
+puts $out "nets routed again: [llength $unwired]"
+foreach name [lsort $unwired] {
+  puts $out "  $name"
+}
+puts $out "other nets with new guides or without wires: [llength $strays]"
+foreach name [lrange $strays 0 49] {
+  puts $out "  $name"
 }
 close $out
+if {[llength $strays] > 0} {
+  error "global routing changed [llength $strays] nets that the repair did not touch, see $reports/eco.rpt"
+}
 
-write_db $stage/$design.odb
+# With nothing changed, the routed database goes on as it came.
+if {[llength $changed] == 0 && [llength $moved] == 0 && [llength $removed] == 0} {
+  file copy -force $::env(ECO_DB) $::env(ECO_OUT)
+  exit
+}
+
+# The router keeps every net that still has wires for its first three
+# iterations and routes only the nets without.
+set_thread_count $::env(ECO_ROUTE_THREADS)
+utl::teeStringBegin
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $stage/maze.log \
+  -or_seed 1 -verbose 1
+set log [utl::teeStringEnd]
+set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+set out [open $reports/eco.rpt a]
+set iteration 0
+foreach {match count} $counts {
+  puts $out "router violations after iteration $iteration: $count"
+  incr iteration
+}
+close $out
+if {[llength $counts] == 0} {
+  error "detailed_route reported no violation count"
+}
+set violations [lindex $counts end]
+if {$violations != 0} {
+  error "detailed_route ended with $violations violations, see $reports/route_drc.rpt"
+}
+
+write_db $::env(ECO_OUT)

@@ -57,6 +57,13 @@ name = ["scan_in*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 5.0]
 
+# static test controls, timed as tester inputs in shift so that no clock
+# gate's pins are held by case analysis
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = ["scan_out*", "irq"]
 modes = ["func", "shift"]
@@ -67,8 +74,9 @@ name = ["smp_data*", "smp_valid"]
 modes = ["shift"]
 input_ns = [0.030, 0.280]
 
+# in shift m_axis_aclk is a scan flop's output like the stream's
 [[timing.port]]
-name = ["m_axis_tdata*", "m_axis_tvalid", "m_axis_tlast", "m_axis_aresetn"]
+name = ["m_axis_tdata*", "m_axis_tvalid", "m_axis_tlast", "m_axis_aresetn", "m_axis_aclk"]
 modes = ["shift"]
 output_ns = [0.0, 1.3]
 
@@ -112,7 +120,7 @@ reason = "asynchronous resets of the sample side and the APB side"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_req_toggle*", "u_regs.table_req_toggle*", "u_regs.status_ack_toggle*", "u_regs.apb_link_reset*"]
-gated_by = ["u_bridge.u_apb_reset_sync*", "u_clkgen.rst_q*", "u_clkgen.rst_sample*", "u_bridge.smp_link_reset*"]
+gated_by = ["u_bridge.u_apb_reset_sync*", "u_clkgen.rst_sample*", "u_bridge.smp_link_reset*"]
 reason = "request and acknowledge toggles and the APB link reset level, each into an acs_sync whose stages the sample reset copies and the sample link reset clear"
 
 [[crossing]]
