@@ -108,3 +108,11 @@ Runs
      - 0
      - 0 after routing; sign-off DRC and LVS clean
      - 12,519 placed, at global routing (51.5%)
+   * - :doc:`r12_root_gates`, RTL of c687beb, flow of d3d644e, working tree
+     - detailed routing; four clock trees; measured with the flow's own extraction, no sign-off
+     - +32.4 (func SS, routed, own extraction); +6.4 at global routing
+     - 0 (func)
+     - -6.5 (func FF, 13 endpoints, region 0 registers)
+     - 0
+     - 0 after routing
+     - 12,456 placed, at global routing (51.1%)
