@@ -106,7 +106,7 @@ gds: $(GDS)
 
 $(BUILD)/cts/inputs.sha256: $(PLACE) FORCE
 	$(call digest,$(PLACE) $(FLOW_TCL) flow/cts.tcl $(SDC) $(wildcard constraints/*.sdc),\
-	  SDC=$(SDC) CLOCK_BALANCE_PS=$(CLOCK_BALANCE_PS),$(OPENROAD) -version)
+	  SDC=$(SDC) CLOCK_BALANCE_PS=$(CLOCK_BALANCE_PS) CLOCK_SPREAD_PS=$(CLOCK_SPREAD_PS),$(OPENROAD) -version)
 
 $(TREE): $(BUILD)/cts/inputs.sha256
 	$(call run,cts,cts,PLACE_DB=$(PLACE) $(OPENROAD) -exit -no_init flow/cts.tcl)

@@ -28,6 +28,12 @@ export PLACE_ROUTABILITY = 0
 # the clk_smp leaves to 376 ps at SS (run r12).
 export CLOCK_BALANCE_PS = 40
 
+# clock tree: the spread of the sample leaves at SS, which is the scan_clk
+# skew in shift (limit 80 ps); early clk_smp leaf nets get a buffer ahead of
+# their leaf buffer until their registers land within this of the latest
+# sample leaf (85.8 ps before that step, run r13)
+export CLOCK_SPREAD_PS = 68
+
 # hold margins of the repair after the tree and after global routing, in ps.
 # 12 ps after global routing, to cover what extraction took in run r09
 # (misses of up to 4.4 ps beyond a 5 ps margin), put in 2,005 hold buffers

@@ -207,6 +207,221 @@ for {set step 0} {$step < 8} {incr step} {
   estimate_parasitics -placement
 }
 close $out
+
+# The forwarded clock. As an ordinary leaf at the die's far corner its pin
+# came 483 ps after the clk_smp edge at SS (run r12, limit 420): the flop,
+# inverter and buffer add about 130 ps to a leaf near 350 ps. The three
+# take stronger cells, and the flop with its lockup latch hangs on a clock
+# buffer of its own, fed from one of its leaf's ancestor nets. Each
+# ancestor, with the buffer beside the flop or beside the ancestor's
+# driver, is timed on placement estimates; the earliest pin wins among the
+# candidates whose flop clock pin keeps a sharp edge and lands no earlier
+# than the plan's 40 ps before the clk_smp mean, so that the flop stays
+# inside its domain's spread in shift, where it is an ordinary scan_clk
+# register. Without an acceptable candidate the leaf stays as built.
+proc resize {inst pattern size} {
+  set name [[$inst getMaster] getName]
+  if {![regsub $pattern $name $size new_name]} {
+    error "clock tree: $name of [$inst getName] is not a $pattern cell"
+  }
+  set master [[ord::get_db] findMaster $new_name]
+  if {$master eq "NULL"} {
+    error "clock tree: no cell $new_name"
+  }
+  $inst swapMaster $master
+}
+set forwarded_inverter [[[$forwarded_buffer findITerm A] getNet] getFirstOutput]
+set forwarded_inverter [$forwarded_inverter getInst]
+resize $forwarded_flop {^SDFHx[0-9]+} SDFHx4
+resize $forwarded_inverter {^INVxp?[0-9]+} INVx4
+unset_dont_touch [get_cells [$forwarded_buffer getName]]
+resize $forwarded_buffer {^BUFx[0-9]+f?} BUFx12f
+set_dont_touch [get_cells [$forwarded_buffer getName]]
+
+set riders [list [$forwarded_flop findITerm CLK]]
+foreach iterm [$forwarded_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+    lappend riders [$inst findITerm CLK]
+  }
+}
+set leaf_net [[$forwarded_flop findITerm CLK] getNet]
+foreach rider $riders {
+  if {[$rider getNet] ne $leaf_net} {
+    error "clock tree: [[$rider getInst] getName] is not on the forwarded flop's leaf net"
+  }
+}
+set ancestors {}
+set net $leaf_net
+for {set level 1} {$level <= 3} {incr level} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set net [[[$driver getInst] findITerm A] getNet]
+  lappend ancestors $level $net [$driver getInst]
+}
+
+proc forwarded_pin_arrival {} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin [get_ports m_axis_aclk]] vertices] end]
+  set found [::clock_arrival::edges $vertex rise max]
+  if {![dict exists $found {m_axis_aclk ss rise}]} {
+    error "clock tree: no m_axis_aclk arrival at its pin"
+  }
+  return [expr {[dict get $found {m_axis_aclk ss rise}] * 1e12}]
+}
+proc forwarded_candidate {flop} {
+  set name [$flop getName]/CLK
+  set arrival [pin_arrival clk_smp $name]
+  set slew [get_property [get_pins $name] slew_max]
+  return [list [forwarded_pin_arrival] $arrival $slew]
+}
+set slew_limit 50.0
+set lower [expr {[mean_arrival clk_smp *] - 40}]
+set out [open $reports/forwarded_clock.rpt w]
+puts $out [format "clk_smp mean %.1f ps, lowest clock pin arrival allowed %.1f ps, clock pin slew limit %.0f ps (SS)" \
+  [expr {$lower + 40}] $lower $slew_limit]
+estimate_parasitics -placement
+lassign [forwarded_candidate $forwarded_flop] pin_time clock_time slew
+puts $out [format "%-36s pin %6.1f ps  clock pin %6.1f ps  slew %6.1f ps" "leaf as built" $pin_time $clock_time $slew]
+set best {}
+set best_time $pin_time
+
+set own_buffer [odb::dbInst_create $block [$lib_db findMaster BUFx12f_ASAP7_75t_$vt_primary] forwarded_clock_buffer]
+set own_net [odb::dbNet_create $block forwarded_clock_net]
+$own_net setSigType CLOCK
+[$own_buffer findITerm Y] connect $own_net
+foreach rider $riders {
+  $rider disconnect
+  $rider connect $own_net
+}
+set flop_box [$forwarded_flop getBBox]
+foreach {level net driver} $ancestors {
+  [$own_buffer findITerm A] disconnect
+  [$own_buffer findITerm A] connect $net
+  foreach {where x y} [list "beside the flop" [$flop_box xMin] [expr {[$flop_box yMin] + 270}] \
+                          "beside the driver" [[$driver getBBox] xMin] [[$driver getBBox] yMin]] {
+    $own_buffer setLocation $x $y
+    $own_buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    lassign [forwarded_candidate $forwarded_flop] pin_time clock_time slew
+    set ok [expr {$slew <= $slew_limit && $clock_time >= $lower}]
+    puts $out [format "%-36s pin %6.1f ps  clock pin %6.1f ps  slew %6.1f ps  %s" \
+      "level $level [$net getName] $where" $pin_time $clock_time $slew [expr {$ok ? "acceptable" : "rejected"}]]
+    flush $out
+    if {$ok && $pin_time < $best_time} {
+      set best [list $net $x $y]
+      set best_time $pin_time
+    }
+  }
+}
+if {$best eq ""} {
+  foreach rider $riders {
+    $rider disconnect
+    $rider connect $leaf_net
+  }
+  odb::dbInst_destroy $own_buffer
+  odb::dbNet_destroy $own_net
+  puts $out "chosen: the leaf as built"
+} else {
+  lassign $best net x y
+  [$own_buffer findITerm A] disconnect
+  [$own_buffer findITerm A] connect $net
+  $own_buffer setLocation $x $y
+  $own_buffer setPlacementStatus PLACED
+  if {[llength [$leaf_net getITerms]] == 1} {
+    set driver [[$leaf_net getFirstOutput] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf_net
+  }
+  puts $out [format "chosen: own buffer on %s, pin %.1f ps" [$net getName] $best_time]
+}
+close $out
+detailed_placement
+estimate_parasitics -placement
+
+# Spread of the sample trees. In shift the three sample trees are one
+# clock, scan_clk, whose skew is the latest leaf of any of them less the
+# earliest. The latest are the region registers' clk_div2 leaves, behind
+# their clock gates and balanced against the clk_smp mean; the earliest are
+# clk_smp leaves near the root (85.8 ps in all on this tree stage before
+# this step, run r13). Each clk_smp leaf net with a register that lands
+# more than CLOCK_SPREAD_PS before the latest sample leaf at SS gets a
+# copy of its leaf buffer ahead of it, in up to three rounds; a copy loads
+# the net above as the leaf buffer did, so that the other leaves on that
+# net keep their arrival. The latest
+# leaf, and with it every insertion delay, stays as it was.
+proc late_sample_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    # clock gates are no leaves
+    if {[::clock_arrival::active_edge $vertex] eq ""} {
+      continue
+    }
+    set edges [::clock_arrival::edges $vertex rise max]
+    foreach clock {clk_smp clk_div2 clk_div4} {
+      if {[dict exists $edges [list $clock ss rise]]} {
+        lappend found [list [[sta::sta_to_db_pin $pin] getNet] $clock \
+          [expr {[dict get $edges [list $clock ss rise]] * 1e12}]]
+      }
+    }
+  }
+  return $found
+}
+set spread_limit $::env(CLOCK_SPREAD_PS)
+set pads 0
+set out [open $reports/clock_spread.rpt w]
+for {set round 0} {$round <= 3} {incr round} {
+  set arrivals [late_sample_arrivals]
+  set latest [tcl::mathfunc::max {*}[lmap record $arrivals { lindex $record 2 }]]
+  set floor [expr {$latest - $spread_limit}]
+  set early {}
+  foreach record $arrivals {
+    lassign $record net clock time
+    if {$clock eq "clk_smp" && $time < $floor} {
+      dict set early $net 1
+    }
+  }
+  foreach clock {clk_smp clk_div2 clk_div4} {
+    set times [lmap record $arrivals { expr {[lindex $record 1] eq $clock ? [lindex $record 2] : [continue]} }]
+    puts $out [format "round %d %-8s %5d pins %6.1f .. %6.1f ps" $round $clock [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap record $arrivals { lindex $record 2 }]]
+  puts $out [format "round %d spread %.1f ps (latest %.1f, earliest %.1f), clk_smp leaf nets before %.1f ps: %d" \
+    $round [expr {$latest - $earliest}] $latest $earliest $floor [dict size $early]]
+  flush $out
+  if {[dict size $early] == 0 || $round == 3} {
+    break
+  }
+  foreach net [dict keys $early] {
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      error "clock tree: clk_smp leaf net [$net getName] is not driven by a buffer"
+    }
+    set pad [odb::dbInst_create $block [$leaf_buffer getMaster] clock_spread_$pads]
+    set pad_net [odb::dbNet_create $block clock_spread_net_$pads]
+    $pad_net setSigType CLOCK
+    set input [$leaf_buffer findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    $input connect $pad_net
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $pad_net
+    lassign [$leaf_buffer getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    incr pads
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts $out "clock buffers added: $pads"
+close $out
+
 report_clock_skew -setup > $reports/skew_tree.rpt
 
 write_db $stage/tree.odb
