@@ -218,12 +218,19 @@ close $out
 # candidates whose flop clock pin keeps a sharp edge and lands no earlier
 # than the plan's 40 ps before the clk_smp mean, so that the flop stays
 # inside its domain's spread in shift, where it is an ordinary scan_clk
-# register. Without an acceptable candidate the leaf stays as built.
+# register. Without an acceptable candidate the leaf stays as built. The
+# spread step below may then put a buffer ahead of the chosen one, which
+# brings the flop's clock up to the floor of the scan_clk spread: in run
+# r13 the pin went from 404.7 to 421.5 ps at the tree, with the flop's
+# clock near that floor, so that only the flop-to-pin delay is left to
+# gain. The three cells take the primary (LVT) flavour: r13's inverter and
+# buffer stayed RVT (12.9 and 22.5 ps of the pin's delay at SS).
 proc resize {inst pattern size} {
   set name [[$inst getMaster] getName]
   if {![regsub $pattern $name $size new_name]} {
     error "clock tree: $name of [$inst getName] is not a $pattern cell"
   }
+  regsub {_ASAP7_75t_[A-Z]+$} $new_name _ASAP7_75t_$::vt_primary new_name
   set master [[ord::get_db] findMaster $new_name]
   if {$master eq "NULL"} {
     error "clock tree: no cell $new_name"
