@@ -235,11 +235,37 @@ if {[llength $changed] == 0 && [llength $moved] == 0 && [llength $removed] == 0}
 
 # The router keeps every net that still has wires for its first three
 # iterations and routes only the nets without.
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that the repair did not touch. That pin's cell then loses the wires
+# of all its nets too, and the router runs again, up to three times.
 set_thread_count $::env(ECO_ROUTE_THREADS)
-utl::teeStringBegin
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $stage/maze.log \
-  -or_seed 1 -verbose 1
-set log [utl::teeStringEnd]
+set log ""
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -output_maze $stage/maze.log \
+    -or_seed 1 -verbose 1} message]
+  append log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> inst_name]} {
+    error "detailed_route stopped: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "detailed_route stopped on $inst_name, which is not in the design: $message"
+  }
+  set out [open $reports/eco.rpt a]
+  puts $out "router attempt $attempt stopped with DRT-1231 on $inst_name; its nets lose their wires"
+  close $out
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set log ""
+}
 set counts [regexp -all -inline {Number of violations = (\d+)} $log]
 set out [open $reports/eco.rpt a]
 set iteration 0
