@@ -322,10 +322,23 @@ scan-shift-faults: $(if $(NETLIST)$(SCAN_ODB),,$(FINAL))
 own-checks: $(GDS)
 	scripts/own_checks.sh
 
+# The sign-off run reads only the built files, so it runs in the
+# background while the own checks and then the hand-off views are made one
+# make at a time; each of the three runs to its end, and any failure fails
+# the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_LOG := build/signoff/$(DESIGN).run.log
 signoff: $(GDS)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
-	scripts/own_checks.sh
-	$(MAKE) handoff
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@echo "signoff: running in the background, log in $(SIGNOFF_LOG)"
+	@$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	status=0; \
+	scripts/own_checks.sh || status=1; \
+	$(MAKE) handoff || status=1; \
+	wait $$run || status=1; \
+	tail -n 60 $(SIGNOFF_LOG); \
+	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run, an own check or the hand-off views failed"; fi; \
+	exit $$status
 
 # clock insertion delay and skew, on the routed database unless CLOCK_ODB is given
 CLOCK_SPEF ?= $(if $(filter $(FINAL),$(CLOCK_ODB)),$(BUILD)/final/$(DESIGN).spef)
