@@ -108,7 +108,7 @@ Runs
      - 0
      - 0 after routing; sign-off DRC and LVS clean
      - 12,519 placed, at global routing (51.5%)
-   * - :doc:`r12_root_gates`, RTL of c687beb, flow of d3d644e, working tree
+   * - :doc:`r12_root_gates`, RTL of d1e15fd, flow of cee704c less its SRAM clock step, working tree
      - detailed routing; four clock trees; measured with the flow's own extraction, no sign-off
      - +32.4 (func SS, routed, own extraction); +6.4 at global routing
      - 0 (func)

@@ -2,9 +2,10 @@ Root clock gates: the revised clocking to global routing
 =========================================================
 
 Run r12 built the revised clocking stage by stage in the working tree: the
-RTL of commit c687beb (``acs_clkgen`` with two root clock gates, a phase
-counter and the forwarded clock's flop) with the flow of commit d3d644e
-and, from global routing on, the change of 3c2b567 to the global-routing
+RTL of commit d1e15fd (``acs_clkgen`` with two root clock gates, a phase
+counter and the forwarded clock's flop) with the flow of commit cee704c
+less that commit's SRAM clock step in the tree stage, which was written
+after the tree stage had run, and, from global routing on, with its change to the global-routing
 stage. It was judged on the clock trees and at global routing, then
 detail-routed and measured with the flow's own extraction. It was not
 signed off.
@@ -265,7 +266,7 @@ tree builder puts ahead of the macro pins to balance its levels (four
 buffers, 146 ps, ahead of bank 6's read clock). Cut off whole, the chains
 left the read clocks up to 140 ps early. The tree stage now moves each pin
 up its chain one buffer at a time while it lands more than 12 ps after the
-mean ``clk_div2`` leaf (commit 3c2b567). Run as a stage of its own on r12's
+mean ``clk_div2`` leaf (commit cee704c). Run as a stage of its own on r12's
 placement, outside the make chain:
 
 .. list-table::

@@ -27,10 +27,10 @@ and design review are in `doc/` (reStructuredText, start at
 ## Status
 
 The RTL is frozen, with one change since the freeze: the clock generator,
-after run r11's clock report (commit c687beb, `doc/verification.rst`,
+after run r11's clock report (commit d1e15fd, `doc/verification.rst`,
 section RTL freeze). Every figure below names its run. Run r12 is the RTL
-of c687beb with the flow of d3d644e and the global-routing change of
-3c2b567, built stage by stage in the working tree. Its figures come from
+of d1e15fd with the flow of cee704c less its SRAM clock step (written
+after r12's tree stage ran), built stage by stage in the working tree. Its figures come from
 placement or global-routing estimates, or from the routed database with the
 flow's own extraction and the sign-off constraints; none is a sign-off
 figure. Run r11 is the flop-divider design of the
@@ -38,7 +38,7 @@ flow of aae48f7, routed and judged by the sign-off checks in partial runs.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained rate, samples per clk_smp cycle | at least 8 | 8.0000 | bench `workload`, bench of 18b54a2 on the RTL of c687beb |
+| sustained rate, samples per clk_smp cycle | at least 8 | 8.0000 | bench `workload`, bench of 45af98e on the RTL of d1e15fd |
 | port to accumulator latency | at most 7 cycles | 5 cycles | bench `dr5`, `scripts/check_latency.sh`, r11 |
 | line and branch coverage of all runs | at least 90% | 100% and 100% | sign-off `coverage`, as above |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off `mutants`, as above |
@@ -95,25 +95,28 @@ checks on the placed database run together once placement ends. Each
 step's output is printed when the step ends, with its finishing time, and
 a failed step lets the others finish. The job slots and the cores of the
 two sign-off runs are set in `flow/config.mk`, and every tool runs on a
-fixed thread count. From a clean clone of b96ca88 with an empty home,
-`bash .ci/run` passed in 24 minutes (28 for d3d644e at low priority beside
-flow runs), against 48 minutes for the same steps run one after another
-(18b54a2). The flow sets that time, with synthesis (4 to 6
-minutes), global placement (13 minutes, most of it in the single-threaded
-buffering of the timing-driven pass), placement (5 minutes) and the
-longest check on the placed database (the floorplan check's bad-input
-test, 4 minutes) in one chain.
+fixed thread count. From a clean clone of 732e0b9 with an empty home,
+`bash .ci/run` passed in 18 minutes 16 seconds (1,096 s), beside a flow
+run that was placing the same design with four threads, against 48 minutes
+for the same steps run one after another before they ran side by side. The
+flow sets that time: synthesis (185 s), floorplan (32 s), global placement
+(561 s, most of it in the single-threaded buffering of the timing-driven
+pass), placement (164 s) and the checks on the placed database, which
+ran side by side and ended within 2.5 minutes of each other, in one chain.
 
 `make signoff` builds the layout to GDS (`make gds`: synthesis, floorplan,
 placement with scan stitching, clock trees, repair, hold repair at the fast
 corner, global routing with repair and hold repair in func and then in
 shift, detailed routing, the hold and slew ECO on the routed database, fill,
-GDS), runs `signoff run signoff/bootes_acs.toml` with both modes (`func`,
-`shift`) at the slow, typical and fast corners, then `scripts/own_checks.sh`,
-which runs every own check (the above, the clock insertion and skew check in
-both modes at both corners, and the scan shift simulation on the routed
-netlist) and accepts a miss only while `signoff/pending` lists it, and
-last `make handoff`. The design is flat, so the sign-off timing is the flat
+GDS), then runs `signoff run signoff/bootes_acs.toml` with both modes
+(`func`, `shift`) at the slow, typical and fast corners in the background
+(its log in `build/signoff/bootes_acs.run.log`, whose last lines make
+prints), and beside it `scripts/own_checks.sh`, which runs every own check
+(the above, the clock insertion and skew check in both modes at both
+corners, and the scan shift simulation on the routed netlist) and accepts a
+miss only while `signoff/pending` lists it, and then `make handoff`. Each of
+the three runs to its end, and any failure fails the target.
+`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The design is flat, so the sign-off timing is the flat
 timing. Every stage reruns only when the content of its inputs changes. On
 this machine, from a clean checkout, the layout of the flop-divider design
 took 2 hours 28 minutes (detailed routing 90 minutes at 12 threads, 27.7
@@ -141,7 +144,7 @@ Closed:
   (`tests/cases/`).
 - Full RTL at `LAGS` = 96. RTL freeze at commit 4498abd, with one change
   since: the divided clocks from two root clock gates opened by a phase
-  counter, and `m_axis_aclk` from a `clk_smp` flop under its pin (c687beb,
+  counter, and `m_axis_aclk` from a `clk_smp` flop under its pin (d1e15fd,
   after run r11's clock report).
 - Self-checking testbench, twelve runs, all passing on the RTL; `dr8` holds
   four two-cycle sample resets and the `m_axis_aclk` interval check runs in
