@@ -10,7 +10,8 @@ clk_div2 skew with the flop dividers), which gave DR-14 to DR-18. The
 clock generator's departures from the revised plan (the run-on length, the
 counter loaded two cycles after the gates close, the release count, the
 forwarded clock's flop) had one reading of their own, which gave DR-19.
-Every finding that held is listed
+DR-20 came from the sign-off gate-level simulation. Every finding that held
+is listed
 below with the fix now in the specification and the test or run that covers
 it. Rows DR-8, DR-10 and DR-12 describe the flop dividers and are kept with
 a note of what replaced them.
@@ -212,3 +213,18 @@ a note of what replaced them.
        the run-on is set.
      - four-state run ``short_resets`` (one to eight-cycle requests in every
        phase), bench two-cycle sample reset
+   * - DR-20
+     - Found by the sign-off gate-level simulation of run r13, not by a
+       reading. From one of three random power-up states of the
+       synthesized netlist, ``m_axis_tvalid`` was high while
+       ``m_axis_aresetn`` was low, 20 ns into the reset: the stream
+       registers take the reset only at ``clk_div4`` edges, and the
+       divided clocks are stopped through a long reset, so a power-up
+       value stays until release.
+     - serious
+     - ``m_axis_tvalid`` is the valid register masked by the stream reset
+       register. Both take the reset at the same edge in running
+       operation, so only the power-up state changes.
+     - sign-off gate-level simulation from random starts (every bench
+       run), bench check that ``m_axis_tvalid`` is low while
+       ``m_axis_aresetn`` is low

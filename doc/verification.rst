@@ -385,12 +385,19 @@ divided clocks now come from two root clock gates in ``acs_clkgen``
 to DR-19. Only ``acs_clkgen`` and its instance in ``bootes_acs`` changed,
 and ``acs_clock_mux`` went with the bypass muxes.
 
+A second followed run r13, whose sign-off gate-level simulation of the
+synthesized netlist failed every bench run from one of its three random
+power-up states: ``m_axis_tvalid`` high while ``m_axis_aresetn`` was low,
+20 ns into the reset (DR-20). ``m_axis_tvalid`` is now the valid register
+masked by the stream reset register, in ``acs_correct``; nothing else
+changed.
+
 Own checks
 ----------
 
 The sign-off command does not measure the targets below, so the project
-checks them with its own scripts. ``make signoff`` runs them all after the
-sign-off command, through ``scripts/own_checks.sh``, and a miss stands in
+checks them with its own scripts. ``make signoff`` runs them all beside
+the sign-off run, through ``scripts/own_checks.sh``, and a miss stands in
 ``signoff/pending`` under the key given here. Each script has a bad-input
 test, and each test passes only when every fault that it plants is caught.
 

@@ -535,7 +535,15 @@ module acs_correct #(
     end
   end
 
-  assign m_axis_tvalid = out_valid_q;
+  logic aresetn_q;
+
+  // The stream registers take the reset only at clk_div4 edges, and the
+  // divided clocks are stopped through a long reset. From a power-up
+  // state with out_valid_q set and aresetn_q clear, tvalid would stay high
+  // while m_axis_aresetn is low until the first edge at release (sign-off
+  // gate-level simulation, run r13). In running operation both registers
+  // take the reset at the same edge, so the mask changes nothing there.
+  assign m_axis_tvalid = out_valid_q & aresetn_q;
   assign m_axis_tdata = out_q;
   assign m_axis_tlast = out_last_q;
 
@@ -584,9 +592,8 @@ module acs_correct #(
   assign last_level_count = last_level_q;
   assign last_ded = last_ded_q;
 
-  // stream reset, a clk_div4 register
-  logic aresetn_q;
-
+  // stream reset, a clk_div4 register (declared above, where the stream's
+  // valid uses it)
   always_ff @(posedge clk) begin
     aresetn_q <= ~rst;
   end
