@@ -116,6 +116,12 @@ from = ["rst_smp_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets of the sample side and the APB side"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "presetn"]
+modes = ["shift"]
+reason = "the same two resets in shift, where test_mode is a timed tester input and no case analysis holds them; their synchronizers are scan_clk and pclk registers like any other, and the tester keeps both resets high while it shifts"
+
 # toggles and reset levels between pclk and the sample side
 [[crossing]]
 scheme = "synchroniser"
