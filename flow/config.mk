@@ -45,10 +45,12 @@ export GRT_HOLD_MARGIN = 5
 export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_THREADS = 12
 # ECO on the routed database: hold margin in ps, slew and capacitance margin
-# in percent, and its own routing threads
-export ECO_HOLD_MARGIN = 5
+# in percent, and its own routing threads. The ECO rebuilds every wire,
+# which can move a path's slack by a few ps, so the margin is above the
+# 5 ps of the earlier repairs.
+export ECO_HOLD_MARGIN = 8
 export ECO_SLEW_MARGIN = 10
-export ECO_ROUTE_THREADS = 8
+export ECO_ROUTE_THREADS = 12
 
 # continuous integration: make's job slots, and the cores of the sign-off
 # runs on the bench and on the placed database (six timing views)
