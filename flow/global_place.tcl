@@ -8,6 +8,33 @@ check_constraints $reports/check_setup.rpt
 # port buffers
 buffer_ports
 
+# buffer_ports skips an input under case analysis, and the flow's
+# constraints hold test_mode at 0, so test_mode met the root clock gates'
+# test enables with no buffer (sign-off port_buffers, run r13). It gets a
+# buffer of its own at the port, as the scan inputs do after stitching.
+set test_port [$block findBTerm test_mode]
+set test_net [$test_port getNet]
+set test_loads [$test_net getITerms]
+if {[llength $test_loads] != 1 || ![string match BUF* [[[[lindex $test_loads 0] getInst] getMaster] getName]]} {
+  unset_dont_touch $wrapper_cells
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_primary]
+  set buffer [odb::dbInst_create $block $master test_mode_port_buffer]
+  set buffered [odb::dbNet_create $block test_mode_port_net]
+  foreach iterm $test_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $test_net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$test_port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch $wrapper_cells
+  puts "port buffers: test_mode buffered by test_mode_port_buffer ([llength $test_loads] loads)"
+}
+
 # Nets driven by tie cells are left alone in global placement: the scan
 # inputs wait on one tie until the chains are stitched, and buffering that
 # net would be wasted.
