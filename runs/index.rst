@@ -116,3 +116,11 @@ Runs
      - 0
      - 0 after routing
      - 12,456 placed, at global routing (51.1%)
+   * - :doc:`r13_whole_chain`, RTL of d1e15fd, flow of 2c264ff, working tree
+     - synthesis to GDS; the ECO's incremental routing did not converge, so the final database is the routed one; whole sign-off run (SIGNOFF FAIL: 24 pass, gatesim, crossings, slack, electrical fail); own checks; ECO trial with every wire rebuilt
+     - +33.3 (func SS, sign-off)
+     - 0
+     - -3.2 (func and shift FF, 8 endpoints, region 0 registers)
+     - 0
+     - 0 after routing; sign-off DRC and LVS clean
+     - 11,248 (sign-off cell area), 51.2% at global routing

@@ -1,17 +1,17 @@
 name,figure,value
 bootes_acs,bench_samples_per_cycle,8
-bootes_acs,bench_workload_end_ns,28743.2
-bootes_acs,bench_workload_start_ns,23623.2
-bootes_acs,cell_area_um2,11264
+bootes_acs,bench_workload_end_ns,28749.6
+bootes_acs,bench_workload_start_ns,23629.6
+bootes_acs,cell_area_um2,11247.7
 bootes_acs,core_area_um2,28609.5
 bootes_acs,die_area_um2,30093.1
-bootes_acs,excepted_endpoints,1992
-bootes_acs,exceptions,25
-bootes_acs,hold_slack_ns,-0.027748
+bootes_acs,excepted_endpoints,2557
+bootes_acs,exceptions,22
+bootes_acs,hold_slack_ns,-0.003248
 bootes_acs,max_delays_ns,15.6
 bootes_acs,period_ns,0.8
-bootes_acs,power_mw,43.6059
-bootes_acs,setup_slack_ns,-0.116024
-bootes_acs,synth_cells,76447
-bootes_acs,timed_endpoints,34584
-bootes_acs,wire_length_um,427351
+bootes_acs,power_mw,44.3029
+bootes_acs,setup_slack_ns,0.033342
+bootes_acs,synth_cells,76059
+bootes_acs,timed_endpoints,42924
+bootes_acs,wire_length_um,425413

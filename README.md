@@ -10,59 +10,63 @@ normalized, offset- and gain-corrected spectra on a 64-bit AXI4-Stream at
 flat level, `bootes_acs`, in ASAP7, with an L-shaped outline and nine SRAM
 macros.
 
-**The design is not signed off.** The divided clocks were changed to root
-clock gates after run r11, and the revised design has been routed with no
-violation (run r12) and measured with the flow's own extraction, but not
-yet taken through the ECO, fill and GDS or judged by a sign-off run.
-Sign-off is the installed `signoff` command, which the project needs.
+**The design is not signed off.** The last whole sign-off run (run r13,
+the routed design of commit 2c264ff without its ECO) ended SIGNOFF FAIL
+with 24 checks passing and four failing: a gate-level simulation from one
+random power-up state, one unlisted reset crossing in shift, hold at FF by
+3.2 ps on 8 endpoints, and one port without a buffer. Each has a fix in
+the commits after r13. The ECO's fix, run on r13's routed database, met
+every setup and hold item of a sign-off timing run; the other three were
+tried on their own (`runs/r13_whole_chain.rst`). No whole run has taken
+them together yet. Sign-off is the installed `signoff` command, which the
+project needs.
 
-![routed bootes_acs of run r11 (flop-divider clocking), metal 3 to 7](runs/r11_layout.png)
+![routed bootes_acs of run r13, metal 3 to 7](runs/r13_layout.png)
 
-The layout picture is of run r11, the last routed design, whose divided
-clocks came from flop dividers. The specification, ports and registers,
+The layout picture is of run r13. The specification, ports and registers,
 microarchitecture, sizing, floorplan, integration notes, verification plan
 and design review are in `doc/` (reStructuredText, start at
 `doc/index.rst`).
 
 ## Status
 
-The RTL is frozen, with one change since the freeze: the clock generator,
-after run r11's clock report (commit d1e15fd, `doc/verification.rst`,
-section RTL freeze). Every figure below names its run. Run r12 is the RTL
-of d1e15fd with the flow of cee704c less its SRAM clock step (written
-after r12's tree stage ran), built stage by stage in the working tree. Its figures come from
-placement or global-routing estimates, or from the routed database with the
-flow's own extraction and the sign-off constraints; none is a sign-off
-figure. Run r11 is the flop-divider design of the
-flow of aae48f7, routed and judged by the sign-off checks in partial runs.
+The RTL is frozen, with two changes since the freeze, each after a report
+(`doc/verification.rst`, section RTL freeze): the clock generator after run
+r11's clock report (commit d1e15fd), and the stream's valid masked by the
+stream reset after run r13's gate-level simulation (DR-20, after r13, not
+yet in a whole run). Every figure below names its run. Run r13 is the RTL of
+d1e15fd with the flow of 2c264ff, built from synthesis to GDS in the
+working tree on this machine (`runs/r13_whole_chain.rst`); its final
+database was made without the ECO, whose routing did not converge in that
+run, and was judged by one whole `signoff run` and every own check. Run r11
+is the earlier flop-divider design.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained rate, samples per clk_smp cycle | at least 8 | 8.0000 | bench `workload`, bench of 45af98e on the RTL of d1e15fd |
-| port to accumulator latency | at most 7 cycles | 5 cycles | bench `dr5`, `scripts/check_latency.sh`, r11 |
-| line and branch coverage of all runs | at least 90% | 100% and 100% | sign-off `coverage`, as above |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off `mutants`, as above |
-| outline | 185.76 x 162.00 um, at most 30,100 um2 | 185.76 x 162.00 um | r12, floorplan |
-| utilization over the L | 48% start | 48.2% at the floorplan, 48.4% placed | r12 |
-| SLVT share | at most 32% | 13.4% at global routing | r12 |
-| cells | about 50,000 planned, 100,000 ceiling | 81,094 at global routing, 76,032 synthesized | r12 |
-| clk_smp insertion delay, SS | at most 350 ps | 328.0 ps | r12 routed, own extraction |
-| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 413.8 ps, 339.3 ps | r12 routed |
-| m_axis_aclk at its pin, SS | at most 420 ps | 457.5 ps | r12 routed |
-| skew within each domain, SS | at most 80 ps | clk_smp 44.9, clk_div2 112.6 (SRAM read clocks), clk_div4 40.2 ps | r12 routed |
-| skew of scan_clk in shift, SS | at most 80 ps | 130.6 ps (SRAM read clocks) | r12 routed |
-| crossing skew clk_smp to clk_div2, clk_div4, SS | at most 80 ps | 70.5, 41.5 ps | r12 routed |
-| registers clocked in shift | every one | every one (0 unclocked) | r12 routed |
-| setup at SS, global-route estimates, flow's own timing | met | +6.4 ps (clk_smp), +30.7 (clk_div2), +42.2 (clk_div4), no overflow | r12 |
-| hold at FF, global-route estimates, after repair | met | +4.8 ps in func, +5.0 in shift | r12 |
-| setup, routed, flow's own extraction | met | +32.4 ps func SS, +323.8 shift SS | r12 |
-| hold, routed, flow's own extraction, no ECO | met | -6.5 ps on 13 endpoints at FF in func (dump crossing), +9.7 at SS | r12 |
-| slew, routed, flow's own extraction | at most 320 ps | met at SS and FF | r12 |
-| detailed-routing violations | 0 | 0 (80 minutes, five iterations) | r12 |
-| setup and hold at sign-off | met | -43 ps setup, -4.7 ps hold (flop dividers) | r11 |
-| DRC, LVS (sign-off decks) | clean | clean | r11 |
-| IR drop on VDD | at most 3% | 1.92% (VSS 1.46%) | r11 |
-| scan shift, all eight chains | passes | passes on the clock tree database | r12 (routed netlist: r11) |
+| sustained rate, samples per clk_smp cycle | at least 8 | 8.0000 | sign-off `bench` and `goals`, r13 |
+| port to accumulator latency | at most 7 cycles | 5 cycles | `scripts/check_latency.sh`, r13 |
+| line and branch coverage of all runs | at least 90% | 100% (783 of 783 lines) and 100% (314 of 314 branches) | sign-off `coverage`, r13 |
+| mutants caught, all and control | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | sign-off `mutants`, r13 |
+| outline | 185.76 x 162.00 um, at most 30,100 um2 | 30,093 um2 | sign-off `goals`, r13 |
+| utilization over the L | 48% start | 48.04% placed | own check, r13 |
+| SLVT share | at most 32% | 13.38% routed | own check, r13 |
+| cells | about 50,000 planned, 100,000 ceiling | 72,392 without buffers and ties (sign-off `size`), 81,101 routed | r13 |
+| clk_smp insertion delay, SS | at most 350 ps | 331.0 ps | own check, r13 routed, flow's extraction |
+| clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 369.6 ps, 339.4 ps | as above |
+| m_axis_aclk at its pin, SS | at most 420 ps | 396.5 ps | as above |
+| skew within each domain, SS | at most 80 ps | clk_smp 34.6, clk_div2 71.7, clk_div4 40.3 ps | as above |
+| skew of scan_clk in shift, SS | at most 80 ps | 73.2 ps (51.2 at FF) | as above |
+| crossing skew clk_smp to clk_div2, clk_div4, SS | at most 80 ps | 65.7, 34.9 ps | as above |
+| registers clocked in shift | every one | every one (0 unclocked) | as above |
+| setup, sign-off, every mode and corner | met | +37.0 ps (func SS) after the ECO; +33.3 ps without | sign-off `slack`, r13 |
+| hold, sign-off | met | +5.2 ps at FF in func and in shift after the ECO (`--only timing`); -3.2 ps on 8 endpoints in the whole run, without the ECO | sign-off `slack`, r13 |
+| clock-pin slew at TT | at most 60 ps | 35.4 ps | sign-off `clocks`, r13 |
+| slew, capacitance, fanout | Liberty and SDC limits | met; one port (`test_mode`) without a buffer | sign-off `electrical`, r13 |
+| detailed-routing violations | 0 | 0 (44 minutes, five iterations) | r13 |
+| DRC, LVS (sign-off decks) | clean | clean | sign-off `drc`, `lvs`, r13 |
+| IR drop | at most 3% | VDD 1.89%, VSS 1.64% | sign-off `ir`, r13 |
+| power at TT, workload run | | 44.3 mW | sign-off `power`, r13 |
+| scan shift, all eight chains | passes | see the r13 record | own check, r13 |
 
 ## Test command
 
@@ -116,12 +120,17 @@ prints), and beside it `scripts/own_checks.sh`, which runs every own check
 corners, and the scan shift simulation on the routed netlist) and accepts a
 miss only while `signoff/pending` lists it, and then `make handoff`. Each of
 the three runs to its end, and any failure fails the target.
-`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The design is flat, so the sign-off timing is the flat
-timing. Every stage reruns only when the content of its inputs changes. On
-this machine, from a clean checkout, the layout of the flop-divider design
-took 2 hours 28 minutes (detailed routing 90 minutes at 12 threads, 27.7
-GB), the sign-off run 65 minutes and the own checks about 45 (r10); the ECO
-and the hand-off views are newer and add to that.
+`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the
+sign-off command writes. The design is flat, so the sign-off timing is the
+flat timing. Every stage reruns only when the content of its inputs
+changes. On this machine, in run r13 (working tree, stage by stage), synthesis to
+global routing took 53 minutes (global placement 10, the tree stage 15,
+global routing with its hold passes 15), detailed routing 44 minutes at 12
+threads (27.6 GB), the ECO about 56 minutes (its trial, routing every wire
+again), fill and GDS 3 minutes; the sign-off run took 30 minutes beside
+the own checks (47 minutes, the scan shift simulation 10 of them) and the
+hand-off views then took 13 minutes. A whole `make signoff` should take
+about four hours.
 
 `make handoff` writes the hand-off views into `build/bootes_acs/handoff/`
 from the routed database: the GDS, a LEF abstract, a Liberty model for SS,
@@ -139,62 +148,76 @@ Closed:
 
 - Specification, interface, microarchitecture, floorplan, integration notes
   and design review table in `doc/`, with the revised clocking and the
-  review of its departures (DR-14 to DR-19).
+  review of its departures (DR-14 to DR-19), and DR-20 from the sign-off
+  gate-level simulation.
 - Python reference model (`model/`, 40 unit tests) and generated cases
   (`tests/cases/`).
-- Full RTL at `LAGS` = 96. RTL freeze at commit 4498abd, with one change
-  since: the divided clocks from two root clock gates opened by a phase
-  counter, and `m_axis_aclk` from a `clk_smp` flop under its pin (d1e15fd,
-  after run r11's clock report).
-- Self-checking testbench, twelve runs, all passing on the RTL; `dr8` holds
-  four two-cycle sample resets and the `m_axis_aclk` interval check runs in
-  every run. The four-state run checks both divided clocks and
-  `m_axis_aclk` rising with `clk_smp` at every E0, their intervals, the
-  run-on and 32 short resets. Coverage 100% of lines and branches; mutants
-  27 of 30 and 18 of 20.
-- Own checks, each with a bad-input test that fails on its planted faults:
-  four-state run, latency, SLVT share and utilization, clock insertion and
-  skew in both modes with the sign-off constraints as read, scan shift
-  simulation, floorplan and scan structure, hand-off views.
-- Shift constraints that clock every register: neither `scan_en` nor
-  `test_mode` is held by case analysis, and the clock check counts 0
-  unclocked registers in shift (r12 tree; r11 had 5,908).
+- Full RTL at `LAGS` = 96. RTL freeze at commit 4498abd, with two changes
+  since, each after a report: the divided clocks from two root clock gates
+  opened by a phase counter and `m_axis_aclk` from a `clk_smp` flop under
+  its pin (d1e15fd, after run r11's clock report), and `m_axis_tvalid`
+  masked by the stream reset register (2902db1, after run r13's gate-level
+  simulation).
+- Self-checking testbench, twelve runs, all passing on the RTL of 2902db1
+  (`signoff --only lock,design,bench,coverage,mutants`), with coverage 100%
+  of lines and branches and mutants 27 of 30 and 18 of 20 on that RTL, as
+  in r13's whole run. The gate-level
+  simulation of 2902db1's synthesized netlist passes every run from all
+  four starts (`signoff --only gatesim` in a copy of the project, whose
+  final-netlist part had no final database to read).
+- Every clock target, in both modes at SS and FF, on the routed r13 with
+  the flow's extraction: insertion 331.0 / 369.6 / 339.4 ps and
+  `m_axis_aclk` 396.5 ps at its pin (limits 350 and 420), skew at most
+  71.7 ps in each domain and 73.2 ps for `scan_clk` in shift (80), crossing
+  skew 65.7 and 34.9 ps (80), 0 unclocked registers in shift. The tree
+  stage gives the forwarded clock's flop a buffer of its own and holds the
+  spread of the sample leaves (r13 record).
+- Own checks, each with a bad-input test that fails on its planted faults,
+  all passing on r13's final database: four-state run, latency, SLVT share
+  and utilization, clock insertion and skew in both modes at both corners,
+  scan shift through all eight chains on the routed netlist, floorplan and
+  scan structure; the hand-off views' check (below).
+- Sign-off on r13: 24 checks pass, among them the RTL comparison,
+  equivalence, structure, clocks, IR drop (1.89%), DRC, LVS, routing,
+  power and the goals (die area 30,093 um2 against 30,100).
 - The outline is fixed at 185.76 x 162.00 um, and the floorplan check holds
   the flow's setting and the die to it.
-- The flow-only hold budget on the scan inputs, r11's setup miss, is gone;
-  repair keeps data nets to 32 loads (r11's slew miss).
-- The ECO stage on the routed database extracts its parasitics in a session
-  of its own, so its router no longer reroutes the whole design (r09), and
-  it stands in the chain.
-- CI runs its steps side by side: 24 minutes from a clean clone, against
-  48.
+- CI runs its steps side by side: 18 minutes 16 seconds from a clean clone
+  of 732e0b9, against an aim of 20.
 
 Open:
 
-- The revised clocking has not been signed off: run r12 is routed with no
-  violation and measured with the flow's own extraction only. Hold at FF
-  misses by 6.5 ps on 13 dump-crossing endpoints, for the ECO stage to
-  repair; setup and slew are met on those figures, so r11's setup and slew
-  rows left `signoff/pending`. `runs/signoff.csv` still holds r09's
-  figures.
-- Clock targets on the routed r12 (`signoff/pending` rows `clocks_*`):
-  `clk_div2` skew 112.6 ps and `scan_clk` skew 130.6 ps against 80, from
-  delay-buffer chains that the tree builder puts ahead of the SRAM read
-  clocks; `m_axis_aclk` 457.5 ps at its pin against 420, with its flop an
-  ordinary leaf at the die's far corner. Three
-  attempts at `m_axis_aclk` (the best 426.6 ps, a trial outside the chain)
-  and two at the SRAM clocks are in `runs/r12_root_gates.rst`; the second
-  SRAM attempt, now in the tree stage but not yet in a whole run, gives
-  `clk_div2` 389 ps and 70 ps of skew.
-- No ECO has completed yet: on r11 its routing was converging (569
-  violations after the first iteration) when it was stopped.
-- The hand-off views and their check have run on r11's database only.
-- No whole `make signoff` has run since r10, and no release exists.
-- CI takes 24 minutes against an aim of 20; the flow through placement is
-  its critical path (global placement's single-threaded buffering pass, 13
-  minutes).
-- The block is larger than planned: 77,186 cells after the tree at `LAGS` =
-  96 (r12), against about 50,000 planned.
+- The design is not signed off. r13's sign-off run failed four checks, and
+  the fix of each is committed but has not been through a whole run:
+  - `gatesim`: the synthesized netlist from one random power-up state
+    (`m_axis_tvalid` high while `m_axis_aresetn` was low); fixed in the
+    RTL (DR-20).
+  - `crossings`, `unlisted/shift`: the two reset crossings in shift; the
+    configuration now lists them, and the check passes on r13's database.
+  - `slack`: hold at FF, -3.2 ps on 8 dump-crossing endpoints in func and
+    in shift. The ECO's incremental routing did not converge in r13 (592
+    and 422 spacing violations around the new cells, then DRT-1231 on a
+    neighbour's pin); the ECO stage now rebuilds every wire from the kept
+    guides after its repair (5c0c1c1). Run by hand on r13's routed
+    database, it routed with no violation in seven iterations, and a
+    sign-off timing run (`--only timing`) on the result passed every setup
+    and hold item: hold +5.2 ps at FF, setup +37.0 ps at SS (r13 record).
+  - `electrical`, `port_buffers`: `test_mode` had no port buffer, because
+    `buffer_ports` skips an input under case analysis; global placement now
+    buffers it (seen at placement in a copy of the project).
+  Only `port_buffers`, which no sign-off run has yet read fixed, stays a
+  row of `signoff/pending`.
+- The hand-off views' check fails 7 of its comparisons of the Liberty
+  models with flat timing, all at the stream ports timed against
+  `m_axis_aclk` at its pin: the models are 27 to 75 ps optimistic there
+  (r13); the cause is not yet found. Every other view check passes.
+- The forwarded clock's flop, inverter and buffer take LVT cells in the
+  tree stage since 74db8f1 (r13's inverter and buffer stayed RVT); not yet
+  in a run.
+- No whole `make signoff` from a clean checkout has run since r10, and no
+  release exists. The next is that run, on the commits above.
+- The block is larger than planned: 81,101 cells routed (72,392 without
+  buffers and ties) at `LAGS` = 96, against about 50,000 planned.
 - Three mutants survive with the bars met.
 - r10's RTL comparison counted 942 of 8,651 differing registers where r09's
   counted 913 of 8,694. The two runs' reports count 8,309 and 8,301 clocked
