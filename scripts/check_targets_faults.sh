@@ -136,7 +136,15 @@ set removed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
-    if {[incr index] % 6 == 0 && ![$inst isDoNotTouch]} {
+    # cells on a don't-touch net (the forwarded clock's) cannot be removed
+    set fixed [$inst isDoNotTouch]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        set fixed 1
+      }
+    }
+    if {[incr index] % 6 == 0 && !$fixed} {
       odb::dbInst_destroy $inst
       incr removed
     }
