@@ -327,9 +327,18 @@ flat timing, all at the stream ports, which are timed against
   FAIL timing ff stream_ready (from m_axis_tready) setup: flat 1083.3 ps, model 1122.4 ps, difference +39.1 ps (tolerance 25 ps)
 
 The models are optimistic there by 27 to 75 ps; the cause is not yet
-found. The forwarded clock's source path changed in this run (its own
-buffer and the spread buffer ahead of it), and the model carries that path
-as arcs of the block. This stays open for the hand-off.
+found. A likely one, from reading the check and not yet tested: the
+models hold nominal delays, while flat timing derates both ends of these
+paths by 5%, the ``clk_div4`` register's clock and the forwarded clock's
+source path to its pin, each about 400 ps inside the block, which makes
+about 40 ps; the check's 25 ps tolerance was set for paths with the
+block's insertion on one end only. That was then tried, and it is not the
+cause: with the views written again from the ECO's final database and the
+check changed to hold the models to flat timing with the derates removed
+in both sessions, the stream output's hold still differed by +41.4 ps at
+SS (nominal flat 80.9 ps, model 122.3 ps) and +29.2 ps at TT, and the APB
+output's hold by +25.1 ps at SS. The change to the check was withdrawn.
+This stays open for the hand-off.
 
 ECO trial with every wire rebuilt
 ---------------------------------
@@ -397,3 +406,16 @@ What stands after this run
   sign-off run has yet read fixed.
 - The hand-off models' stream-port timing (seven comparisons) is open.
 - No run has yet taken all of these together from a clean checkout.
+
+CI after the fixes
+------------------
+
+A clean clone of 2ee1024 (the fixes above) failed CI in 1,174 s on one
+step: the targets' bad-input test could not plant its removed-cells fault
+(``[ERROR ODB-0372] Attempt to disconnect iterm u_clkgen._66598_/Y of
+dont_touch net u_clkgen.aclk_q``), since with the new RTL every sixth cell
+hit the forwarded clock's inverter. The planter now skips cells on a
+don't-touch net (60c5451); on the placement of that RTL every planted
+fault is caught again. The same CI run placed the new netlist: 74,688
+cells, 47.56% of the L (the band's floor is 47.5%), floorplan check and
+the early sign-off run passing.

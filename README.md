@@ -210,7 +210,9 @@ Open:
 - The hand-off views' check fails 7 of its comparisons of the Liberty
   models with flat timing, all at the stream ports timed against
   `m_axis_aclk` at its pin: the models are 27 to 75 ps optimistic there
-  (r13); the cause is not yet found. Every other view check passes.
+  (r13); the cause is not yet found, and the 5% derates that flat timing
+  applies and the models do not were tried and are not it (r13 record).
+  Every other view check passes.
 - The forwarded clock's flop, inverter and buffer take LVT cells in the
   tree stage since 74db8f1 (r13's inverter and buffer stayed RVT); not yet
   in a run.
