@@ -99,14 +99,15 @@ checks on the placed database run together once placement ends. Each
 step's output is printed when the step ends, with its finishing time, and
 a failed step lets the others finish. The job slots and the cores of the
 two sign-off runs are set in `flow/config.mk`, and every tool runs on a
-fixed thread count. From a clean clone of 732e0b9 with an empty home,
-`bash .ci/run` passed in 18 minutes 16 seconds (1,096 s), beside a flow
-run that was placing the same design with four threads, against 48 minutes
-for the same steps run one after another before they ran side by side. The
-flow sets that time: synthesis (185 s), floorplan (32 s), global placement
-(561 s, most of it in the single-threaded buffering of the timing-driven
-pass), placement (164 s) and the checks on the placed database, which
-ran side by side and ended within 2.5 minutes of each other, in one chain.
+fixed thread count. From a clean clone of 60c5451 with an empty home,
+`bash .ci/run` passed in 21 minutes 44 seconds (1,304 s) on an otherwise
+idle machine; from 732e0b9, before the RTL change of DR-20, it took 18
+minutes 16 seconds (1,096 s) beside a flow run. The flow sets that time:
+synthesis (200 s), floorplan, global placement (727 s for the netlist of
+60c5451, 561 s for that of 732e0b9, most of it in the single-threaded
+buffering of the timing-driven pass), placement (about 160 s) and the
+checks on the placed database, which run side by side and end within about
+2 minutes of each other, in one chain.
 
 `make signoff` builds the layout to GDS (`make gds`: synthesis, floorplan,
 placement with scan stitching, clock trees, repair, hold repair at the fast
@@ -182,8 +183,8 @@ Closed:
   power and the goals (die area 30,093 um2 against 30,100).
 - The outline is fixed at 185.76 x 162.00 um, and the floorplan check holds
   the flow's setting and the die to it.
-- CI runs its steps side by side: 18 minutes 16 seconds from a clean clone
-  of 732e0b9, against an aim of 20.
+- CI runs its steps side by side and keeps every check (48 minutes one
+  after another before).
 
 Open:
 
@@ -218,6 +219,9 @@ Open:
   in a run.
 - No whole `make signoff` from a clean checkout has run since r10, and no
   release exists. The next is that run, on the commits above.
+- CI took 21 minutes 44 seconds on the last commit's code (60c5451)
+  against an aim of 20; global placement of the new netlist (727 s) is
+  most of it.
 - The block is larger than planned: 81,101 cells routed (72,392 without
   buffers and ties) at `LAGS` = 96, against about 50,000 planned.
 - Three mutants survive with the bars met.
