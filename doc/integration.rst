@@ -387,9 +387,12 @@ covers the views yet.
      - bounding box, signal pins, ``VDD`` and ``VSS`` on M8 and M9, and the
        obstructions described under Outline
    * - Liberty
-     - ``bootes_acs_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``bootes_acs_ss.lib``, ``_tt.lib``, ``_ff.lib``;
+       ``bootes_acs_ss_early.lib``, ``_tt_early.lib``, ``_ff_early.lib``
      - timing model at each corner from the routed database with its
-       extracted parasitics and the functional constraints
+       extracted parasitics and the functional constraints, written one
+       corner to a session; the early model beside each holds the
+       clock-to-output delays of the earliest paths
    * - netlist
      - ``bootes_acs.v``, ``bootes_acs.pg.v``
      - without supplies and without decap, filler and tap cells, and with
@@ -404,9 +407,17 @@ covers the views yet.
        them on the routed database at SS and FF, with every name resolved
        and every exception keeping its written reason
 
-The Liberty arcs are at the corner's nominal delays. Where the model is
-used, the 5% on-chip variation derate must be applied, and 10% on the
-SRAMs. The divided clocks are internal to the model, so every arc counts
+Each model carries the block's on-chip variation. OpenSTA's
+write_timing_model writes nominal delays and, for each output, only the
+latest path's clock-to-output delay; the hand-off script then moves each
+input's setup and hold constraint and each clock-to-output delay to the
+figures that the same paths have under the sign-off derates (5%, 10% on
+the SRAMs), the late model to the latest paths and the early model to the
+earliest. The parent reads the early model with ``read_liberty -min`` and
+the other with ``-max``, and does not derate the model's arcs again
+(``set_timing_derate -cell_delay 1.0`` on the block's instance, early and
+late, as the model's header lists). The clock pins' clock-tree-path arcs
+stay nominal. The divided clocks are internal to the model, so every arc counts
 from a ``clk_smp`` edge. The forwarded clock is left out of the model, and
 the parent defines ``m_axis_aclk`` on the model's pin and gives the stream
 paths a multicycle of 4 for setup and 3 for hold between ``clk_smp`` and

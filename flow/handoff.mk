@@ -16,7 +16,7 @@ HANDOFF_TCL := flow/platform.tcl flow/handoff.tcl flow/handoff_util.tcl
 HANDOFF_SDC_FILES = $(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc) /opt/signoff/sdc.tcl
 HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF_DIR=$(H) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_THREADS=$(HANDOFF_THREADS)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(DESIGN)_$(corner).spef)
-HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(DESIGN)_$(corner).lib)
+HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(DESIGN)_$(corner).lib $(H)/$(DESIGN)_$(corner)_early.lib)
 HANDOFF_SDC := $(foreach mode,func shift,$(H)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS := $(H)/$(DESIGN).gds $(H)/$(DESIGN).lef $(H)/$(DESIGN).v $(H)/$(DESIGN).pg.v $(HANDOFF_SPEF) \
   $(HANDOFF_LIB) $(HANDOFF_SDC)
@@ -68,6 +68,10 @@ $(H)/lib_%.sha256: $(H)/$(DESIGN)_%.spef FORCE
 $(H)/$(DESIGN)_%.lib: $(H)/lib_%.sha256
 	$(call handoff_run,liberty_$*,$(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_CORNER=$* \
 	  HANDOFF_SDC=$(HANDOFF_MODEL_SDC) $(OPENROAD) -exit -no_init flow/handoff.tcl)
+
+# the early model is written in the same session, after the late one
+$(H)/$(DESIGN)_%_early.lib: $(H)/$(DESIGN)_%.lib
+	@test -s $@ || { echo "$@ was not written beside $<"; exit 1; }
 
 $(H)/sdc_%.sha256: $(foreach corner,$(HANDOFF_SDC_CORNERS),$(H)/$(DESIGN)_$(corner).spef) FORCE
 	$(call digest,$(HANDOFF_DB) $(foreach corner,$(HANDOFF_SDC_CORNERS),$(H)/$(DESIGN)_$(corner).spef) \

@@ -159,6 +159,70 @@ switch $view {
     read_sdc_recorded $::env(HANDOFF_SDC) model_filter
     set_propagated_clock [all_clocks]
 
+    # write_timing_model writes nominal delays: it sets the derates aside,
+    # and it writes one clock-to-output delay for each output and
+    # transition, that of the latest path. The models are therefore moved
+    # to the sign-off derates here, from the same paths timed with and
+    # without them: each input's setup and hold constraint by the change of
+    # its worst slack, less the change of the launching clock's latency
+    # where that clock comes out of the block (the top takes it from the
+    # model's arc); each clock-to-output delay to the derated latest path
+    # (late model) or earliest path (early model). Port loads are the
+    # block's own, as write_timing_model has them.
+    set_load 0 [all_outputs]
+    set derate_commands {}
+    foreach record $sdc_records {
+      if {[dict get $record command] eq "set_timing_derate"} {
+        lappend derate_commands [dict get $record text]
+      }
+    }
+    if {[llength $derate_commands] == 0} {
+      error "$::env(HANDOFF_SDC) sets no derates, so the models cannot carry them"
+    }
+    # worst path of each input, transition and delay: slack and the
+    # launching clock's latency, in ps
+    proc input_paths {} {
+      set paths {}
+      foreach port [all_inputs] {
+        if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+          continue
+        }
+        foreach transition {rise fall} {
+          foreach delay {max min} {
+            set ends [find_timing_paths -${transition}_from $port -path_delay $delay]
+            if {[llength $ends] > 0 && ![[lindex $ends 0] is_unconstrained]} {
+              set end [lindex $ends 0]
+              dict set paths [get_full_name $port] $transition $delay \
+                [list [expr {[$end slack] * 1e12}] [expr {[$end source_clk_latency] * 1e12}]]
+            }
+          }
+        }
+      }
+      return $paths
+    }
+    # arrival of the latest and earliest path at each output, in ps
+    proc output_arrivals {} {
+      set arrivals {}
+      foreach port [all_outputs] {
+        foreach transition {rise fall} {
+          foreach delay {max min} {
+            set ends [find_timing_paths -${transition}_to $port -path_delay $delay -unconstrained]
+            if {[llength $ends] > 0} {
+              dict set arrivals [get_full_name $port] $transition $delay \
+                [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
+            }
+          }
+        }
+      }
+      return $arrivals
+    }
+    set derated_inputs [input_paths]
+    unset_timing_derate
+    set nominal_inputs [input_paths]
+    foreach command $derate_commands {
+      eval $command
+    }
+
     # A forwarded clock on an output would become an arc from that output
     # to itself. Without it, the port is timed from clk_smp through its
     # flop, and the top defines the forwarded clock on the model's pin.
@@ -177,6 +241,7 @@ switch $view {
     }
 
     set model $out_dir/${design}_$corner.lib
+    set early $out_dir/${design}_${corner}_early.lib
     write_timing_model -library_name ${design}_$corner -cell_name $design $model.raw
     set header [list "/*" \
       " * Timing model of $design at the [string toupper $corner] corner, written by OpenSTA's" \
@@ -186,8 +251,15 @@ switch $view {
       " * Estimate: the SRAM macros have typical Liberty only, at every corner, so" \
       " * every figure that rests on them is an estimate." \
       " *" \
-      " * Arcs are at the corner's nominal delays, without on-chip variation. Apply" \
-      " * the 5% derate, and 10% on the SRAMs, where the view is used." \
+      " * The model carries the block's on-chip variation: its constraint and" \
+      " * clock-to-output arcs were moved from the nominal delays that" \
+      " * write_timing_model writes to those timed with the sign-off derates (5%," \
+      " * 10% on the SRAMs). The clock pins' clock-tree-path arcs stay nominal. Do" \
+      " * not derate the model's arcs at the top:" \
+      " *   set_timing_derate -cell_delay -early 1.0 \[get_cells BLOCK_INSTANCE\]" \
+      " *   set_timing_derate -cell_delay -late 1.0 \[get_cells BLOCK_INSTANCE\]" \
+      " * Read ${design}_${corner}_early.lib beside it with read_liberty -min: its" \
+      " * clock-to-output arcs are those of the earliest paths." \
       " *" \
       " * The port drivers were left out, so that the top counts its own once." \
       " *" \
@@ -207,6 +279,114 @@ switch $view {
       " */"]
     write_lines $model [concat $header [read_lines $model.raw]]
     file delete $model.raw
+
+    set derated_outputs [output_arrivals]
+    unset_timing_derate
+    set nominal_outputs [output_arrivals]
+
+    # moves of each table, in ps: late and early model by output and
+    # transition, and each input's constraints by transition and check
+    set output_moves {}
+    dict for {name by_transition} $nominal_outputs {
+      dict for {transition by_delay} $by_transition {
+        if {![dict exists $derated_outputs $name $transition max] || ![dict exists $derated_outputs $name $transition min]
+            || ![dict exists $by_delay max]} {
+          error "models: no latest and earliest path to $name $transition"
+        }
+        set latest [dict get $by_delay max]
+        dict set output_moves $name $transition late [expr {[dict get $derated_outputs $name $transition max] - $latest}]
+        dict set output_moves $name $transition early [expr {[dict get $derated_outputs $name $transition min] - $latest}]
+      }
+    }
+    set input_moves {}
+    dict for {name by_transition} $nominal_inputs {
+      dict for {transition by_delay} $by_transition {
+        dict for {delay nominal} $by_delay {
+          if {![dict exists $derated_inputs $name $transition $delay]} {
+            error "models: $name $transition $delay timed without derates only"
+          }
+          lassign $nominal nominal_slack nominal_latency
+          lassign [dict get $derated_inputs $name $transition $delay] derated_slack derated_latency
+          set latency [expr {$derated_latency - $nominal_latency}]
+          set check [expr {$delay eq "max" ? "setup_rising" : "hold_rising"}]
+          dict set input_moves $name $transition $check [expr {$nominal_slack - $derated_slack
+            + ($delay eq "max" ? -$latency : $latency)}]
+        }
+      }
+    }
+
+    # the late and early model from the nominal one, table by table
+    proc move_model {lines kind output_moves input_moves} {
+      set result {}
+      set pin ""
+      set arc ""
+      set table ""
+      set moved 0
+      foreach line $lines {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+          set arc ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+          set arc ""
+          set table ""
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> arc]} {
+          if {[dict exists $output_moves $pin] && $arc ne "rising_edge"} {
+            error "models: output $pin has a $arc arc, which is not moved"
+          }
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
+        } elseif {[regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> before values after]
+                  && (($arc eq "rising_edge" && $table in {cell_rise cell_fall})
+                      || ($arc in {setup_rising hold_rising} && $table in {rise_constraint fall_constraint}))} {
+          set transition [expr {$table in {cell_rise rise_constraint} ? "rise" : "fall"}]
+          if {$arc eq "rising_edge"} {
+            if {![dict exists $output_moves $pin $transition $kind]} {
+              error "models: no move for output $pin $transition"
+            }
+            set move [dict get $output_moves $pin $transition $kind]
+          } else {
+            if {![dict exists $input_moves $pin $transition $arc]} {
+              error "models: no move for input $pin $transition $arc"
+            }
+            set move [dict get $input_moves $pin $transition $arc]
+          }
+          set new_values {}
+          foreach value [split $values ,] {
+            lappend new_values [format %.5f [expr {[string trim $value] + $move}]]
+          }
+          set line "$before[join $new_values ,]$after"
+          set table ""
+          incr moved
+        }
+        if {$kind eq "early" && [regexp {^(\s*library\s*\(\s*"?)([^")]+)("?\s*\).*)$} $line -> before library after]} {
+          set line "$before${library}_early$after"
+        }
+        lappend result $line
+      }
+      return [list $result $moved]
+    }
+    set nominal_lines [read_lines $model]
+    foreach kind {late early} {
+      lassign [move_model $nominal_lines $kind $output_moves $input_moves] lines moved
+      set path [expr {$kind eq "late" ? $model : $early}]
+      if {$kind eq "early"} {
+        set lines [concat [list "/*" \
+          " * Early timing model of $design at the [string toupper $corner] corner: the" \
+          " * model ${design}_$corner.lib with each clock-to-output delay taken from" \
+          " * the earliest path to the output, for hold and every other early path." \
+          " * Read it with read_liberty -min beside that model read with -max." \
+          " */"] $lines]
+      }
+      write_lines $path $lines
+      puts "handoff: $kind model, $moved tables moved to the derates"
+    }
+    set largest {0 0}
+    dict for {name by_transition} $output_moves {
+      dict for {transition moves} $by_transition {
+        set largest [list [expr {max([lindex $largest 0], [dict get $moves late])}] \
+          [expr {min([lindex $largest 1], [dict get $moves early])}]]
+      }
+    }
+    puts [format "handoff: %d outputs, clock-to-output moved up to %+.1f ps (late) and %+.1f ps (early)" \
+      [dict size $output_moves] {*}$largest]
   }
 
   sdc {

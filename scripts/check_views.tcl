@@ -168,7 +168,8 @@ if {$role eq "sdc"} {
 if {$role eq "model"} {
   if {[catch {
     load_corner $::env(CORNER)
-    read_liberty -corner $::env(CORNER) $::env(MODEL)
+    read_liberty -corner $::env(CORNER) -max $::env(MODEL)
+    read_liberty -corner $::env(CORNER) -min $::env(EARLY_MODEL)
     read_verilog $::env(WRAPPER)
     link_design ${design}_top
     sta::redirect_string_begin
@@ -200,10 +201,12 @@ set corners [setting CORNERS "ss tt ff"]
 set sta_binary [setting STA sta]
 set work [file normalize [setting CHECK_WORK $views/check]]
 
-# The models hold nominal delays, while flat timing derates the clock
-# insertion and paths inside the block by 5% early and late and removes
-# the common path's pessimism. With insertion up to 420 ps that is about
-# 20 ps, and the top's driver into a clock pin sees the pin's lumped load.
+# The models carry the sign-off derates in their constraint and
+# clock-to-output arcs, and the top does not derate their arcs, as their
+# comments say. What stays apart: flat timing removes the common clock
+# path's pessimism between the block's launch and the forwarded clock, the
+# model moves each table by one worst path, and the top's driver into a
+# clock pin sees the pin's lumped load.
 set tolerance_ps [setting TOLERANCE_PS 25]
 set sdc_tolerance_ps [setting SDC_TOLERANCE_PS 5]
 set check_items [setting CHECK_ITEMS "views timing"]
@@ -233,7 +236,7 @@ proc read_text {path} {
 # every view present
 set files [list $design.gds $design.lef $design.v $design.pg.v ${design}_func.sdc ${design}_shift.sdc]
 foreach corner $corners {
-  lappend files ${design}_$corner.lib ${design}_$corner.spef
+  lappend files ${design}_$corner.lib ${design}_${corner}_early.lib ${design}_$corner.spef
 }
 set missing {}
 foreach file $files {
@@ -458,19 +461,19 @@ if {$master ne ""} {
   item [expr {[llength $open] == 0}] "lef routing obstruction: [expr {[llength $open] ? "outline not covered on [join $open {, }]" : "M1 to M7 over the whole outline"}]"
 }
 
-# Liberty models: ports, directions and the estimate note
-foreach corner $corners {
-  set path $views/${design}_$corner.lib
+# Liberty models, late and early: ports, directions and the estimate note
+foreach view [concat {*}[lmap corner $corners {list $corner ${corner}_early}]] {
+  set path $views/${design}_$view.lib
   if {![regexp {Estimate: the SRAM macros have typical Liberty only} [read_text $path]]} {
-    item 0 "liberty $corner: no note that the SRAM figures are estimates"
+    item 0 "liberty $view: no note that the SRAM figures are estimates"
   }
   if {[catch {read_liberty $path} message]} {
-    item 0 "liberty $corner: not read: $message"
+    item 0 "liberty $view: not read: $message"
     continue
   }
-  set cell [get_lib_cells -quiet ${design}_$corner/$design]
+  set cell [get_lib_cells -quiet ${design}_$view/$design]
   if {[llength $cell] != 1} {
-    item 0 "liberty $corner: no cell $design"
+    item 0 "liberty $view: no cell $design"
     continue
   }
   set model_ports {}
@@ -497,7 +500,7 @@ foreach corner $corners {
       lappend faults "$name [dict get $model_ports $name], netlist $direction"
     }
   }
-  item [expr {[llength $faults] == 0}] "liberty $corner ports: [expr {[llength $faults] ? [join [lrange $faults 0 7] {, }] : "every netlist port, same direction"}]"
+  item [expr {[llength $faults] == 0}] "liberty $view ports: [expr {[llength $faults] ? [join [lrange $faults 0 7] {, }] : "every netlist port, same direction"}]"
 }
 
 # ASAP7 has one extraction rule set, so the corners' SPEF must be the same
@@ -546,7 +549,7 @@ proc run_sessions {jobs} {
     set environment [list CHECK_ROLE=$role CORNER=$corner DESIGN=$design OUT=$out \
       NETLIST=$views/$design.v SPEF=$views/${design}_$corner.spef \
       SDC=[expr {$role eq "sdc" ? "$views/${design}_$key.sdc" : $constraints}] \
-      MODEL=$views/${design}_$corner.lib WRAPPER=$work/${design}_top.v]
+      MODEL=$views/${design}_$corner.lib EARLY_MODEL=$views/${design}_${corner}_early.lib WRAPPER=$work/${design}_top.v]
     set command "env $environment $sta_binary -no_init -no_splash -threads 1 -exit $script > $out.log 2>&1; echo \$?"
     lappend channels ${role}_$key [open [list | sh -c $command] r]
   }
@@ -590,8 +593,8 @@ foreach corner $corners {
   }
   set lines [split [read_text $work/flat_$corner.sdc] \n]
   foreach line [split [read_text $views/${design}_$corner.lib] \n] {
-    if {[regexp {^\s*\*\s+(set_(multicycle_path|clock_uncertainty) .*)$} $line -> command]} {
-      lappend lines $command
+    if {[regexp {^\s*\*\s+(set_(multicycle_path|clock_uncertainty|timing_derate) .*)$} $line -> command]} {
+      lappend lines [string map {BLOCK_INSTANCE u_block} $command]
     }
   }
   set handle [open $work/model_$corner.top.sdc w]
@@ -621,7 +624,7 @@ foreach mode {func shift} {
   }
 }
 note "timing sessions took [expr {[clock seconds] - $start}] s"
-note "the models hold nominal delays and flat timing derates the block's insertion and paths by 5%, so they may differ by $tolerance_ps ps"
+note "the models carry the sign-off derates and the top does not derate their arcs; each model slack is held to the flat sign-off slack within $tolerance_ps ps"
 
 foreach corner $corners {
   if {"flat_$corner" in $failed || "model_$corner" in $model_failed} {

@@ -75,6 +75,29 @@ open(path, 'w').write(text[:start] + block + text[end:])
 END
 }
 
+# delays every clock-to-output arc of a Liberty output pin by 100 ps
+shift_liberty_output() {
+  python3 - "$1" "$2" <<'END'
+import re, sys
+path, pin = sys.argv[1], sys.argv[2]
+text = open(path).read()
+start = text.index('pin("%s")' % pin)
+depth = 0
+for end in range(text.index('{', start), len(text)):
+    depth += {'{': 1, '}': -1}.get(text[end], 0)
+    if depth == 0:
+        break
+block = text[start:end]
+def shift(match):
+    values = [float(value) + 100.0 for value in match.group(2).split(',')]
+    return '%svalues("%s")' % (match.group(1), ','.join('%.5f' % value for value in values))
+block, count = re.subn(r'(cell_(?:rise|fall)\([^{]*\{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)', shift, block)
+if count != 2:
+    sys.exit('%d clock-to-output tables at %s, 2 expected' % (count, pin))
+open(path, 'w').write(text[:start] + block + text[end:])
+END
+}
+
 run_case() {
   local name=$1 expected=$2 case_corners=$3
   local folder=$work/$name
@@ -143,6 +166,10 @@ copy_views "$work/liberty_wrong_direction"
 flip_liberty_pin "$work/liberty_wrong_direction/${design}_$last_corner.lib" irq
 run_case liberty_wrong_direction "liberty $last_corner ports: .*irq input, netlist output" "$corners"
 
+copy_views "$work/early_missing_pin"
+drop_liberty_pin "$work/early_missing_pin/${design}_${first_corner}_early.lib" smp_valid
+run_case early_missing_pin "liberty ${first_corner}_early ports: .*smp_valid missing" "$corners"
+
 copy_views "$work/missing_view"
 rm "$work/missing_view/${design}_$last_corner.lib"
 run_case missing_view "views: .*missing ${design}_$last_corner.lib" "$corners"
@@ -153,6 +180,12 @@ copy_views "$work/liberty_late_arc"
 shift_liberty_setup "$work/liberty_late_arc/${design}_$first_corner.lib" smp_valid
 shift_liberty_setup "$work/liberty_late_arc/${design}_$first_corner.lib" 'smp_data[0]'
 CHECK_ITEMS_CASE="views timing" run_case liberty_late_arc "timing $first_corner sample_input" "$first_corner"
+
+# the same at the hold side: an early model whose stream output leaves
+# 100 ps late
+copy_views "$work/early_late_output"
+shift_liberty_output "$work/early_late_output/${design}_${first_corner}_early.lib" 'm_axis_tdata[0]'
+CHECK_ITEMS_CASE="views timing" run_case early_late_output "timing $first_corner stream_output .* hold" "$first_corner"
 
 echo "views check faults: $failures not caught"
 exit $((failures > 0))
