@@ -119,7 +119,7 @@ $(BUILD)/cts/setup.odb: $(BUILD)/cts/repair.sha256
 	$(call run,cts,cts_repair,TREE_DB=$(TREE) $(OPENROAD) -exit -no_init flow/cts_repair.tcl)
 
 $(BUILD)/cts/hold.sha256: $(BUILD)/cts/setup.odb FORCE
-	$(call digest,$(BUILD)/cts/setup.odb flow/platform.tcl flow/util.tcl flow/hold.tcl \
+	$(call digest,$(BUILD)/cts/setup.odb flow/platform.tcl flow/util.tcl flow/incremental_route.tcl flow/hold.tcl \
 	  $(SDC) $(wildcard constraints/*.sdc),SDC=$(SDC) HOLD_MARGIN=$(CTS_HOLD_MARGIN),$(OPENROAD) -version)
 
 $(CTS): $(BUILD)/cts/hold.sha256
@@ -136,7 +136,7 @@ $(BUILD)/grt/setup.odb: $(BUILD)/grt/inputs.sha256
 	$(call run,grt,global_route,CTS_DB=$(CTS) $(OPENROAD) -exit -no_init flow/global_route.tcl)
 
 $(BUILD)/grt/hold.sha256: $(BUILD)/grt/setup.odb FORCE
-	$(call digest,$(BUILD)/grt/setup.odb flow/platform.tcl flow/util.tcl flow/hold.tcl \
+	$(call digest,$(BUILD)/grt/setup.odb flow/platform.tcl flow/util.tcl flow/incremental_route.tcl flow/hold.tcl \
 	  $(SDC) $(wildcard constraints/*.sdc),SDC=$(SDC) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
 	  HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER),$(OPENROAD) -version)
@@ -164,7 +164,7 @@ $(ROUTE): $(BUILD)/route/inputs.sha256
 # wires. The repair runs at FF alone; SS and FF are read before and after,
 # each in its own session, into eco/reports/timing.rpt.
 $(BUILD)/eco/inputs.sha256: $(ROUTE) FORCE
-	$(call digest,$(ROUTE) flow/platform.tcl flow/util.tcl flow/eco.tcl $(SDC) $(wildcard constraints/*.sdc),\
+	$(call digest,$(ROUTE) flow/platform.tcl flow/util.tcl flow/incremental_route.tcl flow/eco.tcl $(SDC) $(wildcard constraints/*.sdc),\
 	  SDC=$(SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \

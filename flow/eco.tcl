@@ -1,6 +1,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/platform.tcl
 source $flow_dir/util.tcl
+source $flow_dir/incremental_route.tcl
 
 set_thread_count 4
 set design $::env(DESIGN)
@@ -149,7 +150,7 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+end_incremental_route $reports/congestion.rpt
 
 utl::teeStringBegin
 set failed [catch {check_placement -verbose -report_file_name $reports/placement.rpt} message]

@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/platform.tcl
 source $flow_dir/util.tcl
+source $flow_dir/incremental_route.tcl
 
 set_thread_count 4
 set design $::env(DESIGN)
@@ -97,7 +98,7 @@ close $out
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
 if {$routed} {
-  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  end_incremental_route $reports/congestion.rpt
 }
 utl::teeStringBegin
 set failed [catch {check_placement -verbose -report_file_name $reports/placement.rpt} message]
