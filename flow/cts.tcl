@@ -353,12 +353,17 @@ estimate_parasitics -placement
 # earliest. The latest are the region registers' clk_div2 leaves, behind
 # their clock gates and balanced against the clk_smp mean; the earliest are
 # clk_smp leaves near the root (85.8 ps in all on this tree stage before
-# this step, run r13). Each clk_smp leaf net with a register that lands
+# this step, run r13). Each sample leaf net with a register that lands
 # more than CLOCK_SPREAD_PS before the latest sample leaf at SS gets a
-# copy of its leaf buffer ahead of it, in up to three rounds; a copy loads
+# copy of its leaf buffer ahead of it, in up to five rounds; a copy loads
 # the net above as the leaf buffer did, so that the other leaves on that
-# net keep their arrival. The latest
-# leaf, and with it every insertion delay, stays as it was.
+# net keep their arrival. The latest leaf, and with it every insertion
+# delay, stays as it was. Run r13 needed clk_smp leaves only; in run r14
+# the step left 84.9 ps after three rounds, the earliest leaf then a
+# clk_div4 one (300.4 ps against a latest of 385.3), so the divided leaves
+# take part too. A leaf net that another cell than a buffer drives (a
+# clock gate) is left as it is and
+# listed.
 proc late_sample_arrivals {} {
   sta::worst_slack_cmd max
   set found {}
@@ -380,16 +385,23 @@ proc late_sample_arrivals {} {
 }
 set spread_limit $::env(CLOCK_SPREAD_PS)
 set pads 0
+set gated {}
 set out [open $reports/clock_spread.rpt w]
-for {set round 0} {$round <= 3} {incr round} {
+set last_round 5
+for {set round 0} {$round <= $last_round} {incr round} {
   set arrivals [late_sample_arrivals]
   set latest [tcl::mathfunc::max {*}[lmap record $arrivals { lindex $record 2 }]]
   set floor [expr {$latest - $spread_limit}]
   set early {}
   foreach record $arrivals {
     lassign $record net clock time
-    if {$clock eq "clk_smp" && $time < $floor} {
-      dict set early $net 1
+    if {$time < $floor} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        dict set early $net 1
+      } else {
+        dict set gated [$net getName] [list $clock [[$driver getMaster] getName] $time]
+      }
     }
   }
   foreach clock {clk_smp clk_div2 clk_div4} {
@@ -398,17 +410,14 @@ for {set round 0} {$round <= 3} {incr round} {
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
   set earliest [tcl::mathfunc::min {*}[lmap record $arrivals { lindex $record 2 }]]
-  puts $out [format "round %d spread %.1f ps (latest %.1f, earliest %.1f), clk_smp leaf nets before %.1f ps: %d" \
+  puts $out [format "round %d spread %.1f ps (latest %.1f, earliest %.1f), sample leaf nets with a buffer before %.1f ps: %d" \
     $round [expr {$latest - $earliest}] $latest $earliest $floor [dict size $early]]
   flush $out
-  if {[dict size $early] == 0 || $round == 3} {
+  if {[dict size $early] == 0 || $round == $last_round} {
     break
   }
   foreach net [dict keys $early] {
     set leaf_buffer [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-      error "clock tree: clk_smp leaf net [$net getName] is not driven by a buffer"
-    }
     set pad [odb::dbInst_create $block [$leaf_buffer getMaster] clock_spread_$pads]
     set pad_net [odb::dbNet_create $block clock_spread_net_$pads]
     $pad_net setSigType CLOCK
@@ -425,6 +434,9 @@ for {set round 0} {$round <= 3} {incr round} {
   }
   detailed_placement
   estimate_parasitics -placement
+}
+dict for {name record} $gated {
+  puts $out [format "left as it is, driven by no buffer: %s (%s, %s, %.1f ps)" $name {*}$record]
 }
 puts $out "clock buffers added: $pads"
 close $out
