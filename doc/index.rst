@@ -16,3 +16,4 @@ sample clock.
    verification
    design_review
    integration
+   release

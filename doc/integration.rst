@@ -8,11 +8,8 @@ its L-shaped outline. Ports, registers and the behaviour at each port are
 given in *Interface*, and the clock generator and the reset sequence in the
 *Bootes-ACS specification*, sections Clocks and Resets.
 
-The block is not signed off. Each measured figure names its run. Run r12
-is the root clock gates, routed with no violation and measured with the
-flow's own extraction. Run r11 built the earlier flop-divider clocking and
-was judged by the sign-off checks; its figures that r12 has not measured
-again (IR drop, scan chains on a routed netlist) are given as r11's.
+Release 1.0 is signed off (*Release 1.0*): every figure below is from
+run r14, its release run, unless another run is named.
 
 Outline
 -------
@@ -309,18 +306,17 @@ block's supply pins are its M8 and M9 stripes, and the parent's grid
 connects to them on those layers. M8 went to half the M9 pitch after the
 banks along the top edge saw 4.31% of drop in run r09.
 
-Static IR drop is limited to 3% on each rail. Run r11 measured 1.92%
-(13.4 mV) on ``VDD`` and 1.46% on ``VSS`` for the flop-divider design. The
-analysis fed each net at the block's M9 pins and took the power of the
-typical corner with the activity of the workload run, 1.5 mW for each bank
-and 0.4 mW for the table. The drop of the root-gate design is not measured
-yet.
+Static IR drop is limited to 3% on each rail. The sign-off run of r14
+measured 1.89% (13.2 mV, at bank 2) on ``VDD`` and 1.64% (11.5 mV, at bank
+5) on ``VSS``. The analysis fed each net at the block's nine M9 pin shapes
+and took the power of the typical corner with the activity of the workload
+run (45.6 mW in all), 1.5 mW for each bank and 0.4 mW for the table, so
+the figures are estimates.
 
 In the SoC the block's drop and the parent's drop add, so the 3% limit is
 shared between the two levels. The parent must keep its own drop at the
 block's supply pins below 3% less the block's own. With the figures of run
-r11 that is 1.08% on ``VDD`` and 1.54% on ``VSS``. The shares are to be
-taken again from the rebuilt design.
+r14 that is 1.10% on ``VDD`` and 1.35% on ``VSS`` (rounded down).
 
 Test
 ----
@@ -332,8 +328,8 @@ chain passes from one domain to the next. Chain 7 holds the ``pclk``
 flops. No chain mixes the two sides, and no chain ends on a synchronizer's
 first stage. ASAP7's scan flop has only an inverted output, so the data
 are inverted at every stage. Every scan input passes a buffer at its port.
-Run r11 stitched 8,301 flops and shifted two patterns through all eight
-chains of the routed netlist.
+Run r14 stitched 8,300 flops (chains 0 to 6 of 1,105, chain 7 of 565) and
+flushed and checked every chain of the routed netlist with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -367,9 +363,11 @@ Hand-off views
 ``build/bootes_acs/handoff/`` and then checks them. The check finds every
 view, compares the ports of the netlist, the LEF and the models, holds the
 outline to an L, and compares the model's timing on the port paths with
-flat timing of the routed netlist at each corner, within 15 ps. The
-routed database and its DEF stay in the build's final stage. No run record
-covers the views yet.
+flat timing of the routed netlist at each corner, within 25 ps, on five
+named port paths (a sample input, a stream output, ``m_axis_tready``, an
+APB input and an APB output), setup and hold. The routed database and its
+DEF stay in the build's final stage. The views of the release are those of
+run r14 (*Release 1.0*).
 
 .. list-table::
    :header-rows: 1
@@ -430,55 +428,20 @@ with a 10% derate. Every timing figure through the banks and the table,
 in the sign-off results and in the Liberty models, is therefore an
 estimate. So are the macro powers, which are fixed at 1.5 mW for each
 bank and 0.4 mW for the table, and the IR drop and the total power that
-rest on them (43.7 mW of power at the typical corner in run r11).
+rest on them (45.6 mW of power at the typical corner in run r14).
 
 Known limits
 ------------
 
-The limits below stand in the block's pending list as of run r12, the root
-clock gates routed with no violation and measured with the flow's own
-extraction, with no ECO and no sign-off run yet. Run r11's figures, for the
-flop-divider clocking, are given beside them.
+Release 1.0 has no open item in its sign-off: ``signoff/pending`` is
+empty. Its smallest margins, all measured in run r14, are hold at FF
+(+4.6 ps, in both modes), ``scan_clk`` skew in shift (77.2 ps at SS
+against 80) and ``m_axis_aclk`` at its pin (393.6 ps at SS against 420).
+A parent that times the block flat should allow a few ps of hold inside
+it beyond what the block's own run shows.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 24 18 12 16
-
-   * - target
-     - run r12, routed
-     - run r11
-     - limit
-     - cause
-   * - ``m_axis_aclk`` at its pin, SS
-     - 457.5 ps
-     - not measured
-     - 420 ps
-     - the forwarded clock's flop is a ``clk_smp`` leaf at the die's far
-       corner, 130 ps ahead of its pin
-   * - skew within ``clk_div2``, SS
-     - 112.6 ps
-     - 135 ps
-     - 80 ps
-     - delay-buffer chains ahead of the SRAM read clocks
-   * - skew of ``scan_clk`` in shift, SS and FF
-     - 130.6 ps, 94.0 ps
-     - 135 ps, 91 ps
-     - 80 ps
-     - as above
-   * - hold at FF, functional mode
-     - -6.5 ps on 13 dump-crossing endpoints
-     - -4.7 ps on 2
-     - met
-     - the 5 ps margin after global routing does not survive extraction;
-       the ECO stage is the repair
-
-The insertion delays (``clk_smp`` 328.0 ps, ``clk_div2`` 413.8 ps,
-``clk_div4`` 339.3 ps at SS) and the crossing skews (70.5 ps to ``clk_div2``
-and 41.5 ps to ``clk_div4``) of run r12 meet their limits, as do setup and
-slew on the same figures.
-
-No whole sign-off run has been made since run r10. The block is larger
-than planned, with 81,094 cells at global routing in run r12 against about
-50,000 planned, inside the 100,000-cell ceiling and the fixed outline.
-Three mutants survive with the bars met. The hand-off views have been
-built from run r11's database only.
+The block is larger than planned, with 80,609 cells routed against about
+50,000 planned, inside the fixed outline. Five mutants of the sign-off
+draw survive with the bars met. The RTL comparison rests 115 of 26,341
+compare points on random simulation, and compares the functional mode
+only. Shift is the only timed test mode, and no capture mode is defined.

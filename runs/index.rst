@@ -124,3 +124,11 @@ Runs
      - 0
      - 0 after routing; sign-off DRC and LVS clean
      - 11,248 (sign-off cell area), 51.2% at global routing
+   * - :doc:`r14_release`, make signoff from a clean checkout, commits 031a9b6 to 167f739 (RTL of 2902db1)
+     - synthesis to GDS with the ECO in the chain; whole sign-off run SIGNOFF PASS (28 pass); every own check; hand-off views. Two failed calls on the way: GRT-0116 after the hold repair, and the tree's sample spread at 84.9 ps (stopped)
+     - +51.3 (func SS, sign-off)
+     - 0
+     - +4.6 (func and shift FF, sign-off)
+     - 0
+     - 0 after routing and after the ECO; sign-off DRC and LVS clean
+     - 11,253 (sign-off cell area), 51.0% at global routing

@@ -2,16 +2,16 @@ name,figure,value
 bootes_acs,bench_samples_per_cycle,8
 bootes_acs,bench_workload_end_ns,28749.6
 bootes_acs,bench_workload_start_ns,23629.6
-bootes_acs,cell_area_um2,11247.7
+bootes_acs,cell_area_um2,11252.7
 bootes_acs,core_area_um2,28609.5
 bootes_acs,die_area_um2,30093.1
 bootes_acs,excepted_endpoints,2557
 bootes_acs,exceptions,22
-bootes_acs,hold_slack_ns,-0.003248
+bootes_acs,hold_slack_ns,0.004611
 bootes_acs,max_delays_ns,15.6
 bootes_acs,period_ns,0.8
-bootes_acs,power_mw,44.3029
-bootes_acs,setup_slack_ns,0.033342
-bootes_acs,synth_cells,76059
+bootes_acs,power_mw,45.5511
+bootes_acs,setup_slack_ns,0.051294
+bootes_acs,synth_cells,75061
 bootes_acs,timed_endpoints,42924
-bootes_acs,wire_length_um,425413
+bootes_acs,wire_length_um,416474

@@ -1,0 +1,131 @@
+Release 1.0
+===========
+
+Release 1.0 of ``bootes_acs`` is signed off: the release run, r14, ended
+SIGNOFF PASS in func and shift at SS, TT and FF, every own check passed,
+and the hand-off views were built and passed their check.
+``signoff/pending`` is empty. The design files of the release are those
+of commit 167f739 (the RTL of 2902db1); the commits after it add records
+and documents only.
+
+The release run
+---------------
+
+Run r14 (*Runs*, r14) is ``make signoff SIGNOFF_ARGS=--record`` in a clean
+clone of the repository, with an empty build folder, an empty home and
+only the machine's tools (``env -i`` with ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT`` and ``PYTHON_EXE``). It is one build folder, made by three
+calls of the target, because two stages failed or were stopped and were
+fixed on the way; each call reran only the stages whose inputs' content
+had changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - started (UTC)
+     - commit
+     - what ran
+   * - 17:03
+     - 031a9b6, moved to 6b139bc at 17:38
+     - synthesis to global routing. The hand-off model change of 6b139bc
+       was taken in during the tree stage; it changes only files that
+       the hand-off step reads. The hold repair after global routing then
+       stopped with one M2 overflow (GRT-0116)
+   * - 18:11
+     - 2ca1913
+     - the hold repairs again (the tree stage's hold repair gave the same
+       database byte for byte, so global routing did not run again), and
+       detailed routing, stopped after 13 minutes once the tree stage's
+       spread report was read: 84.9 ps of sample spread against the 80 ps
+       limit of ``scan_clk`` skew
+   * - 18:23
+     - 167f739
+     - the tree stage and everything after it, to GDS; the sign-off run,
+       the own checks and the hand-off views
+
+The last call ran 2 hours 47 minutes and ``make signoff`` exited 0. Its
+record, with the two failures and their fixes, is *Runs*, r14.
+
+Verdict
+-------
+
+The sign-off run of ``make signoff`` (``signoff run
+signoff/bootes_acs.toml -j 8 --record``), its last line::
+
+  SIGNOFF PASS bootes_acs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +51.3 ps (func, SS) and hold +4.6 ps (FF, func and shift) as
+its worst items, IR drop 1.89% on ``VDD`` and 1.64% on ``VSS``, and 45.6 mW
+at TT on the workload run. Run again on the same build with the
+release bars (``signoff run signoff/bootes_acs.toml --release -j 6 --out
+build/signoff_release``), the command gave ``SIGNOFF PASS bootes_acs: 29
+passed``, its ``record`` check holding the run's 18 figures to
+``runs/signoff.csv``.
+
+The own checks (``scripts/own_checks.sh``): all thirteen pass, among them
+the clock insertion and skew in both modes at SS and FF, the scan shift
+through all eight chains of the routed netlist, the four-state run, the
+latency, the SLVT share and the utilization, and the bad-input test of
+each. The hand-off views' check: 0 failures, every model within 14.8 ps of
+flat timing on its named port paths. The figures are in the README's
+target table and in *Runs*, r14.
+
+Hand-off views
+--------------
+
+``make handoff`` (part of ``make signoff``) writes every view into
+``build/bootes_acs/handoff/``; none is committed, and make rebuilds them
+from the routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - view
+   * - ``bootes_acs.gds``
+     - the routed and filled layout
+   * - ``bootes_acs.lef``
+     - LEF abstract: bounding box, pins, supply pins on M8 and M9,
+       obstructions over M1 to M7 and over the notch
+   * - ``bootes_acs_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Liberty timing models, one corner to a session, with the sign-off
+       derates
+   * - ``bootes_acs_ss_early.lib``, ``_tt_early.lib``, ``_ff_early.lib``
+     - the early models beside them (``read_liberty -min``)
+   * - ``bootes_acs.v``, ``bootes_acs.pg.v``
+     - the routed netlist without and with supply connections
+   * - ``bootes_acs_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the routed parasitics (one extraction rule set)
+   * - ``bootes_acs_func.sdc``, ``bootes_acs_shift.sdc``
+     - the integration constraints of each mode, with their exceptions'
+       written reasons
+   * - ``crossing_skew.rpt``
+     - the skew between ``clk_smp`` and each divided clock at their
+       crossing flops, in both modes at SS and FF
+   * - ``check/views.rpt``
+     - the views check
+
+Every figure that rests on the SRAMs' typical-only Liberty is an
+estimate (*Integration*, section Hand-off views).
+
+Pending
+-------
+
+None: ``signoff/pending`` is empty, and no own check is open.
+
+Known limits
+------------
+
+- The release run is one build folder made by three calls of ``make
+  signoff`` at three commits, not one uninterrupted call.
+- The smallest margins: hold +4.6 ps at FF, ``scan_clk`` skew 77.2 ps at SS
+  against 80, ``m_axis_aclk`` 393.6 ps at its pin against 420.
+- The SRAMs have typical Liberty only: every figure through them, the IR
+  drop and the power are estimates.
+- The block has 80,609 cells routed against about 50,000 planned.
+- Five mutants of the sign-off draw survive with the bars met.
+- The RTL comparison holds 115 of 26,341 compare points by random
+  simulation, and compares the functional mode only.
+- *Integration*, section Known limits, gives the parent's side.
