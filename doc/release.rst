@@ -36,7 +36,7 @@ had changed:
      - 2ca1913
      - the hold repairs again (the tree stage's hold repair gave the same
        database byte for byte, so global routing did not run again), and
-       detailed routing, stopped after 13 minutes once the tree stage's
+       detailed routing, stopped after about 5 minutes once the tree stage's
        spread report was read: 84.9 ps of sample spread against the 80 ps
        limit of ``scan_clk`` skew
    * - 18:23

@@ -28,7 +28,7 @@ content had changed. Times are UTC on 21 December.
      - 2ca1913
      - the tree stage's hold repair again (the same database byte for
        byte, so global routing was not rerun), both hold repairs after
-       global routing, and 13 minutes of detailed routing, stopped by hand
+       global routing, and about 5 minutes of detailed routing, stopped by hand
        once the tree stage's spread report had been read (below)
    * - 18:23
      - 167f739
@@ -82,7 +82,7 @@ The earliest sample leaf was now a ``clk_div4`` one, which the step did not
 touch; in r13 every divided leaf had landed within the limit. In shift the
 three sample trees are one clock, ``scan_clk``, so its skew at the tree
 would have been 84.9 ps against 80, and r13 read 5.3 ps more on the routed
-design than at the tree. Detailed routing had run 13 minutes and was
+design than at the tree. Detailed routing had run about 5 minutes and was
 stopped. Fix (167f739): the divided leaves take part in the step, in up
 to five rounds, and a leaf net that no buffer drives is listed and left.
 The final call's tree::

@@ -34,7 +34,7 @@ means the `signoff run` of `make signoff`, `own check` one of
 | outline | 185.76 x 162.00 um, at most 30,100 um2 | 30,093 um2 | sign-off `goals` |
 | utilization over the L | 48% start, band 47.5 to 65% | 47.56% placed | own check `design_place` |
 | SLVT share | at most 32% | 13.09% routed | own check `design_final` |
-| cells | about 50,000 planned; sign-off limit 150,000 | 71,463 without buffers and ties (sign-off `size`), 80,609 routed | sign-off, own check |
+| cells | about 50,000 planned; 100,000 in the locked limits (sign-off bar 150,000) | 71,463 without buffers and ties (sign-off `size`), 80,609 routed | sign-off, own check |
 | clk_smp insertion delay, SS | at most 350 ps | 329.8 ps | own check `clocks_func_ss` |
 | clk_div2, clk_div4 insertion delay, SS | at most 420 ps | 367.1, 326.5 ps | as above |
 | m_axis_aclk at its pin, SS | at most 420 ps | 393.6 ps | as above |
@@ -90,15 +90,15 @@ checks on the placed database run together once placement ends. Each
 step's output is printed when the step ends, with its finishing time, and
 a failed step lets the others finish. The job slots and the cores of the
 two sign-off runs are set in `flow/config.mk`, and every tool runs on a
-fixed thread count. From a clean clone of 60c5451 with an empty home,
-`bash .ci/run` passed in 21 minutes 44 seconds (1,304 s) on an otherwise
-idle machine; from 732e0b9, before the RTL change of DR-20, it took 18
-minutes 16 seconds (1,096 s) beside a flow run. The flow sets that time:
-synthesis (200 s), floorplan, global placement (727 s for the netlist of
-60c5451, 561 s for that of 732e0b9, most of it in the single-threaded
-buffering of the timing-driven pass), placement (about 160 s) and the
-checks on the placed database, which run side by side and end within about
-2 minutes of each other, in one chain.
+fixed thread count. From a clean clone of e64623c (the release's records
+commit) with an empty home, `bash .ci/run` passed in 14 minutes 4 seconds
+(844 s) on an otherwise idle machine; a clone of 60c5451 had taken 21
+minutes 44 seconds (1,304 s), its global placement 727 s against 460 s
+here for the same netlist, a difference that was not traced. The flow
+sets that time: synthesis (137 s), floorplan, global placement (460 s,
+most of it in the single-threaded buffering of the timing-driven pass),
+placement (133 s) and the checks on the placed database, which run side by
+side and end within about 2 minutes of each other, in one chain.
 
 `make signoff` builds the layout to GDS (`make gds`: synthesis, floorplan,
 placement with scan stitching, clock trees, repair, hold repair at the fast
@@ -169,9 +169,10 @@ Closed:
 
 Open:
 
-- CI took 21 minutes 44 seconds on 60c5451 against an aim of 20 (global
-  placement of the netlist, 727 s, most of it in the single-threaded
-  buffering of the timing-driven pass); @@CI_LINE@@
+- CI passed in 14 minutes 4 seconds from a clean clone of e64623c, under
+  the aim of 20, but took 21 minutes 44 seconds on 60c5451 with the same
+  netlist; why global placement took 727 s there and 460 s here is not
+  known, so the aim is met on one measurement only.
 - The release run is one build folder made by three calls of `make
   signoff` at three commits (a stage failed and one was stopped; each was
   fixed in a commit and only the stages whose inputs changed ran again).
