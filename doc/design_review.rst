@@ -227,4 +227,5 @@ a note of what replaced them.
        operation, so only the power-up state changes.
      - sign-off gate-level simulation from random starts (every bench
        run), bench check that ``m_axis_tvalid`` is low while
-       ``m_axis_aresetn`` is low
+       ``m_axis_aresetn`` is low; both pass in run r14, on the synthesized
+       and the final netlist from all four starts
