@@ -20,7 +20,8 @@ Sign-off is the installed `signoff` command, which the project needs.
 
 ![routed bootes_acs of run r14, metal 3 to 7](runs/r14_layout.png)
 
-The picture is the routed GDS of run r14. Every figure below is from run
+The picture is the routed GDS of run r14, drawn by `make layout-image`
+(`flow/layout_image.py`). Every figure below is from run
 r14, the design files of commit 167f739 (the RTL of 2902db1); `sign-off`
 means the `signoff run` of `make signoff`, `own check` one of
 `scripts/own_checks.sh`, both on r14's final database.
