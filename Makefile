@@ -235,7 +235,7 @@ CHECK_ENV = ODB=$(PLACE) CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_SIZE="$(DIE_SI
 # step's output is printed whole when it ends, followed by its finishing
 # time, and a failed step lets the others finish.
 CI_STEPS = model bench ci-place early check-floorplan check-floorplan-faults check-design \
-  check-latency fourstate fourstate-faults check-targets-faults
+  check-latency fourstate fourstate-faults check-targets-faults check-correct check-correct-faults
 
 .PHONY: ci model bench early check-floorplan check-floorplan-faults cases
 ci:
@@ -291,6 +291,7 @@ CORNER ?= ss
 CLOCK_ODB ?= $(FINAL)
 
 .PHONY: fourstate fourstate-faults check-design check-latency check-targets-faults
+.PHONY: check-correct check-correct-faults
 .PHONY: scan-shift scan-shift-faults check-clocks check-clocks-faults own-checks signoff
 
 # four-state Icarus run from reset, and the same run on planted faults
@@ -299,6 +300,14 @@ fourstate:
 
 fourstate-faults:
 	scripts/fourstate_faults.sh
+
+# the correction unit alone, at valid counts of 2^31 and more that no bench
+# run reaches, and the same run on planted faults
+check-correct:
+	scripts/check_correct.sh
+
+check-correct-faults:
+	scripts/check_correct_faults.sh
 
 # SLVT share and utilization, port to accumulator latency
 check-design: $(ODB)

@@ -121,6 +121,9 @@ in place differs from what the model gives. Each file is read with
      - expected spectra, 72 words each: epoch, anchor and window of the last
        beat, ``N``, four level counts, DED flag and 64 beats
 
+``gen_cases.py`` also writes ``correct.hex``, the case of the correction
+unit's own check (see Own checks).
+
 Vectors repeat every 64 blocks, so an integration of any length over one
 vector has an exact result whatever its offset from the vector. Where a run
 changes vectors at an integration boundary, ``smp_valid`` is low for eight
@@ -179,6 +182,13 @@ These checks run in every run, from the first E0 on:
        no unknown read data
    * - watchdog
      - each run ends within the time in its case file
+
+In ``workload``, ``dr1``, ``dr3``, ``dr5`` and ``dr9`` the wait for each
+new ``SPECTRUM_COUNT`` first polls a level register whose value the new
+spectrum changes, until it shows that spectrum's count. The first
+``SPECTRUM_COUNT`` read after it must then count the spectrum, because the
+status registers show one snapshot. No level register is polled when the
+spectrum changes no level count.
 
 A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after the first
 mismatch.
@@ -364,6 +374,89 @@ planted in that model one at a time, the intended run failed every time.
      - ``dr2``
      - beat 0 of the first spectrum
 
+Mutant survivors
+----------------
+
+Five mutants survived the sign-off command's draw for release 1.0. Each
+is listed below with the run or check that now catches it, or with the
+reason why none can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - mutant
+     - run or check
+     - first failure, or reason
+   * - 11, ``acs_bank_ram.sv:21``: ``read_enable`` of bank 5 stuck at 1 at the
+       macro's ``ren_in``
+     - none
+     - The bank reads in every clk_div2 cycle. An extra read changes only
+       the macro's output register, which nothing samples outside its own
+       reads, so no port shows it
+   * - 13, ``acs_clock_gate.sv:8``: ``ENA`` of group 10's clock gate stuck at 1
+     - none
+     - The group's clock is never cut. What the group accumulates while
+       idle is cleared by the flush round that starts every integration from
+       idle, whose dumps are dropped (:doc:`specification`, Integrations),
+       so no port shows it
+   * - 18, ``acs_correct.sv:304``: bit 7 of row 0 of ``S x R`` stuck at 0
+     - ``correct``
+     - spectrum 7 (``N`` = 2,147,677,603), beat 0 one below the model's.
+       Row 0 takes the digit ``{S << (33 - e)}[2:0]`` and is 0 unless
+       ``e`` is 31 or more, that is ``N`` of at least 2\ :sup:`31` valid
+       samples (4,194,304 rounds), against 24 rounds in the longest bench
+       integration. Even then the bit is worth 2\ :sup:`e-26` in ``S x R``
+       and changes ``r`` only where ``S x R`` lies that close above a
+       multiple of 2\ :sup:`e+5`
+   * - 105, ``acs_regs.sv:508``: ``status_capture`` stuck at 1 for the level
+       counts
+     - ``workload``, ``dr1``, ``dr3``, ``dr5``, ``dr9``
+     - ``SPECTRUM_COUNT`` read 0 after ``LEVEL0_LO`` showed the first
+       spectrum. The level registers follow the bridge's held snapshot at
+       once and lead the other status registers by five or six pclk cycles
+   * - 107, ``acs_bridge.sv:188``: ``table_start`` stuck at 1 for ``tbl_addr_q``
+     - none
+     - ``tbl_addr_q`` then follows ``TABLE_ADDR`` in every clk_div2 cycle,
+       but it reaches the table only on the clk_div2 edge that starts an
+       APB access, at most six clk_div2 cycles (9.6 ns, one of them for a
+       metastable synchronizer) after the request toggle changes on a pclk
+       edge. ``TABLE_ADDR`` changes only on a pclk edge, by a write, which
+       cannot come while the table transfer waits, or by ``presetn``. A
+       ``presetn`` that resets it on the toggle's own edge reaches the
+       bridge's link reset through two clk_smp flops before the toggle has
+       passed its two clk_div2 flops, so no access starts, and the next pclk
+       edge comes 10 ns after the toggle, when the access has been made.
+       ``rst_smp_n`` clears the request. No input sequence at the
+       specified pclk period shows the mutant
+
+The sign-off design check refuses a bench that binds a checker into the
+design, so bank reads and group clocks while the block is idle cannot be
+checked by the bench.
+
+The draw was run again on the same RTL (``--only
+lock,design,bench,coverage,mutants``), which drew the same 50 mutants.
+All five checks pass, with 100% of lines and branches covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - draw
+     - release 1.0
+     - rerun
+   * - all modules (at least 26 of 30)
+     - 27 caught
+     - 27 caught
+   * - control logic (at least 14 of 20)
+     - 18 caught
+     - 19 caught
+
+Mutant 105 is now caught (the command records ``dr9``). Mutants 11, 13
+and 107 survive for the reasons above. Mutant 18 survives in the draw
+because the draw counts only the bench, and ``correct`` is an own check.
+The twelve runs took 4.6 s of simulation together (5.3 s before).
+
 RTL freeze
 ----------
 
@@ -431,6 +524,22 @@ test, and each test passes only when every fault that it plants is caught.
        release count not held in a request, two missing resets), each
        caught, and the runs that give no verdict (time-out, compile error,
        an ``initial`` statement, doctored logs) refused
+   * - ``correct``
+     - ``scripts/check_correct.sh``: ``acs_correct`` alone in Icarus
+       Verilog (``tb/correct_tb.sv``), with a stand-in for the readout and a
+       receiver that stalls the stream, against ``tests/cases/correct.hex``.
+       The case holds 15 spectra of 128 lags, with ``N`` from 0 to
+       2\ :sup:`34` - 1 and ten of them at 2\ :sup:`31` or more, which no
+       bench run reaches. Half the lags of each spectrum have sums whose
+       product ``S x R`` lies just above or just below a multiple of
+       2\ :sup:`e+5`, so that ``r`` sits beside a step of the floor, with the
+       identity table. The others have random sums and tables, saturating
+       ones among them. Every beat, ``N`` and the level counts are compared
+       with the model's, and a run passes only on one ``CORRECT PASS`` line
+       at its end
+     - ``scripts/check_correct_faults.sh``: bit 7 of row 0 of ``S x R``
+       stuck at 0 and the shift of ``S`` one place off, each caught, and a
+       compile error and a missing case file refused
    * - ``latency``
      - ``scripts/check_latency.sh``: the ``dr5`` run on its own, at most
        seven clk_smp cycles from the ports to the accumulators

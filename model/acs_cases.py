@@ -97,7 +97,8 @@ def workload():
         scenario.op("wait_spectra", count=index, timeout_ns=4000)
         if index == spectra:
             scenario.op("write", addr=m.REG_CTRL, data=0)
-        scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32, value=index)
+        scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32,
+                    value=index, levels_first=True)
         read_counts(scenario)
         scenario.op("read", addr=m.REG_OVERRUN_COUNT)
     scenario.op("figure", first=0, last=spectra - 1)
@@ -125,7 +126,8 @@ def dr1():
         scenario.op("wait_spectra", count=index, timeout_ns=4000)
         if index == 3:
             scenario.op("write", addr=m.REG_CTRL, data=0)
-        scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32, value=index)
+        scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32,
+                    value=index, levels_first=True)
         read_counts(scenario)
     finish(scenario)
     return scenario
@@ -204,7 +206,8 @@ def dr3():
         scenario.op("wait_spectra", count=spectrum, timeout_ns=4000)
         if spectrum == 11:
             scenario.op("write", addr=m.REG_CTRL, data=0)
-        scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32, value=spectrum)
+        scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32,
+                    value=spectrum, levels_first=True)
         scenario.op("read", addr=m.REG_SEC_COUNT)
         scenario.op("read", addr=m.REG_DED_COUNT)
         scenario.op("read", addr=m.REG_STATUS, mask=m.STATUS_LAST_DED)
@@ -279,7 +282,8 @@ def dr5():
         scenario.op("wait_spectra", count=index, timeout_ns=4000)
         if index == 7:
             scenario.op("write", addr=m.REG_CTRL, data=0)
-        scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32, value=index)
+        scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32,
+                    value=index, levels_first=True)
         read_counts(scenario)
         if index in probes:
             scenario.op("latency", lead=probes[index][1])
@@ -428,13 +432,13 @@ def dr9():
     # lowered below the running round index
     write_at(scenario, ROUND * 19, m.REG_INT_ROUNDS, 16)
     scenario.op("wait_spectra", count=1, timeout_ns=4000)
-    scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32, value=1)
+    scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32, value=1, levels_first=True)
     scenario.op("read", addr=m.REG_VALID_COUNT_LO)
     scenario.op("read", addr=m.REG_VALID_COUNT_HI)
     write_at(scenario, ROUND * 48, m.REG_INT_ROUNDS, 24)
     scenario.op("wait_spectra", count=4, timeout_ns=4000)
     scenario.op("write", addr=m.REG_CTRL, data=0)
-    scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32, value=4)
+    scenario.op("poll", addr=m.REG_SPECTRUM_COUNT, mask=m.WORD32, value=4, levels_first=True)
     read_counts(scenario)
     scenario.op("read", addr=m.REG_INT_ROUNDS)
     finish(scenario)
@@ -553,3 +557,77 @@ SCENARIOS = {
     "workload": workload, "dr1": dr1, "dr2": dr2, "dr3": dr3, "dr4": dr4, "dr5": dr5,
     "dr6": dr6, "dr7": dr7, "dr8": dr8, "dr9": dr9, "apb": apb, "overrun": overrun,
 }
+
+
+# correction unit, driven alone with lag sums, valid counts and tables
+
+CORRECTION_COUNTS = (
+    0, 1, 12345, (1 << 20) + 7, (1 << 31) - 1,
+    1 << 31, (1 << 31) + 1, (1 << 31) + 0x2F5A3, (1 << 32) - 1,
+    1 << 32, (1 << 32) + 1, (1 << 32) + 0x1C0FFEE,
+    (1 << 33) + 3, (1 << 33) + 0x0BADF00D, (1 << 34) - 1,
+)
+
+
+def boundary_sum(rng, count, below):
+    # S * R is just above (or just below) a multiple of 2^(e+5), so that r sits
+    # next to a step of the floor and any error in the low product bits shows
+    recip, lead = m.reciprocal(count)
+    modulus = 1 << (lead + 5)
+    zeros = (recip & -recip).bit_length() - 1
+    if zeros >= lead + 5:
+        return 0
+    reduced = modulus >> zeros
+    inverse = pow(recip >> zeros, -1, reduced)
+    for _ in range(1000):
+        residue = int(rng.integers(0, 32)) << zeros
+        if below:
+            residue = modulus - residue - (1 << zeros)
+        base = (residue >> zeros) * inverse % reduced
+        steps = int(rng.integers(-64, 64))
+        value = base + steps * reduced
+        if abs(value) < 15 * count and -(1 << 38) <= value < (1 << 38):
+            return value
+    raise ValueError("no boundary sum for N = %d" % count)
+
+
+def correction_lags(rng, count):
+    identity = m.table_word(1 << 30, 0)
+    sums = []
+    table = []
+    if count:
+        for lag in range(64):
+            sums.append(boundary_sum(rng, count, lag % 2 == 1))
+            table.append(identity)
+    else:
+        sums += [int(v) for v in rng.integers(-(1 << 38), 1 << 38, size=64)]
+        table += [identity] * 64
+    limit = max(9 * count, 1)
+    for lag in range(64, 112):
+        sums.append(int(rng.integers(-limit, limit + 1)))
+        gain = int(rng.integers(-(1 << 31), 1 << 31))
+        offset = int(rng.integers(-(1 << 31), 1 << 31)) if lag % 4 == 0 else int(
+            rng.integers(-(1 << 28), 1 << 28))
+        table.append(m.table_word(gain, offset))
+    extremes = [-(1 << 38), (1 << 38) - 1, 0, 1, -1, 9 * count, -9 * count, 16 * count,
+                -16 * count, 16 * count - 1, -16 * count - 1, (1 << 37) + 12345]
+    extremes += [int(v) for v in rng.integers(-(1 << 38), 1 << 38, size=16 - len(extremes))]
+    tables = [(-(1 << 31), 0), ((1 << 31) - 1, 0), (1 << 30, -(1 << 31)),
+              (1 << 30, (1 << 31) - 1), (-(1 << 31), (1 << 31) - 1), ((1 << 31) - 1, -(1 << 31))]
+    for index, value in enumerate(extremes):
+        sums.append(max(-(1 << 38), min((1 << 38) - 1, value)))
+        gain, offset = tables[index % len(tables)] if index < 12 else (1 << 30, 0)
+        table.append(m.table_word(gain, offset))
+    return sums, table
+
+
+def correction():
+    rng = np.random.default_rng(1313)
+    spectra = []
+    for count in CORRECTION_COUNTS:
+        sums, table = correction_lags(rng, count)
+        levels = [int(v) for v in rng.integers(0, 1 << 34, size=4)]
+        values = m.corrected_spectrum(sums, count, table)
+        spectra.append({"count": count, "levels": levels, "sums": sums, "table": table,
+                        "beats": m.pack_beats(values)})
+    return spectra

@@ -36,6 +36,8 @@ check() {
 
 check fourstate make fourstate
 check fourstate_faults make fourstate-faults
+check correct make check-correct
+check correct_faults make check-correct-faults
 check latency make check-latency
 check design_place make check-design STAGE=place
 check design_final make check-design STAGE=final

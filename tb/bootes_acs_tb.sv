@@ -18,6 +18,7 @@ module bootes_acs_tb;
 
   localparam logic [11:0] REG_LAGS = 12'h004;
   localparam logic [11:0] REG_VALID_COUNT_LO = 12'h030;
+  localparam logic [11:0] REG_LEVEL0_LO = 12'h038;
   localparam logic [11:0] REG_TABLE_ADDR = 12'h060;
   localparam logic [11:0] REG_TABLE_WDATA_LO = 12'h064;
   localparam logic [11:0] REG_TABLE_WDATA_HI = 12'h068;
@@ -661,6 +662,53 @@ module bootes_acs_tb;
     end
   endtask
 
+  // The status registers show one snapshot, so once a level register shows the
+  // counts of the spectrum just received, a later read of SPECTRUM_COUNT must
+  // count it too. The level register polled is one whose value that spectrum
+  // changes, and none is polled when the snapshot changes no level count.
+  task automatic wait_new_levels(output bit changed);
+    logic [63:0] meta;
+    logic [31:0] previous;
+    logic [31:0] target;
+    logic [31:0] data;
+    logic error;
+    int waits;
+    int level;
+    int count;
+    changed = 1'b0;
+    if (expect_index < 1) begin
+      fail("level poll before any spectrum");
+    end
+    meta = case_mem[spectrum_base(expect_index - 1)];
+    level = -1;
+    for (int q = 3; q >= 0; q--) begin
+      target = case_mem[spectrum_base(expect_index - 1) + 3 + q][31:0];
+      previous = 32'h0;
+      if (expect_index >= 2 && case_mem[spectrum_base(expect_index - 2)][7:0] == meta[7:0]) begin
+        previous = case_mem[spectrum_base(expect_index - 2) + 3 + q][31:0];
+      end
+      if (target != previous) begin
+        level = q;
+      end
+    end
+    if (level < 0) begin
+      return;
+    end
+    target = case_mem[spectrum_base(expect_index - 1) + 3 + level][31:0];
+    count = 0;
+    forever begin
+      apb(1'b0, REG_LEVEL0_LO + 12'(8 * level), 32'h0, data, error, waits);
+      if (!error && data === target) begin
+        break;
+      end
+      count = count + 1;
+      if (count > 2000) begin
+        fail($sformatf("LEVEL%0d_LO never reads %h (last %h)", level, target, data));
+      end
+    end
+    changed = 1'b1;
+  endtask
+
   task automatic figure(input int first, input int last);
     longint samples;
     int span;
@@ -696,6 +744,7 @@ module bootes_acs_tb;
     bit trace;
     bit ended;
     logic race_error;
+    bit levels_changed;
 
     for (int i = 0; i < MAX_SPECTRA; i++) begin
       matched[i] = 1'b0;
@@ -767,11 +816,19 @@ module bootes_acs_tb;
           pc = pc + 1;
         end
         OP_POLL: begin
+          levels_changed = 1'b0;
+          if (op[48]) begin
+            wait_new_levels(levels_changed);
+          end
           count = 0;
           forever begin
             apb(1'b0, op[43:32], 32'h0, data, error, waits);
             if (!error && (data & case_mem[pc][63:32]) === case_mem[pc][31:0]) begin
               break;
+            end
+            if (levels_changed) begin
+              fail($sformatf("register %03h reads %h after the level counts of its snapshot",
+                             op[43:32], data));
             end
             count = count + 1;
             if (count > int'(op[31:0])) begin
