@@ -10,7 +10,11 @@ clk_div2 skew with the flop dividers), which gave DR-14 to DR-18. The
 clock generator's departures from the revised plan (the run-on length, the
 counter loaded two cycles after the gates close, the release count, the
 forwarded clock's flop) had one reading of their own, which gave DR-19.
-DR-20 came from the sign-off gate-level simulation. Every finding that held
+DR-20 came from the sign-off gate-level simulation. The saturation count of
+release 1.1 had one reading of its specification change and RTL plan
+(:doc:`saturation_eco`) before its RTL was written, given the requirements,
+the specification and the change request, which gave DR-21 to DR-25. Every
+finding that held
 is listed
 below with the fix now in the specification and the test or run that covers
 it. Rows DR-8, DR-10 and DR-12 describe the flop dividers and are kept with
@@ -229,3 +233,50 @@ a note of what replaced them.
        run), bench check that ``m_axis_tvalid`` is low while
        ``m_axis_aresetn`` is low; both pass in run r14, on the synthesized
        and the final netlist from all four starts
+   * - DR-21
+     - Software written for 1.0 may write ``IRQ_ENABLE`` with 0xFFFF_FFFF,
+       since unnamed bits are ignored. On 1.1 that enables ``CLIP``. After
+       a spectrum with one saturated lag ``IRQ_STATUS`` reads 0x11, the
+       handler clears only bit 0, and ``irq`` stays high. Nothing told the
+       two releases apart but a probe of 0x058.
+     - moderate
+     - ``ID`` reads 0x4143_5302 in release 1.1. Unnamed bits must be
+       written 0. :doc:`interface` marks every 1.1 field and lists what
+       differs from 1.0 at the ports.
+     - ``apb`` run of the 1.1 bench (``ID``, ``IRQ_ENABLE`` read-back)
+   * - DR-22
+     - The plan named no clock for the spectrum's count. On the datapath
+       clock, which is off in the idle state where each spectrum starts,
+       the clear at the start never lands, so a clean spectrum after one
+       with 3 saturated lags reports 3 and sets ``CLIP``.
+     - moderate
+     - The count is on the ungated clk_div4, cleared at reset and at each
+       start, and incremented on ``gain_valid_q``.
+     - 1.1 bench: a saturated spectrum followed by a clean one
+   * - DR-23
+     - The scan shift check compares the traced chains with the chain
+       report of 1.0. With 10 new pclk flops the pclk chain has 575 flops
+       against 565 reported, and the check fails.
+     - moderate
+     - The ECO's edit stage writes its own chain report, with each chain's
+       count raised by the flops put into it, and the ECO's scan shift run
+       reads it. A new flop never becomes a chain's head or tail.
+     - scan shift own check on the ECO's database
+   * - DR-24
+     - The plan's sign-off configuration had no ``[frozen]`` table. Kept as
+       they are, ``placement`` and ``clock_tree`` would fail on the first
+       removed gate or added flop.
+     - moderate
+     - ``signoff/bootes_acs_sat.toml`` has a ``[frozen]`` table that keeps
+       ports, pins, pin order, outline, placement and clock tree, with the
+       added and removed cells named under ``except``.
+     - sign-off ``frozen`` on the ECO's database
+   * - DR-25
+     - The interface said that ``CLIP_COUNT`` changes only when a spectrum
+       is done. A sample reset makes it read 0, and the first snapshot
+       after ``presetn`` sets it again, with no spectrum done in either
+       case.
+     - moderate
+     - Outside the resets, ``CLIP_COUNT`` changes only in a snapshot that
+       also changes ``SPECTRUM_COUNT``. The resets table gives the rest.
+     - 1.1 bench: each reset alone in mid-readout

@@ -15,5 +15,6 @@ sample clock.
    floorplan
    verification
    design_review
+   saturation_eco
    integration
    release

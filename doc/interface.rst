@@ -167,7 +167,8 @@ A transfer completes with ``pslverr`` (and no effect) when it
 Registers
 ---------
 
-Addresses are byte offsets. Unnamed bits read 0 and are ignored on write.
+Addresses are byte offsets. Unnamed bits read 0 and must be written 0,
+because a later release may give them a meaning.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +181,9 @@ Addresses are byte offsets. Unnamed bits read 0 and are ignored on write.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4143_5301
-     - block identifier
+     - 0x4143_5302
+     - block identifier. The low byte gives the release: 0x01 for 1.0,
+       0x02 for 1.1
    * - 0x004
      - ``LAGS``
      - RO
@@ -211,12 +213,13 @@ Addresses are byte offsets. Unnamed bits read 0 and are ignored on write.
      - 0
      - [0] ``SPECTRUM``: a spectrum was done. [1] ``OVERRUN``. [2] ``SEC``: a
        single-bit error was corrected. [3] ``DED``: a double-bit error was
-       found
+       found. [4] ``CLIP``: a spectrum was done with at least one saturated
+       lag (release 1.1)
    * - 0x018
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - the bits of ``IRQ_STATUS``
+     - the bits of ``IRQ_STATUS``, bit 4 from release 1.1
    * - 0x020
      - ``SPECTRUM_COUNT``
      - RO
@@ -248,6 +251,13 @@ Addresses are byte offsets. Unnamed bits read 0 and are ignored on write.
      - 0
      - level counts of the last spectrum done, code 0 to 3, each as a low
        word and a high word of two bits
+   * - 0x058
+     - ``CLIP_COUNT``
+     - RO
+     - 0
+     - [7:0] lags of the last spectrum done that saturated in step 2 or
+       step 4 of the correction, 0 to ``LAGS`` (release 1.1; in release
+       1.0 the address is unmapped)
    * - 0x060
      - ``TABLE_ADDR``
      - RW
@@ -285,11 +295,18 @@ Addresses are byte offsets. Unnamed bits read 0 and are ignored on write.
        ``last`` dump rather than the next write. [31] ``ARM``: writing 1
        sends the request with the configuration. ``ARM`` reads 0
 
-The status registers (``STATUS`` bits 2 and 3, and 0x020 to 0x054) show the
+The status registers (``STATUS`` bits 2 and 3, and 0x020 to 0x058) show the
 latest snapshot sent from the sample side. A snapshot is sent whenever one
 of its values changes and no transfer is in flight, so a read may lag an
-event by a few hundred nanoseconds. ``IRQ_STATUS`` bits are set when a new
-snapshot shows a count changed. ``irq`` is a pclk register.
+event by a few hundred nanoseconds. Outside the resets, ``CLIP_COUNT``
+changes only in a snapshot that also changes ``SPECTRUM_COUNT``.
+
+``IRQ_STATUS`` bits 0 to 3 are set when a new snapshot shows their count
+changed (``SPECTRUM_COUNT``, ``OVERRUN_COUNT``, ``SEC_COUNT``,
+``DED_COUNT``). Bit 4 is set when a new snapshot shows ``SPECTRUM_COUNT``
+changed and a ``CLIP_COUNT`` other than 0. The first snapshot after either
+reset ends only restores the status registers and sets no bit. ``irq`` is a
+pclk register.
 
 The table is not reset. Its contents are undefined after power-up until
 software writes it.
@@ -323,7 +340,7 @@ Requests that meet
      - the last one written is sent. The sample side sees every value it
        receives at its next decision point
    * - ``IRQ_STATUS`` written with a 1 while a snapshot sets that bit
-     - the bit stays set
+     - the bit stays set, for every bit including ``CLIP``
    * - ``TABLE_ADDR`` or ``TABLE_WDATA_LO`` written while a table access waits
      - cannot happen: APB has one transfer at a time
 
@@ -355,3 +372,28 @@ No port accepts a transfer while the logic behind it is in reset. Samples are
 ignored while the sample side is in reset. ``m_axis_tvalid`` is low while
 ``m_axis_aresetn`` is low. ``pready`` is low while the pclk domain is in
 reset. The first transfer after a reset ends behaves as any other.
+
+Release 1.1 against 1.0
+-----------------------
+
+Release 1.1 keeps the ports, the pins and their timing. Software sees
+these differences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``ID``
+     - 0x4143_5301
+     - 0x4143_5302
+   * - 0x058
+     - unmapped, an access fails with ``pslverr``
+     - ``CLIP_COUNT``, read-only
+   * - ``IRQ_STATUS``, ``IRQ_ENABLE``
+     - bits 3:0
+     - bits 4:0, bit 4 ``CLIP``
+   * - ``irq``
+     - bits 3:0 of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - bits 4:0

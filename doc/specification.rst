@@ -248,6 +248,22 @@ gain.
 ``sat32`` limits a value to -2\ :sup:`31` .. 2\ :sup:`31` - 1. With gain 1.0
 and offset 0, ``c`` is ``r``.
 
+Saturation count
+~~~~~~~~~~~~~~~~
+
+From release 1.1 the correction counts the lags of each spectrum that
+saturate. Lag ``k`` saturates in step 2 when the exact value
+``(S * R) >> (e + 5)`` lies outside -2\ :sup:`31` .. 2\ :sup:`31` - 1, and in
+step 4 when ``(d * gain[k]) >> 30`` does. A value equal to a bound does not
+saturate. With ``N = 0`` step 2 never saturates, and step 4 still can. A lag
+that saturates in both steps is counted once, so the count of a spectrum
+lies between 0 and ``LAGS``.
+
+The count is taken when the spectrum is done, together with its valid and
+level counts, and is sent in the same status snapshot. A spectrum that a
+sample reset cuts short is never done, so its count is lost, and the next
+spectrum's count covers its own lags alone. Release 1.0 has no count.
+
 Stream
 ~~~~~~
 
