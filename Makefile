@@ -5,6 +5,19 @@ SHELL := bash
 include flow/config.mk
 
 BUILD := build/$(DESIGN)
+
+# release 1.1, the saturation count ECO (its stages are at the end)
+SAT := build/$(DESIGN)_sat
+SAT_SRC := $(SAT)/src
+SAT_PATCHES := $(sort $(wildcard eco/*.patch))
+SAT_COPY := Makefile design.json rtl tb model tests scripts flow constraints signoff
+SAT_SYNTH := $(SAT)/synth/$(DESIGN).v
+SAT_EDIT := $(SAT)/edit/edit.odb
+SAT_HOLD := $(SAT)/hold/$(DESIGN).odb
+SAT_ROUTE := $(SAT)/route/$(DESIGN).odb
+SAT_FINAL := $(SAT)/final/$(DESIGN).odb
+SAT_GDS := $(SAT)/final/$(DESIGN).gds
+SAT_CONFIG := signoff/$(DESIGN)_sat.toml
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
@@ -234,8 +247,8 @@ CHECK_ENV = ODB=$(PLACE) CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_SIZE="$(DIE_SI
 # The steps run side by side under one make with CI_JOBS job slots. Each
 # step's output is printed whole when it ends, followed by its finishing
 # time, and a failed step lets the others finish.
-CI_STEPS = model bench ci-place early check-floorplan check-floorplan-faults check-design \
-  check-latency fourstate fourstate-faults check-targets-faults check-correct check-correct-faults
+CI_STEPS = model bench sat-bench sat-rtl-checks ci-place early check-floorplan check-floorplan-faults \
+  check-design check-latency fourstate fourstate-faults check-targets-faults check-correct check-correct-faults
 
 .PHONY: ci model bench early check-floorplan check-floorplan-faults cases
 ci:
@@ -263,8 +276,19 @@ model:
 	python3 model/gen_cases.py --check
 
 bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench \
 	  --out build/signoff/ci_bench -j $(CI_BENCH_CORES)
+
+# the ECO's patched copy: its model tests, then its bench, coverage and mutants
+.PHONY: sat-bench sat-rtl-checks
+sat-bench: $(SAT)/design.json
+	cd $(SAT_SRC) && python3 -m unittest discover model
+	$(SIGNOFF) run $(SAT_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci_sat_bench -j $(CI_BENCH_CORES)
+
+# the own checks of RTL, inside the patched copy
+sat-rtl-checks: $(SAT)/design.json
+	$(MAKE) -C $(SAT_SRC) check-correct fourstate check-latency
 
 early: $(PLACE)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE) --out build/signoff/ci_early \
@@ -285,7 +309,8 @@ cases:
 STAGE ?= place
 ODB ?= $(if $(filter final,$(STAGE)),$(FINAL),$(PLACE))
 SCAN_INPUT = $(if $(NETLIST),NETLIST=$(NETLIST),ODB=$(or $(SCAN_ODB),$(FINAL)))
-SCAN_ENV = $(SCAN_INPUT) SCAN_REPORT=$(BUILD)/place/reports/scan_chains.rpt
+SCAN_REPORT ?= $(BUILD)/place/reports/scan_chains.rpt
+SCAN_ENV = $(SCAN_INPUT) SCAN_REPORT=$(SCAN_REPORT)
 MODE ?= func
 CORNER ?= ss
 CLOCK_ODB ?= $(FINAL)
@@ -311,7 +336,7 @@ check-correct-faults:
 
 # SLVT share and utilization, port to accumulator latency
 check-design: $(ODB)
-	ODB=$(ODB) STAGE=$(STAGE) $(OPENROAD) -exit -no_init scripts/check_design.tcl
+	ODB=$(ODB) STAGE=$(STAGE) REPORT=$(REPORT) $(OPENROAD) -exit -no_init scripts/check_design.tcl
 
 check-latency:
 	scripts/check_latency.sh
@@ -328,25 +353,32 @@ scan-shift-faults: $(if $(NETLIST)$(SCAN_ODB),,$(FINAL))
 
 # The full sign-off: the layout, every signoff check in both modes at both
 # corners, then the own checks. A miss of either stands in signoff/pending.
-own-checks: $(GDS)
+own-checks: $(GDS) $(SAT_GDS)
 	scripts/own_checks.sh
+	scripts/own_checks.sh sat
 
-# The sign-off run reads only the built files, so it runs in the
-# background while the own checks and then the hand-off views are made one
-# make at a time; each of the three runs to its end, and any failure fails
-# the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The sign-off runs read only the built files, so the runs of release 1.0
+# and of the ECO (release 1.1) go in the background while the own checks
+# of both and then the hand-off views of 1.1 are made one make at a time.
+# Each runs to its end, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews both configurations' rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG := build/signoff/$(DESIGN).run.log
-signoff: $(GDS)
+SAT_SIGNOFF_LOG := build/signoff/$(DESIGN)_sat.run.log
+signoff: $(GDS) $(SAT_GDS)
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@echo "signoff: running in the background, log in $(SIGNOFF_LOG)"
+	@echo "signoff: both runs in the background, logs in $(SIGNOFF_LOG) and $(SAT_SIGNOFF_LOG)"
 	@$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	$(SIGNOFF) run $(SAT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SAT_SIGNOFF_LOG) 2>&1 & sat_run=$$!; \
 	status=0; \
 	scripts/own_checks.sh || status=1; \
-	$(MAKE) handoff || status=1; \
+	scripts/own_checks.sh sat || status=1; \
+	$(MAKE) handoff HANDOFF_DB=$(SAT_FINAL) HANDOFF_GDS=$(SAT_GDS) HANDOFF_DIR=$(SAT)/handoff || status=1; \
 	wait $$run || status=1; \
-	tail -n 60 $(SIGNOFF_LOG); \
-	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run, an own check or the hand-off views failed"; fi; \
+	wait $$sat_run || status=1; \
+	tail -n 40 $(SIGNOFF_LOG); \
+	tail -n 40 $(SAT_SIGNOFF_LOG); \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run, an own check or the hand-off views failed"; fi; \
 	exit $$status
 
 # clock insertion delay and skew, on the routed database unless CLOCK_ODB is given
@@ -359,3 +391,127 @@ check-clocks: $(CLOCK_ODB)
 check-clocks-faults: $(CTS) $(PLACE)
 	ODB=$(CTS) PLACED_ODB=$(PLACE) OPENROAD=$(OPENROAD) scripts/check_clocks_faults.sh
 include flow/handoff.mk
+
+# Release 1.1: the saturation count, as an ECO on the routed database of
+# release 1.0. The patches of eco/ are applied to a copy of the project,
+# whose synthesis gives the cones that are copied into the final database
+# of 1.0. The copy is a project of its own, so its RTL checks run inside it.
+
+.PHONY: sat-src sat-synth sat-cones sat-edit sat-hold sat-route sat-final sat-gds
+sat-src: $(SAT)/design.json
+sat-synth: $(SAT_SYNTH)
+sat-cones: $(SAT)/cones/edits.tcl
+sat-edit: $(SAT_EDIT)
+sat-hold: $(SAT_HOLD)
+sat-route: $(SAT_ROUTE)
+sat-final: $(SAT_FINAL)
+sat-gds: $(SAT_GDS)
+
+# The copy's own design.json keeps its paths; $(SAT)/design.json gives the
+# same files from the project's root, for the sign-off configuration, and
+# points the bench at the copy's cases.
+$(SAT)/src.sha256: FORCE
+	$(call digest,$(SAT_PATCHES) $(shell git ls-files $(SAT_COPY) 2>/dev/null || find $(SAT_COPY) -type f),,patch --version | head -n 1)
+
+$(SAT)/design.json: $(SAT)/src.sha256
+	rm -rf $(SAT_SRC) $(SAT_SRC).new
+	mkdir -p $(SAT_SRC).new
+	cp -r $(SAT_COPY) $(SAT_SRC).new/
+	for patch in $(SAT_PATCHES); do patch -p1 --batch --forward -s -d $(SAT_SRC).new < $$patch; done
+	find $(SAT_SRC).new -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	cd $(SAT_SRC).new && python3 model/gen_cases.py --check
+	mv $(SAT_SRC).new $(SAT_SRC)
+	python3 flow/eco_design.py --copy $(SAT_SRC) --out $@
+
+SAT_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SAT)/design.json"))["files"]))')
+
+$(SAT)/synth/inputs.sha256: $(SAT)/design.json FORCE
+	$(call digest,$(SAT_RTL_FILES) flow/platform.tcl flow/synth.tcl,\
+	  DESIGN=$(DESIGN) LAGS=$(LAGS) SLVT_MAP_PENALTY=$(SLVT_MAP_PENALTY),$(YOSYS) -V)
+
+$(SAT_SYNTH): $(SAT)/synth/inputs.sha256
+	@mkdir -p $(SAT)/synth
+	@echo "sat_synth: running, log in $(SAT)/synth/synth.log"
+	@start=$$SECONDS; \
+	if ! STAGE_DIR=$(SAT)/synth RTL_FILES="$(SAT_RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(SAT)/synth/synth.log 2>&1; then \
+	  tail -n 30 $(SAT)/synth/synth.log; echo "sat_synth: FAILED"; exit 1; fi; \
+	echo "sat_synth: done in $$((SECONDS - start)) s"
+
+# changed registers and their cones, against the synthesis of 1.0
+ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+ECO_LIBS = $(foreach family,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib.gz)))
+
+$(SAT)/cones/inputs.sha256: $(SAT_SYNTH) $(SYNTH) $(FINAL) FORCE
+	$(call digest,$(SAT_SYNTH) $(SYNTH) $(BUILD)/final/$(DESIGN).v flow/eco_cones.py,ECO_JOBS=$(ECO_JOBS),$(YOSYS) -V)
+
+$(SAT)/cones/edits.tcl: $(SAT)/cones/inputs.sha256
+	$(call run,../$(DESIGN)_sat/cones,cones,python3 flow/eco_cones.py --old $(SYNTH) --new $(SAT_SYNTH) \
+	  --routed $(BUILD)/final/$(DESIGN).v --lef $(ECO_LEFS) --lib $(ECO_LIBS) \
+	  --scan-master SDFHx1_ASAP7_75t_L --out $@ --report $(SAT)/cones/cones.rpt \
+	  --work $(SAT)/cones/proofs --jobs $(ECO_JOBS))
+
+# the cones go into the final database of 1.0, the dead gates go, and the
+# new cells are placed with every other cell locked
+$(SAT)/edit/inputs.sha256: $(SAT)/cones/edits.tcl $(FINAL) FORCE
+	$(call digest,$(SAT)/cones/edits.tcl $(FINAL) $(BUILD)/place/reports/scan_chains.rpt \
+	  flow/platform.tcl flow/util.tcl flow/eco_edit.tcl,,$(OPENROAD) -version)
+
+$(SAT_EDIT): $(SAT)/edit/inputs.sha256
+	$(call run,../$(DESIGN)_sat/edit,edit,START_DB=$(FINAL) ECO_EDITS=$(SAT)/cones/edits.tcl \
+	  START_CHAINS=$(BUILD)/place/reports/scan_chains.rpt $(OPENROAD) -exit -no_init flow/eco_edit.tcl)
+
+# hold on the new paths at the fast corner, in func and then in shift
+$(SAT)/hold/inputs.sha256: $(SAT_EDIT) FORCE
+	$(call digest,$(SAT_EDIT) $(SAT)/edit/changed_nets.txt $(SAT)/edit/new_cells.txt flow/platform.tcl flow/util.tcl flow/eco_hold.tcl \
+	  $(wildcard constraints/*.sdc),HOLD_MARGIN=$(SAT_HOLD_MARGIN),$(OPENROAD) -version)
+
+$(SAT_HOLD): $(SAT)/hold/inputs.sha256
+	$(call run,../$(DESIGN)_sat/hold,hold_func,HOLD_DB=$(SAT_EDIT) HOLD_OUT=$(SAT)/hold/func.odb \
+	  NETS_IN=$(SAT)/edit/changed_nets.txt NETS_OUT=$(SAT)/hold/func_nets.txt HOLD_TAG=func \
+	  CELLS_IN=$(SAT)/edit/new_cells.txt CELLS_OUT=$(SAT)/hold/func_cells.txt \
+	  SDC=constraints/flow.sdc HOLD_MARGIN=$(SAT_HOLD_MARGIN) $(OPENROAD) -exit -no_init flow/eco_hold.tcl)
+	$(call run,../$(DESIGN)_sat/hold,hold_shift,HOLD_DB=$(SAT)/hold/func.odb HOLD_OUT=$@ \
+	  NETS_IN=$(SAT)/hold/func_nets.txt NETS_OUT=$(SAT)/hold/changed_nets.txt HOLD_TAG=shift \
+	  CELLS_IN=$(SAT)/hold/func_cells.txt CELLS_OUT=$(SAT)/hold/new_cells.txt \
+	  SDC=constraints/flow_shift.sdc HOLD_MARGIN=$(SAT_HOLD_MARGIN) $(OPENROAD) -exit -no_init flow/eco_hold.tcl)
+
+# the changed nets alone are routed again
+$(SAT)/route/inputs.sha256: $(SAT_HOLD) FORCE
+	$(call digest,$(SAT_HOLD) $(SAT)/hold/changed_nets.txt flow/platform.tcl flow/util.tcl \
+	  flow/incremental_route.tcl flow/eco_route.tcl,\
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS),$(OPENROAD) -version)
+
+$(SAT_ROUTE): $(SAT)/route/inputs.sha256
+	$(call run,../$(DESIGN)_sat/route,route,ROUTE_IN=$(SAT_HOLD) NETS_IN=$(SAT)/hold/changed_nets.txt \
+	  ROUTE_OUT=$@ $(OPENROAD) -exit -no_init flow/eco_route.tcl)
+
+# fill and reports by the stage of 1.0, then the GDS
+$(SAT)/final/inputs.sha256: $(SAT_ROUTE) FORCE
+	$(call digest,$(SAT_ROUTE) $(FLOW_TCL) flow/finish.tcl $(SDC) $(wildcard constraints/*.sdc),\
+	  SDC=$(SDC),$(OPENROAD) -version)
+
+$(SAT_FINAL): $(SAT)/final/inputs.sha256
+	$(call run,../$(DESIGN)_sat/final,finish,ROUTE_DB=$(SAT_ROUTE) $(OPENROAD) -exit -no_init flow/finish.tcl)
+
+$(SAT_GDS): $(SAT_FINAL)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(SAT)/final/klayout.lyt \
+	  --reference-dir $(SAT)/final --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+	$(call run,../$(DESIGN)_sat/final,gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(SAT)/final/$(DESIGN).def \
+	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd out_file=$(SAT)/final/$(DESIGN).new.gds -rd tech_file=$(SAT)/final/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	mv $(SAT)/final/$(DESIGN).new.gds $@
+
+SAT_LAYOUT_PNG := $(SAT)/final/$(DESIGN).png
+.PHONY: sat-layout-image
+sat-layout-image: $(SAT_LAYOUT_PNG)
+$(SAT_LAYOUT_PNG): $(SAT_GDS) flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$(SAT_GDS) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$@

@@ -582,3 +582,172 @@ The shift simulation has no delays beyond a small clock-to-output delay, so
 it cannot show a hold or skew problem in shift; those belong to timing in
 the ``shift`` mode. The four-state run is a zero-delay RTL run from the
 power-up reset only.
+
+Saturation count (release 1.1)
+------------------------------
+
+Release 1.1 adds ``CLIP_COUNT``, ``IRQ_STATUS`` bit 4 (``CLIP``) and its
+enable, and the identifier 0x4143_5302 (:doc:`specification`, section
+Saturation count, and :doc:`interface`). The bench patch of the ECO adds
+the tests below to the existing runs, so the bench keeps its twelve runs and
+every check of release 1.0. The model of the ECO gives every expected count,
+and each case is still written only when all 21 latency points agree.
+
+Wherever a run reads the valid count of a spectrum, it now reads
+``CLIP_COUNT`` too. The random tables of the 1.0 runs hold
+extreme words in lags 7 to 72, so those spectra saturate one to three lags
+in step 4. In ``apb`` the 1.0 checks read ``IRQ_ENABLE`` back as 0x1F after
+a write of all ones, ``ID`` as 0x4143_5302, and 0x058 as a mapped read-only
+register: it reads 0, and a write completes with ``pslverr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it adds
+     - expected
+   * - ``dr1``
+     - Six more spectra with the identity table and a few words written
+       between them. A valid tail of one block at the end of group 0's window
+       with three or four blocks after it gives ``N`` = 8 and saturates lags
+       8 to 17 or 8 to 25 in step 2. The constant +3 input over 8 rounds
+       (``N`` = 4096, every lag 9.0) meets table words whose step 4 result is
+       exactly 2\ :sup:`31` - 1 or -2\ :sup:`31`, or one past them. A tail of
+       nine valid blocks with ten after it (``N`` = 72) puts lag 24 at
+       exactly 16 x ``N``, which is 2\ :sup:`31` - 1 after step 2 with the +3
+       input and -2\ :sup:`31` with runs of 24 samples of +3 and -3, while lag
+       0 lands on 2\ :sup:`31` - 1 in step 4. ``IRQ_ENABLE`` holds ``CLIP``
+       alone, and ``IRQ_STATUS`` and ``irq`` are read after each spectrum and
+       then cleared.
+     - ``CLIP_COUNT`` 10 (step 2 only), 4 (step 4 only, lags 83 and 84 on
+       the bounds), 18 (lag 20 in both steps), 11 (lag 0 in step 4, lags 8 to
+       17 in step 2), 0 and 0 (on the bounds). ``IRQ_STATUS`` 0x11 and
+       ``irq`` high after the first four, 0x01 and ``irq`` low after the
+       clean ones
+   * - ``dr3``
+     - ``CLIP_COUNT`` after each spectrum with an injection. The double-bit
+       errors found in slot A leave large sums in lags 47 and 50, which
+       saturate in step 2.
+     - 2, 3, 3, 2, 2, 2
+   * - ``dr4``
+     - ``CLIP_COUNT`` in both sample resets and in the first pclk cycle after
+       ``rst_smp_n`` rises (no wait state). A second ``rst_smp_n`` alone cuts
+       a readout after ``CLIP`` was set by the spectrum before it:
+       ``IRQ_STATUS`` and ``irq`` right after E0, the status 600 ns later,
+       and the first spectrum after the restart.
+     - ``CLIP_COUNT`` 0 in reset and after it. ``IRQ_STATUS`` 0x11 and
+       ``irq`` high after E0, ``SPECTRUM_COUNT`` 0. After the restart
+       ``CLIP_COUNT`` 3, ``IRQ_STATUS`` 0x11
+   * - ``dr7``
+     - ``presetn`` alone twice while a readout is held at its last beat,
+       with ``CLIP_COUNT`` and then ``IRQ_STATUS`` in the first pclk cycle
+       after it rises. The spectrum before has ``CLIP_COUNT`` 2 and the held
+       one 3, through a table word written between them.
+     - ``CLIP_COUNT`` 0 or 2 in the first cycle, ``IRQ_STATUS`` 0,
+       ``IRQ_ENABLE`` 0, ``irq`` low. After 1.5 us ``CLIP_COUNT`` 2 and
+       ``IRQ_STATUS`` 0. After the held spectrum ``CLIP_COUNT`` 3,
+       ``IRQ_STATUS`` 0x11, ``irq`` high
+   * - ``apb``
+     - ``IRQ_ENABLE`` bit 4 alone: writes of bits 0 to 3 to ``IRQ_STATUS``,
+       and ``irq`` with ``IRQ_ENABLE`` 0x10 and 0x0F. Then five back-to-back
+       spectra of 25 rounds with a write of ``CLIP`` to ``IRQ_STATUS`` timed
+       against the snapshot of each.
+     - ``CLIP_COUNT`` 1. ``IRQ_STATUS`` 0x10 after a write of 0x0F with
+       ``irq`` high, ``irq`` low with ``IRQ_ENABLE`` 0x0F, 0 after a write
+       of 0x10. ``CLIP`` stays set when the write is decoded on its edge
+
+The meeting write needs the pclk edge on which the snapshot sets ``CLIP``.
+With ``IRQ_ENABLE`` at 0x10, ``irq`` rises on the next pclk edge, so the
+testbench takes that edge from ``irq`` and counts it from the edge after
+the spectrum's last beat. After the first spectrum of the series it only
+measures the edge. After each of the other four it issues one write of 0x10
+whose setup cycle ends on the measured edge, which is where a transfer is
+decoded (:doc:`interface`, section APB), and then finds the actual edge
+again. A write decoded on or before that edge must leave
+``CLIP`` set, in ``irq`` and in a read of ``IRQ_STATUS``, and a later one
+must clear it. The run fails when ``CLIP`` is not set within 64 pclk cycles
+of the last beat or when no write met the snapshot. Because 25 rounds are
+exactly 128 pclk cycles, every spectrum ends at the same pclk phase. In the
+bench run ``CLIP`` was set 6 pclk edges after each last beat, and all four
+writes met it.
+
+Four readings join the settled points of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - point
+     - reading
+   * - ``irq`` and ``IRQ_STATUS``
+     - ``irq`` is a pclk register of ``IRQ_STATUS`` and ``IRQ_ENABLE``, one
+       pclk edge behind them. Only the ``CLIP`` write series relies on it
+   * - status registers right after ``presetn``
+     - read 0 until the snapshot that restores them arrives, so a read in
+       the first cycle may return 0 or the restored value. The runs expect
+       either one there and the restored value 1.5 us later
+   * - ``IRQ_STATUS`` during and right after a sample reset
+     - not read, because the model does not settle it while the sample side
+       is in reset. The runs read it right after E0
+   * - a write of 1 to ``CLIP`` and the snapshot that sets it
+     - not settled by the model, since the latency is open. The testbench
+       judges the write series above itself, and the model treats ``CLIP``
+       as open from the first timed write until the next clear
+
+For these tests the model gained two script operations: ``clip_race``,
+which stands for one write of the series, and a read that expects 0 or the
+settled value. It also refuses, as before, any ``CLIP_COUNT`` read that
+would depend on ``LAGS``, so no test saturates a lag from 96 on.
+
+Before the runs went into the patch, ten faults were planted one at a time
+in a copy of the patched RTL, and each was caught by the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - planted fault
+     - run
+     - first failure
+   * - no step 2 flag beyond ``norm_over_q``
+     - ``dr1``
+     - ``CLIP_COUNT`` 0, expected 10
+   * - no step 4 flag
+     - ``dr1``, ``dr3``, ``dr4``, ``dr7``, ``apb``
+     - ``CLIP_COUNT`` 0 (``dr1``, expected 4)
+   * - a value on a step 4 bound counted
+     - ``dr1``
+     - ``CLIP_COUNT`` 6, expected 4
+   * - a value on a step 2 bound counted
+     - ``dr1``
+     - ``CLIP_COUNT`` 1, expected 0
+   * - a lag saturated in both steps counted twice
+     - ``dr1``
+     - ``CLIP_COUNT`` 19, expected 18
+   * - a write of 1 clears ``CLIP`` when it meets the snapshot
+     - ``apb``
+     - ``CLIP`` never set after spectrum 3
+   * - ``CLIP`` set by every snapshot with a count other than 0
+     - ``dr1``, ``apb``
+     - ``IRQ_STATUS`` 0x11 after a clean spectrum, expected 0x01
+   * - ``CLIP`` set by the first snapshot after ``presetn``
+     - ``dr7``
+     - ``IRQ_STATUS`` 0x10, expected 0
+   * - the held count kept through the sample reset
+     - ``dr4``
+     - ``CLIP_COUNT`` 3 after the reset, expected 0
+   * - the pclk count kept through the link reset
+     - ``dr4``
+     - ``CLIP_COUNT`` 1 in the sample reset, expected 0
+
+The sign-off command ran on the patched copy (``--only
+lock,design,bench,coverage,mutants``). All five checks pass. The twelve
+runs took 4.2 to 6.3 s of simulation together in the five bench checks run
+with the tests in place, against 4.4 s before they were added. Lines and branches are
+100% covered (796 and 318). The mutant draw caught 27 of 30 in all modules
+(at least 26) and 19 of 20 in the control logic (at least 14). The one
+mutant drawn in the new logic (the spectrum count condition of the
+``CLIP`` set) is caught by ``dr1``. The survivors are 11, 13 and 107 of
+release 1.0 and the row-0 bit of ``S x R`` (now 19), for the reasons given
+under Mutant survivors.

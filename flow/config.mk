@@ -57,3 +57,8 @@ export ECO_ROUTE_THREADS = 12
 export CI_JOBS = 8
 export CI_BENCH_CORES = 6
 export CI_EARLY_CORES = 6
+
+# release 1.1 ECO: proofs side by side, and the hold margin of the repair
+# of the new paths, which are timed with placement estimates before routing
+export ECO_JOBS = 6
+export SAT_HOLD_MARGIN = 10
