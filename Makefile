@@ -483,7 +483,8 @@ $(SAT)/route/inputs.sha256: $(SAT_HOLD) FORCE
 	$(call digest,$(SAT_HOLD) $(SAT)/hold/changed_nets.txt flow/platform.tcl flow/util.tcl \
 	  flow/incremental_route.tcl flow/eco_route.tcl,\
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS),$(OPENROAD) -version)
+	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	  SAT_ROUTE_SCOPE=$(SAT_ROUTE_SCOPE),$(OPENROAD) -version)
 
 $(SAT_ROUTE): $(SAT)/route/inputs.sha256
 	$(call run,../$(DESIGN)_sat/route,route,ROUTE_IN=$(SAT_HOLD) NETS_IN=$(SAT)/hold/changed_nets.txt \

@@ -74,26 +74,86 @@ ECO method
 ----------
 
 No tool computes a functional patch, so the ECO copies logic from a
-synthesis of the patched RTL into the routed database of 1.0.
+synthesis of the patched RTL into the final database of 1.0. Each step is a
+stage of ``make`` after the ``final`` stage of 1.0, with its database saved,
+and each runs again only when the content of its inputs changes.
 
-1. ``make`` applies the patches of ``eco/`` to a copy of ``rtl/``,
-   ``tb/``, ``model/``, ``tests/`` and ``design.json`` under
-   ``build/bootes_acs_sat/src``, and synthesizes the copy with the flow's
-   own synthesis script.
-2. The registers of the two synthesized netlists are matched by name. A
-   register whose next-state function differs, or that only the new
-   netlist has, is a changed register. The comparison is a proof in Yosys
-   on the two netlists.
-3. The fan-in cone of each changed register, back to registers and ports,
-   is copied from the new netlist into the routed database of 1.0. The
-   copied cells get new names, and the registers keep theirs. The gates
-   of 1.0 that no longer drive anything are removed.
-4. New registers become scan flops. Each joins the leaf clock net of a
-   register of its own clock and is stitched into a scan chain of its own
-   domain, next to that register.
-5. The new cells are placed in free space with every cell of 1.0 locked,
-   the changed nets are routed, hold and slew are repaired on the new
-   paths, and the layout is filled and streamed to GDS.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - stage
+     - work
+   * - ``sat-src``
+     - copies the project into ``build/bootes_acs_sat/src``, applies the
+       patches of ``eco/`` in order (model, RTL, bench) and checks the
+       copy's case files against its model. ``flow/eco_design.py`` writes the
+       copy's design description with paths from the project's root
+   * - ``sat-synth``
+     - the flow's own synthesis script on the patched RTL
+   * - ``sat-cones``
+     - ``flow/eco_cones.py``: the registers of the two synthesized netlists
+       are matched by name. Every register, macro input and output is
+       compared over 2\ :sup:`18` random values of the registers and inputs,
+       and every register of a unit that changed is then proved in Yosys
+       (``equiv_simple``), because a random value can miss a rare condition
+       such as one address. A register whose next state differs, or that
+       only the new netlist has, is changed. Its cone is taken back to
+       registers and ports, but cut at any net that a gate of 1.0 still in
+       the routed layout already drives, where the two are proved equal
+   * - ``sat-edit``
+     - ``flow/eco_edit.tcl`` on the final database of 1.0: the cones'
+       cells go in under the prefix ``eco_`` of their unit, the changed
+       registers take their new cones, and the gates of 1.0 that then drive
+       nothing are removed. A new register becomes a scan flop on the leaf
+       clock net of a register of its own clock and goes into that
+       register's chain just ahead of it, never as a chain's head or tail.
+       The fill is taken out, every cell of 1.0 is locked, and the
+       legalizer places the new cells in free sites. The stage writes the
+       chain report of the ECO
+   * - ``sat-hold``
+     - ``flow/eco_hold.tcl`` at the fast corner, in func and then in shift:
+       with every cell and unchanged net of 1.0 held, the hold misses of the
+       new paths within the margin are repaired by buffers (``eco_hold_*``),
+       which are placed with every other cell locked
+   * - ``sat-route``
+     - ``flow/eco_route.tcl``: each changed net is made again under its own
+       name, so that the incremental global route gives it new guides, and
+       its wires go. The router routes those nets among the wires of 1.0
+   * - ``sat-final``, ``sat-gds``
+     - fill, database, netlist and parasitics by the ``final`` stage script
+       of 1.0, and the GDS
 
 The sign-off configuration ``signoff/bootes_acs_sat.toml`` includes the
-locked limits of 1.0 unchanged and holds the ECO's own goals.
+locked limits of 1.0 unchanged. Its ``[frozen]`` table starts from the final
+database of 1.0 and keeps the ports, pins, pin order, outline, placement
+and clock tree, with the added and removed cells named under ``except``.
+The equivalence check compares the final netlist with the synthesis of the
+patched RTL, and the RTL check with the patched RTL.
+
+Goals
+-----
+
+The ECO's own goals stand in its sign-off configuration and follow from
+the size of the change, as the cone stage and the edit stage of run r15
+measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - figure
+     - at most
+     - derivation
+   * - ``cells_added``
+     - 924
+     - 842 cells of the copied cones, the 36 new registers, and one hold
+       buffer for each of the 46 new or changed register inputs
+   * - ``cells_removed``
+     - 389
+     - the gates in the next-state cones of the 10 changed registers in the
+       routed netlist of 1.0, all of which could fall dead
+   * - ``cells_moved``, ``cells_resized``
+     - 0
+     - every cell of 1.0 is locked while the new cells are placed, and held
+       while the new paths are repaired

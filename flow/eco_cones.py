@@ -388,7 +388,7 @@ def prove_batch(pairs, old, new, leaves, libs, folder, timeout):
                         r"and (\d+) are unproven", text)
     if not summary and not re.search(r"Found 0 \$equiv cells in equiv", text):
         fail(f"no equiv_status summary in {log}")
-    listed = re.findall(r"Unproven \$equiv [^:]+: \\(\S+)_gold ", text)
+    listed = re.findall(r"Unproven \$equiv \S+ \\(\S+)_gold ", text)
     if summary and int(summary.group(1)) != len(listed):
         fail(f"equiv_status lists {len(listed)} of {summary.group(1)} unproven cells in {log}")
     names = {name for name, a, b in pairs}
@@ -441,7 +441,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True, help="folder for the proofs")
     parser.add_argument("--chunks", type=int, default=8)
-    parser.add_argument("--timeout", type=int, default=60)
+    parser.add_argument("--timeout", type=int, default=40)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 

@@ -315,7 +315,11 @@ foreach inst $added {
 # The fill goes, every cell of the released layout is locked, and the
 # legalizer moves only the new cells into free sites. The fill comes back
 # in the final stage.
+# A new cell keeps a free site on either side, because a new cell abutting
+# a cell of 1.0 took the access points of its pins: the router stopped with
+# DRT-1231 on a scan input of a merge register (run r15).
 remove_fillers
+set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -117,6 +117,9 @@ foreach inst $repaired {
     }
   }
 }
+if {[llength $repaired] > 0} {
+  set_placement_padding -instances [get_cells [lmap inst $repaired {$inst getName}]] -left 1 -right 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

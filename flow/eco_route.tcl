@@ -35,6 +35,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTE_ADJUSTMENT)
+# A whole global route first gives the router the demand of every net, so
+# that the changed nets' new guides avoid crowded edges. Guided by the new
+# nets alone (1.9% usage), the first router pass left 4,704 violations among
+# the wires of 1.0 (run r15).
+global_route -verbose -congestion_report_file $reports/congestion_whole.rpt
 global_route -start_incremental
 set unwired 0
 set serial 0
@@ -64,10 +69,25 @@ foreach net $changed {
 }
 set overflow [end_incremental_route $reports/congestion.rpt]
 
+# With SAT_ROUTE_SCOPE all, every other net gives up its wires as well and
+# keeps its guides, so the router routes the whole design again.
+set rebuilt 0
+if {$::env(SAT_ROUTE_SCOPE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rebuilt
+    }
+  }
+} elseif {$::env(SAT_ROUTE_SCOPE) ne "changed"} {
+  error "SAT_ROUTE_SCOPE is $::env(SAT_ROUTE_SCOPE), not changed or all"
+}
+
 set out [open $reports/route.rpt w]
 puts $out "changed nets: [llength $changed]"
 puts $out "wires removed: $unwired"
 puts $out "incremental global route overflow: $overflow"
+puts $out "other nets whose wires are rebuilt: $rebuilt"
 close $out
 
 # The router can stop with DRT-1231 (a pin without an access point). That
@@ -90,15 +110,28 @@ for {set attempt 1} {1} {incr attempt} {
   if {$inst eq "NULL"} {
     error "detailed_route stopped on $inst_name, which is not in the design: $message"
   }
-  set out [open $reports/route.rpt a]
-  puts $out "router attempt $attempt stopped with DRT-1231 on $inst_name; its nets lose their wires"
-  close $out
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # The pin's access points are taken by wires around it, so every cell
+  # within 3 um loses the wires of its nets too.
+  set box [$inst getBBox]
+  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+  set stripped 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+        || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stripped
+      }
     }
   }
+  set out [open $reports/route.rpt a]
+  puts $out "router attempt $attempt stopped with DRT-1231 on $inst_name; $stripped nets of the cells within 3 um lose their wires"
+  close $out
   set log ""
 }
 set counts [regexp -all -inline {Number of violations = (\d+)} $log]
