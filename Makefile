@@ -13,7 +13,7 @@ SAT_PATCHES := $(sort $(wildcard eco/*.patch))
 SAT_COPY := Makefile design.json rtl tb model tests scripts flow constraints signoff
 SAT_SYNTH := $(SAT)/synth/$(DESIGN).v
 SAT_EDIT := $(SAT)/edit/edit.odb
-SAT_HOLD := $(SAT)/hold/$(DESIGN).odb
+SAT_HOLD := $(SAT)/repair/$(DESIGN).odb
 SAT_ROUTE := $(SAT)/route/$(DESIGN).odb
 SAT_FINAL := $(SAT)/final/$(DESIGN).odb
 SAT_GDS := $(SAT)/final/$(DESIGN).gds
@@ -397,12 +397,12 @@ include flow/handoff.mk
 # whose synthesis gives the cones that are copied into the final database
 # of 1.0. The copy is a project of its own, so its RTL checks run inside it.
 
-.PHONY: sat-src sat-synth sat-cones sat-edit sat-hold sat-route sat-final sat-gds
+.PHONY: sat-src sat-synth sat-cones sat-edit sat-repair sat-route sat-final sat-gds
 sat-src: $(SAT)/design.json
 sat-synth: $(SAT_SYNTH)
 sat-cones: $(SAT)/cones/edits.tcl
 sat-edit: $(SAT_EDIT)
-sat-hold: $(SAT_HOLD)
+sat-repair: $(SAT_HOLD)
 sat-route: $(SAT_ROUTE)
 sat-final: $(SAT_FINAL)
 sat-gds: $(SAT_GDS)
@@ -463,31 +463,34 @@ $(SAT_EDIT): $(SAT)/edit/inputs.sha256
 	$(call run,../$(DESIGN)_sat/edit,edit,START_DB=$(FINAL) ECO_EDITS=$(SAT)/cones/edits.tcl \
 	  START_CHAINS=$(BUILD)/place/reports/scan_chains.rpt $(OPENROAD) -exit -no_init flow/eco_edit.tcl)
 
-# hold on the new paths at the fast corner, in func and then in shift
-$(SAT)/hold/inputs.sha256: $(SAT_EDIT) FORCE
-	$(call digest,$(SAT_EDIT) $(SAT)/edit/changed_nets.txt $(SAT)/edit/new_cells.txt flow/platform.tcl flow/util.tcl flow/eco_hold.tcl \
-	  $(wildcard constraints/*.sdc),HOLD_MARGIN=$(SAT_HOLD_MARGIN),$(OPENROAD) -version)
+# hold repair of the changed nets at the fast corner, in func and in shift
+$(SAT)/repair/inputs.sha256: $(SAT_EDIT) FORCE
+	$(call digest,$(SAT_EDIT) $(SAT)/edit/changed_nets.txt $(SAT)/edit/new_cells.txt flow/platform.tcl \
+	  flow/util.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc),SAT_HOLD_MARGIN=$(SAT_HOLD_MARGIN),\
+	  $(OPENROAD) -version)
 
-$(SAT_HOLD): $(SAT)/hold/inputs.sha256
-	$(call run,../$(DESIGN)_sat/hold,hold_func,HOLD_DB=$(SAT_EDIT) HOLD_OUT=$(SAT)/hold/func.odb \
-	  NETS_IN=$(SAT)/edit/changed_nets.txt NETS_OUT=$(SAT)/hold/func_nets.txt HOLD_TAG=func \
-	  CELLS_IN=$(SAT)/edit/new_cells.txt CELLS_OUT=$(SAT)/hold/func_cells.txt \
-	  SDC=constraints/flow.sdc HOLD_MARGIN=$(SAT_HOLD_MARGIN) $(OPENROAD) -exit -no_init flow/eco_hold.tcl)
-	$(call run,../$(DESIGN)_sat/hold,hold_shift,HOLD_DB=$(SAT)/hold/func.odb HOLD_OUT=$@ \
-	  NETS_IN=$(SAT)/hold/func_nets.txt NETS_OUT=$(SAT)/hold/changed_nets.txt HOLD_TAG=shift \
-	  CELLS_IN=$(SAT)/hold/func_cells.txt CELLS_OUT=$(SAT)/hold/new_cells.txt \
-	  SDC=constraints/flow_shift.sdc HOLD_MARGIN=$(SAT_HOLD_MARGIN) $(OPENROAD) -exit -no_init flow/eco_hold.tcl)
+$(SAT_HOLD): $(SAT)/repair/inputs.sha256
+	$(call run,../$(DESIGN)_sat/repair,hold_func,REPAIR_KIND=hold REPAIR_TAG=func \
+	  REPAIR_DB=$(SAT_EDIT) REPAIR_OUT=$(SAT)/repair/func.odb REPAIR_MARGIN=$(SAT_HOLD_MARGIN) \
+	  NETS_IN=$(SAT)/edit/changed_nets.txt NETS_OUT=$(SAT)/repair/func_nets.txt \
+	  CELLS_IN=$(SAT)/edit/new_cells.txt CELLS_OUT=$(SAT)/repair/func_cells.txt \
+	  SDC=constraints/flow.sdc $(OPENROAD) -exit -no_init flow/eco_repair.tcl)
+	$(call run,../$(DESIGN)_sat/repair,hold_shift,REPAIR_KIND=hold REPAIR_TAG=shift \
+	  REPAIR_DB=$(SAT)/repair/func.odb REPAIR_OUT=$@ REPAIR_MARGIN=$(SAT_HOLD_MARGIN) \
+	  NETS_IN=$(SAT)/repair/func_nets.txt NETS_OUT=$(SAT)/repair/changed_nets.txt \
+	  CELLS_IN=$(SAT)/repair/func_cells.txt CELLS_OUT=$(SAT)/repair/new_cells.txt \
+	  SDC=constraints/flow_shift.sdc $(OPENROAD) -exit -no_init flow/eco_repair.tcl)
 
 # the changed nets alone are routed again
 $(SAT)/route/inputs.sha256: $(SAT_HOLD) FORCE
-	$(call digest,$(SAT_HOLD) $(SAT)/hold/changed_nets.txt flow/platform.tcl flow/util.tcl \
+	$(call digest,$(SAT_HOLD) $(SAT)/repair/changed_nets.txt flow/platform.tcl flow/util.tcl \
 	  flow/incremental_route.tcl flow/eco_route.tcl,\
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	  SAT_ROUTE_SCOPE=$(SAT_ROUTE_SCOPE),$(OPENROAD) -version)
 
 $(SAT_ROUTE): $(SAT)/route/inputs.sha256
-	$(call run,../$(DESIGN)_sat/route,route,ROUTE_IN=$(SAT_HOLD) NETS_IN=$(SAT)/hold/changed_nets.txt \
+	$(call run,../$(DESIGN)_sat/route,route,ROUTE_IN=$(SAT_HOLD) NETS_IN=$(SAT)/repair/changed_nets.txt \
 	  ROUTE_OUT=$@ $(OPENROAD) -exit -no_init flow/eco_route.tcl)
 
 # fill and reports by the stage of 1.0, then the GDS

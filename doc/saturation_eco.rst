@@ -105,21 +105,27 @@ and each runs again only when the content of its inputs changes.
      - ``flow/eco_edit.tcl`` on the final database of 1.0: the cones'
        cells go in under the prefix ``eco_`` of their unit, the changed
        registers take their new cones, and the gates of 1.0 that then drive
-       nothing are removed. A new register becomes a scan flop on the leaf
+       nothing are removed. Where a cone reads a net of 1.0, its loads hang
+       behind a buffer of their own (``eco_isolate_*``), so that the
+       released paths through that net keep their load. A new register becomes a scan flop on the leaf
        clock net of a register of its own clock and goes into that
        register's chain just ahead of it, never as a chain's head or tail.
        The fill is taken out, every cell of 1.0 is locked, and the
        legalizer places the new cells in free sites. The stage writes the
        chain report of the ECO
-   * - ``sat-hold``
-     - ``flow/eco_hold.tcl`` at the fast corner, in func and then in shift:
-       with every cell and unchanged net of 1.0 held, the hold misses of the
-       new paths within the margin are repaired by buffers (``eco_hold_*``),
-       which are placed with every other cell locked
+   * - ``sat-repair``
+     - ``flow/eco_repair.tcl`` at the fast corner, in func and then in
+       shift: with every unchanged net of 1.0 held, the hold misses of the
+       changed nets' paths within the margin are repaired by buffers
+       (``eco_hold_*``), which are placed with every other cell locked. No
+       cell of 1.0 may change its master
    * - ``sat-route``
      - ``flow/eco_route.tcl``: each changed net is made again under its own
        name, so that the incremental global route gives it new guides, and
-       its wires go. The router routes those nets among the wires of 1.0
+       its wires go. With ``SAT_ROUTE_SCOPE = changed`` the router routes
+       those nets among the wires of 1.0; with ``all``, the setting in use
+       since run r15, every other net gives up its wires too and is routed
+       again from its guides
    * - ``sat-final``, ``sat-gds``
      - fill, database, netlist and parasitics by the ``final`` stage script
        of 1.0, and the GDS
@@ -146,9 +152,10 @@ measured it.
      - at most
      - derivation
    * - ``cells_added``
-     - 924
-     - 842 cells of the copied cones, the 36 new registers, and one hold
-       buffer for each of the 46 new or changed register inputs
+     - 1,806
+     - 842 cells of the copied cones, the 36 new registers, one isolating
+       buffer for each of the 882 nets of 1.0 that the cones read, and one
+       hold buffer for each of the 46 new or changed register inputs
    * - ``cells_removed``
      - 389
      - the gates in the next-state cones of the 10 changed registers in the

@@ -107,13 +107,42 @@ proc new_inst {name master_name} {
   return $inst
 }
 
+# New loads on a net of 1.0 hang behind a buffer of their own, so that the
+# released paths through that net keep their load. Routed without it, a
+# reset net that had gained loads missed setup by 44 ps into a clock gate's
+# enable, and 17 pins of such nets missed the slew limit (run r15).
+set isolated [dict create]
+proc load_net {reference} {
+  global isolated block
+  set net [eco_net $reference]
+  if {[string match eco:* $reference]} {
+    return $net
+  }
+  set name [$net getName]
+  if {![dict exists $isolated $name]} {
+    set buffer [new_inst "eco_isolate_[expr {[dict size $isolated] + 1}]" $::isolate_master]
+    set out [odb::dbNet_create $block "eco_isolate_net_[expr {[dict size $isolated] + 1}]"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    mark $net
+    mark $out
+    dict set isolated $name $out
+  }
+  return [dict get $isolated $name]
+}
+set isolate_master BUFx2_ASAP7_75t_$vt_primary
+
 # a cell of a copied cone, named after its unit and its synthesis number
 proc eco_cell {name master pins} {
   set unit [lindex [split $name .] 0]
   regsub {^.*\._?([0-9]+)_?$} $name {\1} number
   set inst [new_inst [expr {$unit eq $name ? "eco_$number" : "$unit.eco_$number"}] $master]
   foreach {pin reference} $pins {
-    set net [eco_net $reference]
+    if {[[[$inst findITerm $pin] getMTerm] getIoType] eq "OUTPUT"} {
+      set net [eco_net $reference]
+    } else {
+      set net [load_net $reference]
+    }
     [$inst findITerm $pin] connect $net
     mark $net
   }
@@ -151,7 +180,7 @@ proc eco_flop {name master d qn partners} {
   }
   dict set partners_used [$best getName] 1
   set inst [new_inst $name $master]
-  foreach {pin net} [list D [eco_net $d] QN [eco_net $qn] CLK [[$best findITerm CLK] getNet] \
+  foreach {pin net} [list D [load_net $d] QN [eco_net $qn] CLK [[$best findITerm CLK] getNet] \
       SE [[$best findITerm SE] getNet] SI [[$best findITerm SI] getNet]] {
     [$inst findITerm $pin] connect $net
     mark $net
@@ -194,7 +223,7 @@ proc eco_connect {inst_name pin reference} {
     dict set dropped [[$iterm getNet] getName] 1
   }
   $iterm disconnect
-  set net [eco_net $reference]
+  set net [load_net $reference]
   $iterm connect $net
   mark $net
 }

@@ -1,21 +1,26 @@
-# Hold repair of the ECO's new paths at the fast corner, one mode per
-# session. Every cell and net of the released layout is held, so the repair
-# only buffers the changed nets and only sizes new cells.
+# Hold repair of the ECO's changed nets at the fast corner, one mode per
+# session. Every cell and unchanged net of the released layout is held, so
+# the repair only buffers the changed nets and only sizes new cells.
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] util.tcl]
 
 set_thread_count 4
 set stage $::env(STAGE_DIR)
-set tag $::env(HOLD_TAG)
+set tag $::env(REPAIR_TAG)
 set reports $stage/reports/$tag
 file mkdir $reports
 suppress_message STA 1212
 
-define_corners ff
-foreach lib [corner_libs ff] {
-  read_liberty -corner ff $lib
+set kind $::env(REPAIR_KIND)
+if {$kind ne "hold"} {
+  error "REPAIR_KIND is $kind; only hold is repaired here"
 }
-read_db $::env(HOLD_DB)
+set corner ff
+define_corners $corner
+foreach lib [corner_libs $corner] {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(REPAIR_DB)
 set block [ord::get_db_block]
 
 source $platform_dir/setRC.tcl
@@ -47,13 +52,14 @@ proc read_names {path} {
 set new_cells [read_names $::env(CELLS_IN)]
 set changed [read_names $::env(NETS_IN)]
 
-set held_insts {}
+# Cells are not held, because the repair cannot put a buffer ahead of a
+# held load (RSZ-3009). Hold repair only adds buffers, and no cell of 1.0
+# may change its master, which is checked below.
+set masters_before [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_insts $inst
-  }
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+set held_insts {}
 set held_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $changed [$net getName]] && ![$net isDoNotTouch]} {
@@ -61,17 +67,18 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-puts "held: [llength $held_insts] cells and [llength $held_nets] nets of the released layout"
+puts "held: [llength $held_nets] unchanged nets"
 
 # New nets have no wires yet, so every net is timed from its placement.
 estimate_parasitics -placement
-report_checks -path_delay min -group_path_count 20 -format end > $reports/before.rpt
+set side min
+report_checks -path_delay $side -group_path_count 20 -format end > $reports/before.rpt
 
-# misses within the margin among the new paths
+# misses within the margin among the changed nets' paths
 proc new_path_misses {margin} {
-  global changed
+  global changed side
   set misses {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+  foreach path_end [find_timing_paths -path_delay $side -slack_max $margin \
       -group_path_count 100000 -endpoint_path_count 1] {
     if {$path_end eq "NULL" || [catch {get_property $path_end endpoint} endpoint] || $endpoint eq "NULL"} {
       continue
@@ -85,23 +92,24 @@ proc new_path_misses {margin} {
   }
   return $misses
 }
-set margin $::env(HOLD_MARGIN)
+set margin $::env(REPAIR_MARGIN)
 set before [new_path_misses $margin]
+set slew_before [sta::max_slew_violation_count]
 
 set names_before [dict create]
 foreach inst [$block getInsts] {
   dict set names_before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+repair_timing -hold -hold_margin $margin -max_buffer_percent 5
 
 # the repair's buffers join the new cells, and only they move into place
-# The repair's buffers are renamed under the ECO's prefix, so that the
-# frozen check can tell them from the hold buffers of the released layout.
+# The repair's buffers are renamed under the ECO's prefix, so that they
+# stand apart from the repair buffers of the released layout.
 set repaired {}
 set count 0
 foreach inst [$block getInsts] {
   if {![dict exists $names_before [$inst getName]]} {
-    set name "eco_hold_${tag}_[incr count]"
+    set name "eco_${kind}_${tag}_[incr count]"
     if {![$inst rename $name]} {
       error "cannot rename [$inst getName] to $name"
     }
@@ -141,26 +149,31 @@ global_connect
 
 estimate_parasitics -placement
 set after [new_path_misses $margin]
-report_checks -path_delay min -group_path_count 20 -format end > $reports/after.rpt
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
+set slew_after [sta::max_slew_violation_count]
+report_checks -path_delay $side -group_path_count 20 -format end > $reports/after.rpt
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    error "the repair changed the master of $name"
+  }
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
 
-set out [open $reports/hold.rpt w]
-puts $out "new paths within the margin before the repair: [llength $before]"
+set out [open $reports/repair.rpt w]
+puts $out "slew misses before and after the repair: $slew_before, $slew_after"
+puts $out "paths of changed nets within the margin before the repair: [llength $before]"
 foreach miss $before {
   puts $out [format "  %-60s %8.1f ps" [lindex $miss 0] [lindex $miss 1]]
 }
 puts $out "buffers added: [llength $repaired]"
-puts $out "new paths within the margin after the repair: [llength $after]"
+puts $out "paths of changed nets within the margin after the repair: [llength $after]"
 foreach miss $after {
   puts $out [format "  %-60s %8.1f ps" [lindex $miss 0] [lindex $miss 1]]
 }
 close $out
-puts [read [set in [open $reports/hold.rpt]]]
+puts [read [set in [open $reports/repair.rpt]]]
 close $in
 
 set out [open $::env(CELLS_OUT) w]
@@ -174,4 +187,4 @@ foreach name [lsort [dict keys $changed]] {
   }
 }
 close $out
-write_db $::env(HOLD_OUT)
+write_db $::env(REPAIR_OUT)

@@ -67,71 +67,85 @@ bash .ci/run
 ```
 
 It runs `make ci`, which needs the machine's tools: Yosys with read_slang,
-OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 with numpy, and the
-`signoff` command, which is the project's sign-off and which the project
-needs installed. `make ci` runs
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, Python 3 with numpy, GNU
+patch, and the `signoff` command, which is the project's sign-off and which
+the project needs installed. `make ci` runs
 
 1. the model's unit tests and a check of the case files against the model,
-2. `signoff run signoff/bootes_acs.toml --only lock,design,bench,coverage,mutants`,
-3. the flow through placement (`make ci-place`), which fails on an
+2. `signoff run signoff/bootes_acs.toml --only lock,design,bench` for
+   release 1.0,
+3. for release 1.1, the patches of `eco/` applied to a copy of the project
+   (`make sat-src`), the copy's model tests, and `signoff run
+   signoff/bootes_acs_sat.toml --only lock,design,bench,coverage,mutants`,
+   then the copy's own RTL checks (correction unit, four-state run,
+   latency),
+4. the flow through placement (`make ci-place`), which fails on an
    unconstrained endpoint, a constraint that matches nothing, an illegal
    macro or an unconnected supply pin,
-4. `signoff run signoff/bootes_acs.toml --early` on the placed database,
-5. `scripts/check_floorplan.tcl` (`make check-floorplan`), which holds the
+5. `signoff run signoff/bootes_acs.toml --early` on the placed database,
+6. `scripts/check_floorplan.tcl` (`make check-floorplan`), which holds the
    placed design and the flow's settings to the floorplan and scan targets,
    and its bad-input test (`make check-floorplan-faults`),
-6. the own checks that need no layout beyond placement: the SLVT share and
+7. the own checks that need no layout beyond placement: the SLVT share and
    utilization (`make check-design`), the latency (`make check-latency`),
-   the four-state run (`make fourstate`) and the bad-input tests of these
-   (`make fourstate-faults check-targets-faults`).
+   the four-state run (`make fourstate`), the correction unit at valid
+   counts of 2^31 and more (`make check-correct`) and the bad-input tests
+   of these (`make fourstate-faults check-targets-faults
+   check-correct-faults`).
 
 These steps run side by side as jobs of one make. The model tests, the
-bench and the simulations run beside synthesis and placement, and the
+benches and the simulations run beside synthesis and placement, and the
 checks on the placed database run together once placement ends. Each
 step's output is printed when the step ends, with its finishing time, and
 a failed step lets the others finish. The job slots and the cores of the
-two sign-off runs are set in `flow/config.mk`, and every tool runs on a
-fixed thread count. From a clean clone of e64623c (the release's records
-commit) with an empty home, `bash .ci/run` passed in 14 minutes 4 seconds
-(844 s) on an otherwise idle machine; a clone of 60c5451 had taken 21
-minutes 44 seconds (1,304 s), its global placement 727 s against 460 s
-here for the same netlist, a difference that was not traced. The flow
-sets that time: synthesis (137 s), floorplan, global placement (460 s,
-most of it in the single-threaded buffering of the timing-driven pass),
-placement (133 s) and the checks on the placed database, which run side by
-side and end within about 2 minutes of each other, in one chain.
+sign-off runs are set in `flow/config.mk`, and every tool runs on a fixed
+thread count. From a clean clone of 30583c7 with an empty home,
+`bash .ci/run` passed in 1,043 s (17 minutes 23 seconds), under the aim of
+20 minutes, while a 12-thread detailed routing ran beside it on the same
+machine; on an idle machine a clone of e64623c (release 1.0) had passed in
+844 s. The flow sets that time: synthesis (188 s), floorplan (38 s),
+global placement (539 s, most of it in the single-threaded buffering of
+the timing-driven pass), placement (154 s) and the checks on the placed
+database, which end within about 2 minutes of each other. The 1.1 bench,
+coverage and mutants end 240 s after the start, beside synthesis.
 
-`make signoff` builds the layout to GDS (`make gds`: synthesis, floorplan,
-placement with scan stitching, clock trees, repair, hold repair at the fast
-corner, global routing with repair and hold repair in func and then in
-shift, detailed routing, the hold and slew ECO on the routed database, fill,
-GDS), then runs `signoff run signoff/bootes_acs.toml` with both modes
-(`func`, `shift`) at the slow, typical and fast corners in the background
-(its log in `build/signoff/bootes_acs.run.log`, whose last lines make
-prints), and beside it `scripts/own_checks.sh`, which runs every own check
-(the above, the clock insertion and skew check in both modes at both
-corners, and the scan shift simulation on the routed netlist) and accepts a
-miss only while `signoff/pending` lists it, and then `make handoff`. Each of
-the three runs to its end, and any failure fails the target.
-`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the
-sign-off command writes. The design is flat, so the sign-off timing is the
-flat timing. Every stage reruns only when the content of its inputs
-changes. In run r14, the release run, synthesis to global routing took
-53 minutes (global placement 11, the tree stage 13, global routing
-with its hold passes 15), detailed routing 40 minutes at 12 threads (27.2
-GB), the ECO 47 minutes (routing every wire again, 29.2 GB), fill and GDS
-3 minutes; the sign-off run took 21 minutes beside the own checks (28
-minutes) and the hand-off views 13 minutes after them. A whole
-`make signoff` takes about three hours on this machine.
+`make signoff` builds release 1.0's layout to GDS (`make gds`: synthesis,
+floorplan, placement with scan stitching, clock trees, repair, hold repair
+at the fast corner, global routing with repair and hold repair in func and
+then in shift, detailed routing, the hold and slew ECO on the routed
+database, fill, GDS), then the saturation count ECO of release 1.1 on that
+final database (`make sat-gds`: the patched copy and its synthesis, the
+changed registers' cones, the edit with the new cells placed among the
+locked cells of 1.0, hold repair of the new paths in func and shift,
+routing, fill, GDS; see *Saturation count ECO* in `doc/`). It then runs
+`signoff run signoff/bootes_acs.toml` and `signoff run
+signoff/bootes_acs_sat.toml`, each with both modes (`func`, `shift`) at the
+slow, typical and fast corners, in the background (logs in
+`build/signoff/bootes_acs.run.log` and `bootes_acs_sat.run.log`, whose last
+lines make prints), and beside them `scripts/own_checks.sh` for 1.0 and
+`scripts/own_checks.sh sat` for 1.1 (the ECO's database, and the patched
+copy for the checks of RTL), each accepting a miss only while
+`signoff/pending` lists it, and then the hand-off views of 1.1. Each runs to
+its end, and any failure fails the target. `make signoff
+SIGNOFF_ARGS=--record` renews both configurations' rows of
+`runs/signoff.csv`, which the sign-off command writes. The design is flat,
+so the sign-off timing is the flat timing. Every stage reruns only when the
+content of its inputs changes. In run r14, the release run of 1.0,
+synthesis to global routing took 53 minutes, detailed routing 40 minutes
+at 12 threads (27.2 GB), the ECO of 1.0 47 minutes, fill and GDS 3
+minutes; times of the 1.1 stages are in run r15.
 
 `make handoff` writes the hand-off views into `build/bootes_acs/handoff/`
-from the routed database: the GDS, a LEF abstract, a late and an early
+from the routed database (`make signoff` writes those of 1.1 into
+`build/bootes_acs_sat/handoff/`): the GDS, a LEF abstract, a late and an early
 Liberty model for SS, TT and FF, the netlist with and without supplies,
 SPEF, the integration SDC for func and shift, and the crossing skew report, then holds the views to
 the netlist, the die and flat timing (`scripts/check_views.tcl`). None of
 them is committed. Other targets: `make synth`, `make place`, `make tree`,
 `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`,
-`make layout-image` (a picture of the routed GDS), `make check-clocks`,
+`make layout-image` (a picture of the routed GDS), the 1.1 stages `make
+sat-src`, `sat-synth`, `sat-cones`, `sat-edit`, `sat-repair`, `sat-route`,
+`sat-final`, `sat-gds`, `sat-layout-image`, `sat-bench`, `make check-clocks`,
 `make scan-shift`, `make cases`, `make clean`.
 
 ## Closed and open
