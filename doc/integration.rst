@@ -9,7 +9,14 @@ given in *Interface*, and the clock generator and the reset sequence in the
 *Bootes-ACS specification*, sections Clocks and Resets.
 
 Release 1.0 is signed off (*Release 1.0*): every figure below is from
-run r14, its release run, unless another run is named.
+run r14, its release run, unless another run is named. Release 1.1 adds
+the saturation count (``CLIP_COUNT``, ``IRQ_STATUS`` bit 4, ``ID``
+0x4143_5302; *Interface*, section Release 1.1 against 1.0) by an ECO on the
+routed database of 1.0 (*Saturation count ECO*). It keeps the ports, the
+pins and their places, the outline, the grid and the clock tree of 1.0, so
+the sections below hold for both releases except where they name 1.1.
+Release 1.1 is not yet signed off: its development build is run r15, and
+its release run has not been made.
 
 Outline
 -------
@@ -330,6 +337,9 @@ first stage. ASAP7's scan flop has only an inverted output, so the data
 are inverted at every stage. Every scan input passes a buffer at its port.
 Run r14 stitched 8,300 flops (chains 0 to 6 of 1,105, chain 7 of 565) and
 flushed and checked every chain of the routed netlist with no mismatch.
+The ECO of 1.1 puts each of its 36 new flops into a chain of its own clock
+just ahead of a flop of that clock, never as a head or a tail, so chains 5,
+6 and 7 hold 1,115, 1,121 and 575 flops in 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +377,9 @@ flat timing of the routed netlist at each corner, within 25 ps, on five
 named port paths (a sample input, a stream output, ``m_axis_tready``, an
 APB input and an APB output), setup and hold. The routed database and its
 DEF stay in the build's final stage. The views of the release are those of
-run r14 (*Release 1.0*).
+run r14 (*Release 1.0*). ``make signoff`` writes the views of 1.1 from the
+ECO's database into ``build/bootes_acs_sat/handoff/``, with the same
+contents and check.
 
 .. list-table::
    :header-rows: 1

@@ -129,3 +129,37 @@ Known limits
 - The RTL comparison holds 115 of 26,341 compare points by random
   simulation, and compares the functional mode only.
 - *Integration*, section Known limits, gives the parent's side.
+
+Release 1.1
+===========
+
+Release 1.1 adds the saturation count of the correction (*Bootes-ACS
+specification*, section Normalization and correction, and *Interface*,
+section Release 1.1 against 1.0) as a functional ECO on the final database
+of release 1.0 (*Saturation count ECO*). The design files of 1.0 are not
+edited, and ``make signoff`` builds and signs off both releases.
+
+Release 1.1 is not made yet. Its release rests on one uninterrupted
+``make signoff`` from a clean checkout, and that run has not been made.
+The ECO's development build, run r15, is recorded in *Runs*, r15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - specification, interface, design review of the change (DR-21 to
+       DR-25)
+     - in ``doc/``
+   * - model, RTL and testbench changes
+     - patches in ``eco/``: model (58 unit tests), RTL, bench (twelve runs,
+       lines and branches 100%, mutants 27 of 30 and 19 of 20 on the
+       patched copy)
+   * - ECO stages
+     - ``make sat-gds``, after the ``final`` stage of 1.0
+   * - sign-off configuration
+     - ``signoff/bootes_acs_sat.toml``: the locked limits, a ``[frozen]``
+       table on the final database of 1.0, and the ECO's goals
+   * - release run
+     - not made
