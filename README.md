@@ -224,6 +224,10 @@ Open:
 
 - Release 1.1 has no release run: one uninterrupted `make signoff` from a
   clean checkout, started in the first hour of a session, is the next step.
+- `signoff/pending` lists the first ECO build's misses under
+  `bootes_acs_sat` (setup -43.9 ps at func SS, 17 slew pins over the limit
+  at SS). The isolating buffers of 11f3eae are their fix, built in r15's
+  second build but not signed off; the rows must go once a run passes them.
 - The ECO routes every wire again (`SAT_ROUTE_SCOPE = all`). Routing the
   changed nets alone among the wires of 1.0 stopped twice in the router's
   third pass with DRT-1231 on the scan input of a merge register that no
