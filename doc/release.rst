@@ -141,7 +141,11 @@ edited, and ``make signoff`` builds and signs off both releases.
 
 Release 1.1 is not made yet. Its release rests on one uninterrupted
 ``make signoff`` from a clean checkout, and that run has not been made.
-The ECO's development build, run r15, is recorded in *Runs*, r15.
+The ECO's development build, run r15, is recorded in *Runs*, r15. Its
+second build passed every sign-off check but ``record`` (no row yet in
+``runs/signoff.csv``) and the stale rows of ``signoff/pending`` that it
+made obsolete, and every own check of 1.1; its hand-off views were not
+made.
 
 .. list-table::
    :header-rows: 1

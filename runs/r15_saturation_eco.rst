@@ -156,6 +156,102 @@ Second build
 With the isolating buffers the edit stage added 1,758 cells (842 of the
 cones, 36 registers, 880 buffers) and removed the same 189 gates, and 2,782
 nets changed. The hold repair added 5 buffers in func and none in shift.
-Every wire was routed again; the router needed more passes than in the
-first build (22,679 violations after the first pass, 4,494 after the
-second, 925 after the fourth).
+Every wire was routed again, and the router needed 28 passes against 8 in
+the first build (1 hour 18 minutes at 12 threads, beside the own checks'
+and a CI run's load at times)::
+
+  22679 4494 3412 925 613 429 387 369 279 197 115 95 64 41 26 21 21 21 13 9 8 4 4 4 4 4 4 0
+
+The route stage's whole global route, put in to give the changed nets'
+guides the demand of every net, routed only the nets without wires (879 in
+the first build), so it gave no such demand, and it left its congestion
+report in the project's root under the name of the next command; it is
+still in the stage and is to be taken out.
+
+Second sign-off
+---------------
+
+``signoff run signoff/bootes_acs_sat.toml -j 8`` on the second build: every
+check passed (``bench``, ``gatesim``, ``coverage``, ``mutants``, ``equiv``,
+``frozen``, ``crossings``, ``clocks``, ``drc``, ``lvs``, ``routing``,
+``ir``, ``power`` among them) except ``slack`` and ``electrical``, and those
+only on the three rows that ``signoff/pending`` still held for the first
+build's misses::
+
+  fail pending/setup/func/SS: nothing fails under the pending row bootes_acs_sat:slack:setup/func/SS: remove the row
+  fail pending/slew/func/SS: nothing fails under the pending row bootes_acs_sat:electrical:slew/func/SS: remove the row
+
+The rows are removed. Worst slack from the run's timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - func
+     - +40.6 ps
+     - +174.0
+     - +18.5
+     - +5.4
+   * - shift
+     - +229.6
+     - +514.4
+     - +22.1
+     - +5.4
+
+The worst setup path is new (``u_clkgen.rst_sample[5]_reg`` into
+``u_bridge.status_clip_count[2]_reg``).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r14)
+     - ECO, second build (r15)
+   * - flops
+     - 8,300
+     - 8,336
+   * - setup, func SS
+     - +51.3 ps
+     - +40.6 ps
+   * - hold, FF
+     - +4.6 ps
+     - +5.4 ps
+   * - clk_smp, clk_div2, clk_div4 insertion, SS
+     - 329.8, 367.1, 326.5 ps
+     - 329.7, 368.0, 329.1 ps
+   * - skew clk_smp, clk_div2, clk_div4, pclk, SS
+     - 39.9, 54.9, 30.2, 8.5 ps
+     - 39.8, 55.0, 32.1, 8.9 ps
+   * - scan_clk skew, shift SS
+     - 77.2 ps
+     - 78.2 ps
+   * - SLVT share
+     - 13.09%
+     - 12.92%
+   * - IR drop, VDD
+     - 1.89%
+     - 1.89%
+   * - power at TT, workload run
+     - 45.6 mW
+     - 45.6 mW
+
+The run's ``record`` check failed as well, because ``runs/signoff.csv``
+has no row for ``bootes_acs_sat`` yet (it is written by a run with
+``--record``, which this development run was not). Its frozen figures:
+1,763 cells added, 189 removed, 0 moved, 0 resized, 37,020 nets rerouted.
+The RTL comparison rests 116 of 26,449 compare points on random cycles.
+
+Every own check of 1.1 (``scripts/own_checks.sh sat``) passed: on the RTL
+of the copy the four-state run and its faults, the correction unit and its
+faults and the latency (5 cycles); on the second build's database the
+clocks in both modes at SS and FF, the SLVT share (12.92%), the
+utilization of the placed ECO (51.57%), and the scan shift through all
+eight chains with the ECO's chain report and its bad-input test. The
+hand-off views of 1.1 were not made in this run.

@@ -34,35 +34,38 @@ command, which the project needs.
 
 ![routed bootes_acs with the saturation count ECO, run r15, metal 3 to 7](runs/r15_layout.png)
 
-The picture is the routed GDS of run r15's first ECO build (`make
-sat-layout-image`, `flow/layout_image.py`). The first table gives that
-build's sign-off figures (`signoff run signoff/bootes_acs_sat.toml`, the
-ECO stages and patches of commit 30583c7, on r14's final database). It
-misses setup and slew, and the fix (isolating buffers, 11f3eae) is in a
-second build whose routing had not converged when this was written
-(`runs/r15_saturation_eco.rst`).
+The picture is the routed GDS of run r15's second ECO build (`make
+sat-layout-image`, `flow/layout_image.py`). The table gives that build's
+figures: the ECO stages and patches of commit 11f3eae on r14's final
+database, `sign-off` being `signoff run signoff/bootes_acs_sat.toml` and
+`own check` one of `scripts/own_checks.sh sat`. Every check of that
+sign-off run passed but for the three rows of `signoff/pending` that the
+first build's misses had left, under which nothing failed any more (they
+are now removed), and `record`, since `runs/signoff.csv` has no row for
+`bootes_acs_sat` until a run with `--record`; the run is not a release
+run. Every own check of 1.1 passed, the scan shift through all eight
+chains among them; the hand-off views of 1.1 were not made.
 
-| target (specification) | limit | r15, first ECO build | from |
+| target (specification) | limit | r15, second ECO build | from |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | met | **-43.9 ps** (func SS, 2 endpoints: reset into a clock gate enable); +146.1 TT, +175.4 FF; shift +232.7 SS | sign-off `slack` |
-| hold, both modes, SS/TT/FF | met | +4.8 ps (shift FF), +6.0 (func FF) | sign-off `slack` |
-| slew, capacitance | Liberty and SDC limits | **17 pins over 0.32 ns** at SS (worst 0.338 ns) | sign-off `electrical` |
-| clocks at registers, clock-pin slew at TT | sign-off bars, at most 60 ps | pass, 40.1 ps | sign-off `clocks` |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass: 879 cells added, 189 removed, 0 moved, 0 resized, 36 new clock sinks | sign-off `frozen` |
-| ECO'd netlist against the patched synthesis and RTL | equal | pass (`equiv`, `rtl`) | sign-off |
-| DRC, LVS (sign-off decks) | clean | clean | sign-off `drc`, `lvs` |
-| IR drop | at most 3% | VDD 1.89% (estimate: SRAM power) | sign-off `ir` |
-| power at TT, workload run | | 45.6 mW (estimate: SRAM power) | sign-off `power` |
-| sustained rate, samples per clk_smp cycle | at least 8 | 8 | sign-off `bench` |
-| SLVT share, utilization | at most 32%, band 47.5 to 65% | 13.06%, 51.30% (ECO placed, before routing) | own check `design_place` of 1.1 |
-| port to accumulator latency | at most 7 cycles | 5 cycles (patched RTL) | own check `latency` of 1.1 |
-| four-state power-up and resets | passes | passes (patched RTL) | own check `fourstate` of 1.1 |
-
-Not run on the ECO's database in this work: the clock insertion and skew
-own checks, the scan shift simulation and the hand-off views of 1.1 (they
-were stopped, see the record); gate-level simulation, coverage and mutants
-of that sign-off run failed because the patched copy was rebuilt while it
-read it, and pass on the patched copy in CI (bench, coverage, mutants).
+| setup, both modes, SS/TT/FF | met | +40.6 ps (func SS, a new path into `status_clip_count`); first build -43.9 | sign-off `slack` |
+| hold, both modes, SS/TT/FF | met | +5.4 ps (func and shift FF) | sign-off `slack` |
+| slew, capacitance | Liberty and SDC limits | met in both modes at every corner | sign-off `electrical` |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass | sign-off `frozen` |
+| ECO'd netlist against the patched synthesis | equal | pass | sign-off `equiv` |
+| DRC, LVS, routing, gate-level simulation, bench, coverage, mutants | pass | pass | sign-off |
+| IR drop; power at TT | at most 3% | VDD 1.89%; 45.6 mW (estimates: SRAM power) | sign-off `ir`, `power` |
+| ECO size (frozen figures) | goals: 1,806 added, 389 removed, 0 moved, 0 resized | 1,763 added, 189 removed, 0 moved, 0 resized, 37,020 nets rerouted | sign-off `frozen`, `goals` |
+| scan shift, all eight chains | passes | 1,115, 1,121 and 575 flops in chains 5, 6, 7, 0 mismatches | own check `scan_shift` |
+| clk_smp, clk_div2, clk_div4 insertion, SS | 350, 420, 420 ps | 329.7, 368.0, 329.1 ps | own check `clocks_func_ss` |
+| m_axis_aclk at its pin, SS | at most 420 ps | 394.5 ps | as above |
+| skew within each domain, SS | at most 80 ps | clk_smp 39.8, clk_div2 55.0, clk_div4 32.1, pclk 8.9 ps | as above |
+| skew of scan_clk in shift, SS | at most 80 ps | 78.2 ps | own check `clocks_shift_ss` |
+| crossing skew clk_smp to clk_div2, clk_div4 | at most 80 ps | 48.1, 22.7 ps at SS; 44.6, 36.1 at FF | own check `clocks_*` |
+| SLVT share | at most 32% | 12.92% routed | own check `design_final` |
+| utilization over the L | band 47.5 to 65% | 51.57% (ECO placed) | own check `design_place` |
+| port to accumulator latency | at most 7 cycles | 5 cycles | own check `latency` |
+| four-state power-up and resets | passes | passes | own check `fourstate` |
 
 Release 1.0's figures are below. Every one is from run r14, the design
 files of commit 167f739 (the RTL of 2902db1); `sign-off` means the
@@ -216,7 +219,9 @@ Closed:
   run r15 the ECO'd netlist was proved equal to the patched synthesis
   (`equiv`) and to the patched RTL (`rtl`), and the frozen check passed.
 - CI: the 1.0 bench, the 1.1 copy's model tests, bench, coverage and
-  mutants and its own RTL checks; 1,043 s from a clean clone of 30583c7.
+  mutants and its own RTL checks; 1,043 s from a clean clone of 30583c7 and
+  1,075 s from one of e481973, each with a router or a sign-off run beside
+  it on the machine.
 - Specification, interface, microarchitecture, floorplan, integration notes
   and design review table in `doc/`.
 
@@ -224,10 +229,10 @@ Open:
 
 - Release 1.1 has no release run: one uninterrupted `make signoff` from a
   clean checkout, started in the first hour of a session, is the next step.
-- `signoff/pending` lists the first ECO build's misses under
-  `bootes_acs_sat` (setup -43.9 ps at func SS, 17 slew pins over the limit
-  at SS). The isolating buffers of 11f3eae are their fix, built in r15's
-  second build but not signed off; the rows must go once a run passes them.
+- The first ECO build's misses (setup -43.9 ps at func SS, 17 slew pins
+  over the limit) are met in r15's second build with the isolating buffers
+  of 11f3eae (setup +40.6 ps); that is a development build, not a release
+  run. `scan_clk` skew in shift is 78.2 ps at SS against 80 after the ECO.
 - The ECO routes every wire again (`SAT_ROUTE_SCOPE = all`). Routing the
   changed nets alone among the wires of 1.0 stopped twice in the router's
   third pass with DRT-1231 on the scan input of a merge register that no
@@ -238,7 +243,8 @@ Open:
   time; the sign-off equivalence check proves the whole netlist.
 - The 1.0 sign-off run was not repeated with the changed bench of 1.0 in
   this work; its bench passes in CI, and the same tests are part of the
-  1.1 bench that ran through gate-level simulation in r15.
+  1.1 bench that passed gate-level simulation in r15's second build. The
+  hand-off views of 1.1 have not been made.
 - Mutants 11 and 13 (bank 5's read enable, group 10's clock gate enable)
   change only activity, which the bench cannot see (the design check
   refuses a bound checker); mutant 107 (table start) is unreachable at the
