@@ -133,10 +133,10 @@ Runs
      - 0 after routing and after the ECO; sign-off DRC and LVS clean
      - 11,253 (sign-off cell area), 51.0% at global routing
    * - :doc:`r15_saturation_eco`, release 1.1 ECO on r14's final database, development folder, commits a240b25 to 11f3eae
-     - the ECO from the patched copy to GDS, twice, and the ECO's sign-off run. First build: the changed nets alone did not route (DRT-1231 twice), every wire routed again, then setup -43.9 ps (func SS) and 17 slew pins over the limit. Second build with isolating buffers: see the record
-     - -43.9 (func SS, sign-off, first build)
-     - -49.9 (first build)
-     - +4.8 (shift FF, sign-off, first build)
+     - the ECO from the patched copy to GDS, twice, each with the ECO's sign-off run. First build: the changed nets alone did not route (DRT-1231 twice), every wire routed again, setup -43.9 ps and 17 slew pins missed. Second build with isolating buffers: every sign-off check but record and three stale pending rows, every own check of 1.1
+     - +40.6 (func SS, sign-off, second build); -43.9 in the first
+     - 0 (second build); -49.9 in the first
+     - +5.4 (func and shift FF, second build)
      - 0
-     - 0 after routing; sign-off DRC and LVS clean (first build)
+     - 0 after routing (28 router passes); sign-off DRC and LVS clean
      - 11,338 (sign-off cell area, first build)
