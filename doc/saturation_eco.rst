@@ -73,10 +73,14 @@ cleared by a write of 1 unless a snapshot sets it in the same cycle.
 ECO method
 ----------
 
-No tool computes a functional patch, so the ECO copies logic from a
-synthesis of the patched RTL into the final database of 1.0. Each step is a
-stage of ``make`` after the ``final`` stage of 1.0, with its database saved,
-and each runs again only when the content of its inputs changes.
+No tool computes a functional patch. The logic of the new registers is
+copied from a synthesis of the patched RTL into the final database of 1.0,
+cut wherever a net of 1.0 already gives the same function. The changed
+registers keep their next-state logic of 1.0, and a small front
+(``eco/sat_fronts.v``) before each D input selects the new terms only for
+the new address and the changed bits. Each step is a stage of ``make``
+after the ``final`` stage of 1.0, with its database saved, and each runs
+again only when the content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -97,15 +101,19 @@ and each runs again only when the content of its inputs changes.
        compared over 2\ :sup:`18` random values of the registers and inputs,
        and every register of a unit that changed is then proved in Yosys
        (``equiv_simple``), because a random value can miss a rare condition
-       such as one address. A register whose next state differs, or that
-       only the new netlist has, is changed. Its cone is taken back to
-       registers and ports, but cut at any net that a gate of 1.0 still in
-       the routed layout already drives, where the two are proved equal
+       such as one address. A register whose next state differs is changed,
+       and every changed register must have a front. The fronts are
+       synthesized on their own, compared with the new netlist under the
+       random values, and proved equal to it with the next state of 1.0 as
+       their input. The cone of a register that only the new netlist has is
+       taken back to registers and ports, but cut at any net that a gate of
+       1.0 still in the routed layout already drives, where the two are
+       proved equal
    * - ``sat-edit``
      - ``flow/eco_edit.tcl`` on the final database of 1.0: the cones'
        cells go in under the prefix ``eco_`` of their unit, the changed
-       registers take their new cones, and the gates of 1.0 that then drive
-       nothing are removed. Where a cone reads a net of 1.0, its loads hang
+       registers take their fronts, and any gate of 1.0 that then drives
+       nothing is removed. Where new logic reads a net of 1.0, its loads hang
        behind a buffer of their own (``eco_isolate_*``), so that the
        released paths through that net keep their load. A new register becomes a scan flop on the leaf
        clock net of a register of its own clock and goes into that
@@ -137,12 +145,114 @@ and clock tree, with the added and removed cells named under ``except``.
 The equivalence check compares the final netlist with the synthesis of the
 patched RTL, and the RTL check with the patched RTL.
 
+Front logic
+-----------
+
+The fronts decode a register read in the cycle in which 1.0 decodes it
+(``psel`` high, ``pwrite`` low, neither ``pready_q`` nor ``waiting_q``
+set, and no APB reset) and compare the word address with four values. The
+read data of 1.0 passes through unless the read hits one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - register
+     - selected for
+     - new value
+   * - ``prdata_q[7:0]``
+     - a read of 0x058
+     - ``CLIP_COUNT``
+   * - ``prdata_q[4]``
+     - a read of 0x014 or 0x018
+     - bit 4 of ``IRQ_STATUS`` or ``IRQ_ENABLE``
+   * - ``prdata_q[1:0]``
+     - a read of 0x000
+     - 2 (the low bits of ``ID`` 0x4143_5302)
+   * - ``pslverr_q``
+     - a read of 0x058
+     - 0
+   * - ``irq_q``
+     - outside the APB reset
+     - the next state of 1.0, or bit 4 of the status and enable
+
+Expected size
+-------------
+
+The size of the patch follows from the RTL change and from the clocks on
+which the synthesis of the patched RTL puts the new registers. Each row
+counts cells at most. Terms of 1.0 that the new logic can take over (the
+bound selections of steps 2 and 4, the counters' clear, the status load
+and capture terms, the write decode of the interrupt registers) are read,
+not rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - item
+     - cells
+     - derivation
+   * - new registers
+     - 36
+     - the register plan above
+   * - ``difference_clip_q``, ``gain_clip_q``
+     - 2
+     - one OR of the step 2 bound selection and ``norm_over_q``, and no
+       gate before ``gain_clip_q``
+   * - ``clip_count_q`` of ``acs_correct``
+     - 26
+     - an 8-bit increment with an enable and a clear on the ungated
+       clk_div4, three cells a bit, and two for the enable
+   * - ``last_clip_q``
+     - 9
+     - the reset term on the status clock gate, one cell a bit and an
+       inverter
+   * - ``status_clip_q`` of ``acs_bridge``
+     - 9
+     - a hold multiplexer a bit on the ungated clk_div4, and an inverter
+   * - ``clip_count_q`` of ``acs_regs``
+     - 16
+     - a capture multiplexer and the link reset on the ungated pclk, two
+       cells a bit
+   * - ``irq_enable_q[4]``, ``irq_status_q[4]``
+     - 9
+     - two cells for the enable, three for the count test (not 0), and
+       four for set, clear and reset
+   * - fronts
+     - 32
+     - 14 for the read and address decode, 12 for the eight bits, one for
+       ``pslverr_q``, two for ``irq_q``, and three spare
+   * - isolating buffers
+     - 40
+     - one for each net of 1.0 that the new logic reads: 15 for the
+       fronts (``psel``, ``pwrite``, ``paddr[11:2]``, ``pready_q``,
+       ``waiting_q``, the APB reset) and up to 25 for the new registers
+   * - hold buffers
+     - 10
+     - only ``gain_clip_q`` has no gate before it, and the paths from
+       ``last_clip_q`` into the bridge and from the bridge into
+       ``acs_regs`` pass one gate each, so only a few buffers are
+       expected at the fast corner
+   * - total
+     - 189
+     -
+
+No gate of 1.0 is removed, because every next-state cone of 1.0 still
+drives its front. The nets that are routed again are the new cells' own
+nets (one output each, 189) and the nets of 1.0 whose pins change: the 10
+released D inputs, the 40 nets that gain an isolating buffer, and, for
+each of the 36 new scan flops, the scan input of the register that it
+precedes, its leaf clock net and its scan enable net (108 at most). That
+makes 347 in all.
+
 Goals
 -----
 
-The ECO's own goals stand in its sign-off configuration and follow from
-the size of the change, as the cone stage and the edit stage of run r15
-measured it.
+The ECO's own goals stand in its sign-off configuration. They are the
+expected size with an allowance of about 10% for the cells, because the
+synthesis of the patched RTL can pick a cell or two more than the count
+above for an item, and 15% for the nets.
 
 .. list-table::
    :header-rows: 1
@@ -152,15 +262,15 @@ measured it.
      - at most
      - derivation
    * - ``cells_added``
-     - 1,806
-     - 842 cells of the copied cones, the 36 new registers, one isolating
-       buffer for each of the 882 nets of 1.0 that the cones read, and one
-       hold buffer for each of the 46 new or changed register inputs
+     - 210
+     - 189 expected
    * - ``cells_removed``
-     - 389
-     - the gates in the next-state cones of the 10 changed registers in the
-       routed netlist of 1.0, all of which could fall dead
+     - 0
+     - every cone of 1.0 still drives a register or a front
    * - ``cells_moved``, ``cells_resized``
      - 0
      - every cell of 1.0 is locked while the new cells are placed, and held
        while the new paths are repaired
+   * - ``nets_rerouted``
+     - 400
+     - 347 expected, routed among the wires of 1.0

@@ -1,0 +1,101 @@
+// Logic put in front of the registers of release 1.0 whose next state
+// release 1.1 changes. Each output is the new D input of a register, named
+// by its instance in the synthesized netlist of 1.0. An input is a register
+// output or a port of that netlist, or the released D input of a changed
+// register (released: prefix). The cone stage proves each output equal to
+// the patched RTL's synthesized next state and fails otherwise.
+module sat_fronts (
+  input  \port:psel ,
+  input  \port:pwrite ,
+  input  \port:pwdata[4] ,
+  input  \port:paddr[2] ,
+  input  \port:paddr[3] ,
+  input  \port:paddr[4] ,
+  input  \port:paddr[5] ,
+  input  \port:paddr[6] ,
+  input  \port:paddr[7] ,
+  input  \port:paddr[8] ,
+  input  \port:paddr[9] ,
+  input  \port:paddr[10] ,
+  input  \port:paddr[11] ,
+  input  \u_regs.pready_reg/QN ,
+  input  \u_regs.waiting_q_reg/QN ,
+  input  \u_regs.u_apb_reset_sync.u_sync.q_reg/QN ,
+  input  \u_regs.clip_count_q[0]_reg/QN ,
+  input  \u_regs.clip_count_q[1]_reg/QN ,
+  input  \u_regs.clip_count_q[2]_reg/QN ,
+  input  \u_regs.clip_count_q[3]_reg/QN ,
+  input  \u_regs.clip_count_q[4]_reg/QN ,
+  input  \u_regs.clip_count_q[5]_reg/QN ,
+  input  \u_regs.clip_count_q[6]_reg/QN ,
+  input  \u_regs.clip_count_q[7]_reg/QN ,
+  input  \u_regs.irq_status_q[4]_reg/QN ,
+  input  \u_regs.irq_enable_q[4]_reg/QN ,
+  input  \released:u_regs.prdata[0]_reg/D ,
+  input  \released:u_regs.prdata[1]_reg/D ,
+  input  \released:u_regs.prdata[2]_reg/D ,
+  input  \released:u_regs.prdata[3]_reg/D ,
+  input  \released:u_regs.prdata[4]_reg/D ,
+  input  \released:u_regs.prdata[5]_reg/D ,
+  input  \released:u_regs.prdata[6]_reg/D ,
+  input  \released:u_regs.prdata[7]_reg/D ,
+  input  \released:u_regs.pslverr_reg/D ,
+  input  \released:u_regs.irq_reg/D ,
+  output \u_regs.prdata[0]_reg/D ,
+  output \u_regs.prdata[1]_reg/D ,
+  output \u_regs.prdata[2]_reg/D ,
+  output \u_regs.prdata[3]_reg/D ,
+  output \u_regs.prdata[4]_reg/D ,
+  output \u_regs.prdata[5]_reg/D ,
+  output \u_regs.prdata[6]_reg/D ,
+  output \u_regs.prdata[7]_reg/D ,
+  output \u_regs.pslverr_reg/D ,
+  output \u_regs.irq_reg/D
+);
+
+  // register values (the flops give QN)
+  wire       apb_reset = \u_regs.u_apb_reset_sync.u_sync.q_reg/QN ;
+  wire       pready = ~\u_regs.pready_reg/QN ;
+  wire       waiting = ~\u_regs.waiting_q_reg/QN ;
+  wire [7:0] clip_count = ~{\u_regs.clip_count_q[7]_reg/QN , \u_regs.clip_count_q[6]_reg/QN ,
+                            \u_regs.clip_count_q[5]_reg/QN , \u_regs.clip_count_q[4]_reg/QN ,
+                            \u_regs.clip_count_q[3]_reg/QN , \u_regs.clip_count_q[2]_reg/QN ,
+                            \u_regs.clip_count_q[1]_reg/QN , \u_regs.clip_count_q[0]_reg/QN };
+  wire       irq_status = ~\u_regs.irq_status_q[4]_reg/QN ;
+  wire       irq_enable = ~\u_regs.irq_enable_q[4]_reg/QN ;
+  wire [9:0] word = {\port:paddr[11] , \port:paddr[10] , \port:paddr[9] , \port:paddr[8] ,
+                     \port:paddr[7] , \port:paddr[6] , \port:paddr[5] , \port:paddr[4] ,
+                     \port:paddr[3] , \port:paddr[2] };
+  wire [7:0] released_prdata = {\released:u_regs.prdata[7]_reg/D , \released:u_regs.prdata[6]_reg/D ,
+                                \released:u_regs.prdata[5]_reg/D , \released:u_regs.prdata[4]_reg/D ,
+                                \released:u_regs.prdata[3]_reg/D , \released:u_regs.prdata[2]_reg/D ,
+                                \released:u_regs.prdata[1]_reg/D , \released:u_regs.prdata[0]_reg/D };
+
+  // a register read that 1.0 decodes in this cycle
+  wire read = !apb_reset && !pready && !waiting && \port:psel && !\port:pwrite ;
+
+  wire read_id = read && word == 10'h000;
+  wire read_irq_status = read && word == 10'h005;
+  wire read_irq_enable = read && word == 10'h006;
+  wire read_clip = read && word == 10'h016;
+
+  // new read terms
+  reg [7:0] prdata;
+
+  always @* begin
+    prdata = released_prdata;
+    if (read_clip) prdata = clip_count;
+    if (read_irq_status) prdata[4] = irq_status;
+    if (read_irq_enable) prdata[4] = irq_enable;
+    if (read_id) prdata[1:0] = 2'b10;
+  end
+
+  assign {\u_regs.prdata[7]_reg/D , \u_regs.prdata[6]_reg/D , \u_regs.prdata[5]_reg/D ,
+          \u_regs.prdata[4]_reg/D , \u_regs.prdata[3]_reg/D , \u_regs.prdata[2]_reg/D ,
+          \u_regs.prdata[1]_reg/D , \u_regs.prdata[0]_reg/D } = prdata;
+
+  // 0x058 no longer fails, and the CLIP bit joins the interrupt
+  assign \u_regs.pslverr_reg/D = \released:u_regs.pslverr_reg/D && !read_clip;
+  assign \u_regs.irq_reg/D = \released:u_regs.irq_reg/D || (!apb_reset && irq_status && irq_enable);
+
+endmodule
