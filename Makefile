@@ -52,6 +52,10 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
+# A database named on make's command line is only read: a check or a view
+# of it never rebuilds the stages that made it.
+given = $(if $(filter command line,$(origin $(1))),,$($(1)))
+
 # runs one step in its stage's folder under build, with its log, and times it
 define run
 	@mkdir -p $(BUILD)/$(1)
@@ -335,7 +339,7 @@ check-correct-faults:
 	scripts/check_correct_faults.sh
 
 # SLVT share and utilization, port to accumulator latency
-check-design: $(ODB)
+check-design: $(call given,ODB)
 	ODB=$(ODB) STAGE=$(STAGE) REPORT=$(REPORT) $(OPENROAD) -exit -no_init scripts/check_design.tcl
 
 check-latency:
@@ -383,7 +387,7 @@ signoff: $(GDS) $(SAT_GDS)
 
 # clock insertion delay and skew, on the routed database unless CLOCK_ODB is given
 CLOCK_SPEF ?= $(if $(filter $(FINAL),$(CLOCK_ODB)),$(BUILD)/final/$(DESIGN).spef)
-check-clocks: $(CLOCK_ODB)
+check-clocks: $(call given,CLOCK_ODB)
 	ODB=$(CLOCK_ODB) MODE=$(MODE) CORNER=$(CORNER) SPEF=$(CLOCK_SPEF) \
 	  $(OPENROAD) -exit -no_init scripts/check_clocks.tcl
 
@@ -445,13 +449,14 @@ ECO_LIBS = $(foreach family,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib.gz)))
 
 $(SAT)/cones/inputs.sha256: $(SAT_SYNTH) $(SYNTH) $(FINAL) FORCE
-	$(call digest,$(SAT_SYNTH) $(SYNTH) $(BUILD)/final/$(DESIGN).v flow/eco_cones.py,ECO_JOBS=$(ECO_JOBS),$(YOSYS) -V)
+	$(call digest,$(SAT_SYNTH) $(SYNTH) $(BUILD)/final/$(DESIGN).v flow/eco_cones.py eco/sat_fronts.v,\
+	  ECO_JOBS=$(ECO_JOBS),$(YOSYS) -V)
 
 $(SAT)/cones/edits.tcl: $(SAT)/cones/inputs.sha256
 	$(call run,../$(DESIGN)_sat/cones,cones,python3 flow/eco_cones.py --old $(SYNTH) --new $(SAT_SYNTH) \
 	  --routed $(BUILD)/final/$(DESIGN).v --lef $(ECO_LEFS) --lib $(ECO_LIBS) \
 	  --scan-master SDFHx1_ASAP7_75t_L --out $@ --report $(SAT)/cones/cones.rpt \
-	  --work $(SAT)/cones/proofs --jobs $(ECO_JOBS))
+	  --work $(SAT)/cones/proofs --jobs $(ECO_JOBS) --fronts eco/sat_fronts.v)
 
 # the cones go into the final database of 1.0, the dead gates go, and the
 # new cells are placed with every other cell locked

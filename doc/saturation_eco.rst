@@ -171,7 +171,7 @@ read data of 1.0 passes through unless the read hits one of them.
      - 2 (the low bits of ``ID`` 0x4143_5302)
    * - ``pslverr_q``
      - a read of 0x058
-     - 0
+     - its own value, as on any register read without an error
    * - ``irq_q``
      - outside the APB reset
      - the next state of 1.0, or bit 4 of the status and enable

@@ -20,6 +20,7 @@ module sat_fronts (
   input  \port:paddr[11] ,
   input  \u_regs.pready_reg/QN ,
   input  \u_regs.waiting_q_reg/QN ,
+  input  \u_regs.pslverr_reg/QN ,
   input  \u_regs.u_apb_reset_sync.u_sync.q_reg/QN ,
   input  \u_regs.clip_count_q[0]_reg/QN ,
   input  \u_regs.clip_count_q[1]_reg/QN ,
@@ -57,6 +58,7 @@ module sat_fronts (
   wire       apb_reset = \u_regs.u_apb_reset_sync.u_sync.q_reg/QN ;
   wire       pready = ~\u_regs.pready_reg/QN ;
   wire       waiting = ~\u_regs.waiting_q_reg/QN ;
+  wire       pslverr = ~\u_regs.pslverr_reg/QN ;
   wire [7:0] clip_count = ~{\u_regs.clip_count_q[7]_reg/QN , \u_regs.clip_count_q[6]_reg/QN ,
                             \u_regs.clip_count_q[5]_reg/QN , \u_regs.clip_count_q[4]_reg/QN ,
                             \u_regs.clip_count_q[3]_reg/QN , \u_regs.clip_count_q[2]_reg/QN ,
@@ -94,8 +96,11 @@ module sat_fronts (
           \u_regs.prdata[4]_reg/D , \u_regs.prdata[3]_reg/D , \u_regs.prdata[2]_reg/D ,
           \u_regs.prdata[1]_reg/D , \u_regs.prdata[0]_reg/D } = prdata;
 
-  // 0x058 no longer fails, and the CLIP bit joins the interrupt
-  assign \u_regs.pslverr_reg/D = \released:u_regs.pslverr_reg/D && !read_clip;
+  // A read of 0x058 no longer fails, so the error flag keeps its value, as
+  // for any other register read.
+  assign \u_regs.pslverr_reg/D = read_clip ? pslverr : \released:u_regs.pslverr_reg/D ;
+
+  // the CLIP bit joins the interrupt
   assign \u_regs.irq_reg/D = \released:u_regs.irq_reg/D || (!apb_reset && irq_status && irq_enable);
 
 endmodule

@@ -425,6 +425,113 @@ def prove(pairs, old, new, leaves, libs, folder, timeout, jobs, smallest=8):
     return proved, open_names
 
 
+class Fronts(Netlist):
+    """The synthesized logic in front of the changed registers. Its input
+    ports are named by the keys of the leaves that they read, or by a
+    changed register's key under the prefix released: for that register's
+    next state in 1.0. Its outputs are named by the changed registers'
+    keys."""
+
+    def leaf_key(self, net):
+        source = self.driver.get(net)
+        if source is None:
+            fail(f"net {net} of the fronts has no driver")
+        return source[1] if source[0] == "port" else None
+
+
+def synthesize_fronts(source, libs, folder):
+    import subprocess
+    os.makedirs(folder, exist_ok=True)
+    # the primary threshold's logic cells, unpacked for ABC
+    mapped = []
+    for lib in libs:
+        name = os.path.basename(lib)
+        if "_LVT_" not in name or "_SEQ_" in name:
+            continue
+        target = os.path.join(folder, name[:-3] if name.endswith(".gz") else name)
+        opener = gzip.open if lib.endswith(".gz") else open
+        with opener(lib, "rt") as data, open(target, "w") as out:
+            out.write(data.read())
+        mapped.append(target)
+    if not mapped:
+        fail("no LVT logic library among --lib for the fronts")
+    netlist = os.path.join(folder, "fronts_mapped.v")
+    script = os.path.join(folder, "fronts.ys")
+    with open(script, "w") as out:
+        for lib in mapped:
+            out.write(f"read_liberty -lib {lib}\n")
+        out.write(f"read_verilog {source}\nhierarchy -check -top sat_fronts\n")
+        out.write("synth -flatten -top sat_fronts -noabc\n")
+        dont_use = " ".join(f"-dont_use {p}" for p in
+                            ("*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*", "DFF*", "DHL*", "DLL*",
+                             "TIE*", "HB*", "*FILL*", "DECAP*", "TAP*", "BUFx24*", "BUFx16*", "BUFx12*"))
+        out.write(f"abc {' '.join('-liberty ' + lib for lib in mapped)} {dont_use}\n")
+        out.write("opt_clean -purge\n")
+        out.write("insbuf -buf BUFx2_ASAP7_75t_L A Y\n")
+        out.write("hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L\n")
+        out.write(f"check -assert\nwrite_verilog -noattr -noexpr {netlist}\n")
+    log = os.path.join(folder, "fronts.log")
+    with open(log, "w") as out:
+        if subprocess.run(["yosys", "-s", script], stdout=out, stderr=subprocess.STDOUT).returncode:
+            fail(f"yosys failed on the fronts, see {log}")
+    return netlist
+
+
+def prove_fronts(old, new, fronts, keys, released, leaves, libs, folder, timeout):
+    """Proves that each changed register's next state in the new netlist
+    equals its front fed by the register's next state in 1.0. Fails unless
+    every one is proved."""
+    import subprocess
+    os.makedirs(folder, exist_ok=True)
+    leaf_names = {key: f"l{index}" for index, key in enumerate(sorted(leaves))}
+    prior = {f"r{index}": old.cells[key.split("/")[0]][1][key.split("/")[1]]
+             for index, key in enumerate(released)}
+    front_leaves = dict(leaf_names)
+    for index, key in enumerate(released):
+        front_leaves["released:" + key] = f"r{index}"
+    path = os.path.join(folder, "miter.v")
+    with open(path, "w") as out:
+        write_cones(new, "gold", {f"o{index}": new.cells[key.split("/")[0]][1][key.split("/")[1]]
+                                  for index, key in enumerate(keys)}, leaf_names, out)
+        write_cones(old, "prior", prior, leaf_names, out)
+        write_cones(fronts, "front", {f"o{index}": key for index, key in enumerate(keys)},
+                    front_leaves, out)
+        inputs = sorted(set(leaf_names.values()))
+        outputs = [f"o{index}" for index in range(len(keys))]
+        out.write(f"module gate({', '.join([f'input {n}' for n in inputs] + [f'output {n}' for n in outputs])});\n")
+        for name in prior:
+            out.write(f"  wire {name};\n")
+        used_front = sorted(set(front_leaves.values()))
+        out.write("  prior prior_logic(" + ", ".join(f".{n}({n})" for n in inputs + sorted(prior)) + ");\n")
+        out.write("  front front_logic(" + ", ".join(f".{n}({n})" for n in used_front + outputs) + ");\n")
+        out.write("endmodule\n")
+    script = os.path.join(folder, "miter.ys")
+    with open(script, "w") as out:
+        for lib in libs:
+            out.write(f"read_liberty -ignore_miss_func {lib}\n")
+        out.write(f"read_verilog {path}\nhierarchy -check\nflatten gold gate\nopt_clean\n")
+        out.write("equiv_make gold gate equiv\nequiv_simple\nequiv_status\n")
+    log = os.path.join(folder, "miter.log")
+    with open(log, "w") as out:
+        try:
+            status = subprocess.run(["yosys", "-s", script], stdout=out, stderr=subprocess.STDOUT,
+                                    timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            fail(f"the proof of the fronts ran out of time, see {log}")
+    if status != 0:
+        fail(f"yosys failed on the proof of the fronts, see {log}")
+    text = open(log).read()
+    summary = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven "
+                        r"and (\d+) are unproven", text)
+    if not summary and not re.search(r"Found 0 \$equiv cells in equiv", text):
+        fail(f"no equiv_status summary in {log}")
+    if summary and int(summary.group(3)) != 0:
+        unproven = re.findall(r"Unproven \$equiv \S+ \\(\S+)_gold ", text)
+        names = [keys[int(name[1:])] for name in unproven if re.fullmatch(r"o\d+", name)]
+        fail(f"fronts differ from the new netlist's next state: {names or unproven} (see {log})")
+    return int(summary.group(2)) if summary else 0
+
+
 def tcl_quote(text):
     return "{" + text + "}"
 
@@ -443,6 +550,7 @@ def main():
     parser.add_argument("--chunks", type=int, default=8)
     parser.add_argument("--timeout", type=int, default=40)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--fronts", help="Verilog of the logic in front of the changed registers")
     args = parser.parse_args()
 
     lef_pins = read_lef_pins(args.lef)
@@ -522,10 +630,42 @@ def main():
         if new.kind(cell) != "flop":
             fail(f"endpoint {key} of a {new.kind(cell)} changes, which the edit list does not handle")
 
-    # cones of the changed and new registers in the new netlist, cut where
-    # a proved net of the routed design serves; a reuse that the proof
-    # refutes is dropped and the cones are taken again
-    targets = changed + added
+    # Each changed register keeps its cone of 1.0 and takes its front, which
+    # is checked against the new netlist under the last random values and
+    # then proved.
+    fronts = None
+    front_keys = []
+    released = []
+    front_proved = 0
+    if args.fronts:
+        fronts = Fronts(synthesize_fronts(args.fronts, args.lib, os.path.join(args.work, "fronts")),
+                        lef_pins, functions)
+        front_keys = sorted(n for n, d in fronts.ports.items() if d == "output")
+        front_inputs = sorted(n for n, d in fronts.ports.items() if d == "input")
+        if sorted(set(changed) - set(front_keys)):
+            fail(f"changed registers without a front: {sorted(set(changed) - set(front_keys))}")
+        if sorted(set(front_keys) - set(changed)):
+            fail(f"fronts of registers that do not change: {sorted(set(front_keys) - set(changed))}")
+        released = [n[len("released:"):] for n in front_inputs if n.startswith("released:")]
+        for key in released:
+            if key not in changed:
+                fail(f"front input released:{key} is not a changed register's input")
+        for key in front_inputs:
+            if not key.startswith("released:") and key not in leaves:
+                fail(f"front input {key} is no register output or port of the netlists")
+        front_values = dict(values)
+        front_values.update({"released:" + key: old_points[key] for key in released})
+        front_points, front_nets = fronts.evaluate(front_values)
+        for key in front_keys:
+            if front_points["port:" + key] != new_points[key]:
+                fail(f"the front of {key} differs from the new netlist under random values")
+        front_proved = prove_fronts(old, new, fronts, front_keys, released, leaves, args.lib,
+                                    os.path.join(args.work, "fronts"), args.timeout * 30)
+
+    # cones of the new registers, and of changed registers without a front,
+    # in the new netlist, cut where a proved net of the routed design serves;
+    # a reuse that the proof refutes is dropped and the cones are taken again
+    targets = [key for key in changed if key not in front_keys] + added
     refuted = set()
     proved = set()
     while True:
@@ -581,9 +721,45 @@ def main():
         lines.append(f"eco_flop {tcl_quote(cell)} {args.scan_master} "
                      f"{tcl_quote(reference(connections['D']))} {tcl_quote(reference(connections['QN']))} "
                      f"{tcl_quote(' '.join(tcl_quote(p) for p in partners))}")
+    # front cells go in before any register leaves its released next state
+    front_cells = set()
+    if fronts:
+        leaf_nets = {new.leaf_key(net): net for net in new.driver if new.leaf_key(net) is not None}
+
+        def front_reference(net):
+            key = fronts.leaf_key(net)
+            if key is None:
+                return f"eco:front:{net}"
+            if key.startswith("released:"):
+                return key
+            return reference(leaf_nets[key])
+
+        for key in front_keys:
+            stack = [key]
+            while stack:
+                net = stack.pop()
+                if fronts.leaf_key(net) is not None:
+                    continue
+                cell = fronts.driver[net][0]
+                if cell in front_cells:
+                    continue
+                front_cells.add(cell)
+                master, connections = fronts.cells[cell]
+                stack += [n for p, n in connections.items() if fronts.lef_pins[master][p] == "input"]
+        unit = sorted({key.split(".")[0] for key in front_keys})
+        if len(unit) != 1:
+            fail(f"fronts span several units: {unit}")
+        for index, cell in enumerate(sorted(front_cells)):
+            master, connections = fronts.cells[cell]
+            pins = []
+            for pin in sorted(connections):
+                pins += [pin, front_reference(connections[pin])]
+            lines.append(f"eco_cell {tcl_quote(f'{unit[0]}.eco_front_{index}')} {master} "
+                         f"{tcl_quote(' '.join(tcl_quote(p) for p in pins))}")
     for key in changed:
         cell, pin = key.split("/")
-        lines.append(f"eco_connect {tcl_quote(cell)} {pin} {tcl_quote(reference(new.cells[cell][1][pin]))}")
+        target = f"eco:front:{key}" if key in front_keys else reference(new.cells[cell][1][pin])
+        lines.append(f"eco_connect {tcl_quote(cell)} {pin} {tcl_quote(target)}")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -598,7 +774,16 @@ def main():
         report.write(f"nets of the routed design reused after proof: {len(proved)}, refuted: {len(refuted)}\n")
         report.write(f"endpoints changed: {len(changed)}\n")
         for key in changed:
-            report.write(f"  {key}\n")
+            report.write(f"  {key}{' (front)' if key in front_keys else ''}\n")
+        if fronts:
+            report.write(f"fronts proved against the new netlist: {len(front_keys)} "
+                         f"({front_proved} proved by equiv_simple, the rest equal by structure)\n")
+            report.write(f"cells in the fronts: {len(front_cells)}\n")
+            masters = {}
+            for cell in front_cells:
+                masters[fronts.cells[cell][0]] = masters.get(fronts.cells[cell][0], 0) + 1
+            for master in sorted(masters):
+                report.write(f"  {master:32s} {masters[master]:5d}\n")
         report.write(f"registers added: {len(added_flops)}\n")
         for cell in added_flops:
             report.write(f"  {cell}\n")

@@ -49,6 +49,7 @@ proc pin_of {inst_name pin} {
 
 # A reference names a net of the edit list, a pin of the released layout
 # whose net is taken, or an input port, taken behind its port buffer.
+# released: names a changed register's input, whose net goes to its front.
 proc eco_net {reference} {
   global block nets serial
   lassign [split $reference :] kind name
@@ -64,7 +65,8 @@ proc eco_net {reference} {
       }
       return [dict get $nets $name]
     }
-    pin {
+    pin -
+    released {
       set slash [string last / $name]
       set iterm [pin_of [string range $name 0 [expr {$slash - 1}]] [string range $name [expr {$slash + 1}] end]]
       set net [$iterm getNet]
@@ -115,7 +117,7 @@ set isolated [dict create]
 proc load_net {reference} {
   global isolated block
   set net [eco_net $reference]
-  if {[string match eco:* $reference]} {
+  if {[string match eco:* $reference] || [string match released:* $reference]} {
     return $net
   }
   set name [$net getName]
@@ -136,7 +138,11 @@ set isolate_master BUFx2_ASAP7_75t_$vt_primary
 proc eco_cell {name master pins} {
   set unit [lindex [split $name .] 0]
   regsub {^.*\._?([0-9]+)_?$} $name {\1} number
-  set inst [new_inst [expr {$unit eq $name ? "eco_$number" : "$unit.eco_$number"}] $master]
+  if {[string match *.eco_front_* $name]} {
+    set inst [new_inst $name $master]
+  } else {
+    set inst [new_inst [expr {$unit eq $name ? "eco_$number" : "$unit.eco_$number"}] $master]
+  }
   foreach {pin reference} $pins {
     if {[[[$inst findITerm $pin] getMTerm] getIoType] eq "OUTPUT"} {
       set net [eco_net $reference]

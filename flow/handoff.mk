@@ -37,12 +37,15 @@ define handoff_run
 	echo "$(1): done in $$((SECONDS - start)) s" | tee -a $(H)/logs/$(1).log
 endef
 
-$(H)/$(DESIGN).gds: $(HANDOFF_GDS)
+$(H)/gds.sha256: $(call given,HANDOFF_GDS) FORCE
+	$(call digest,$(HANDOFF_GDS),,true)
+
+$(H)/$(DESIGN).gds: $(H)/gds.sha256
 	@mkdir -p $(@D)
-	cp $< $@.new
+	cp $(HANDOFF_GDS) $@.new
 	mv $@.new $@
 
-$(H)/layout.sha256: $(HANDOFF_DB) FORCE
+$(H)/layout.sha256: $(call given,HANDOFF_DB) FORCE
 	$(call digest,$(HANDOFF_DB) $(HANDOFF_TCL),DESIGN=$(DESIGN),$(OPENROAD) -version)
 
 $(H)/$(DESIGN).lef: $(H)/layout.sha256
@@ -51,7 +54,7 @@ $(H)/$(DESIGN).lef: $(H)/layout.sha256
 $(H)/$(DESIGN).v $(H)/$(DESIGN).pg.v &: $(H)/layout.sha256
 	$(call handoff_run,netlist,$(HANDOFF_ENV) HANDOFF_VIEW=netlist $(OPENROAD) -exit -no_init flow/handoff.tcl)
 
-$(H)/spef.sha256: $(HANDOFF_DB) FORCE
+$(H)/spef.sha256: $(call given,HANDOFF_DB) FORCE
 	$(call digest,$(HANDOFF_DB) $(HANDOFF_TCL) $(PLATFORM_DIR)/rcx_patterns.rules,\
 	  "HANDOFF_CORNERS=$(HANDOFF_CORNERS)",$(OPENROAD) -version)
 
@@ -97,7 +100,7 @@ handoff-check-faults: $(HANDOFF_VIEWS) scripts/check_views.tcl scripts/check_vie
 
 # crossing skew between clk_smp and each divided clock, in both modes at SS
 # and FF, from the routed database with its extracted parasitics
-$(H)/crossing.sha256: $(HANDOFF_DB) $(H)/$(DESIGN)_ss.spef FORCE
+$(H)/crossing.sha256: $(call given,HANDOFF_DB) $(H)/$(DESIGN)_ss.spef FORCE
 	$(call digest,$(HANDOFF_DB) $(H)/$(DESIGN)_ss.spef scripts/check_clocks.tcl $(FLOW_TCL) \
 	  $(HANDOFF_SDC_FILES),DESIGN=$(DESIGN),$(OPENROAD) -version)
 

@@ -149,79 +149,29 @@ from = ["u_bridge.table_held_rdata*", "u_bridge.status_*"]
 reason = "table read data and the status snapshot held from before their toggle until its acknowledge"
 
 # The ECO starts from the final database of release 1.0. Its 36 new
-# registers are new sinks of leaf clock nets, and the gates of 1.0 that
-# drive nothing once the changed registers take their new cones are
-# removed, as the edit stage lists them (build/bootes_acs_sat/edit/reports).
-# The other added cells (the copied cones, eco_ in their unit, the
-# eco_isolate_ buffers and the repair's eco_hold_ buffers) change no kept
-# item.
+# registers are new sinks of leaf clock nets. The other added cells (the
+# new registers' logic, eco_ in their unit, the fronts, eco_front_ in
+# u_regs, the eco_isolate_ buffers and the repair's eco_hold_ buffers)
+# change no kept item, and no cell of 1.0 is removed.
 [frozen]
 start = "build/bootes_acs/final/bootes_acs.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "saturation count ECO: cells of the copied cones, new registers and their hold buffers added; dead gates of 1.0 removed"
+reason = "saturation count ECO: new registers, their logic, fronts before the changed registers, isolating and hold buffers added"
 except = [
   "u_bridge.status_clip_count*_reg", "u_correct.clip_count_q*_reg", "u_correct.difference_clip_q_reg",
   "u_correct.gain_clip_q_reg", "u_correct.last_clip_count*_reg", "u_regs.clip_count_q*_reg",
   "u_regs.irq_enable_q*4*_reg", "u_regs.irq_status_q*4*_reg",
-  "u_regs._112_", "u_regs._113_", "u_regs._114_", "u_regs._1879_",
-  "u_regs._1880_", "u_regs._1881_", "u_regs._1882_", "u_regs._1883_",
-  "u_regs._1884_", "u_regs._1885_", "u_regs._1886_", "u_regs._1887_",
-  "u_regs._1888_", "u_regs._1889_", "u_regs._1890_", "u_regs._1891_",
-  "u_regs._1892_", "u_regs._1893_", "u_regs._1894_", "u_regs._1895_",
-  "u_regs._1896_", "u_regs._1897_", "u_regs._1898_", "u_regs._1899_",
-  "u_regs._1900_", "u_regs._1901_", "u_regs._1902_", "u_regs._1903_",
-  "u_regs._1904_", "u_regs._1905_", "u_regs._1906_", "u_regs._1907_",
-  "u_regs._1908_", "u_regs._1909_", "u_regs._1910_", "u_regs._1911_",
-  "u_regs._1912_", "u_regs._1913_", "u_regs._1914_", "u_regs._1915_",
-  "u_regs._1916_", "u_regs._1917_", "u_regs._1918_", "u_regs._1919_",
-  "u_regs._1920_", "u_regs._1921_", "u_regs._1922_", "u_regs._1923_",
-  "u_regs._1924_", "u_regs._1925_", "u_regs._1926_", "u_regs._1927_",
-  "u_regs._1928_", "u_regs._1929_", "u_regs._1930_", "u_regs._1933_",
-  "u_regs._1934_", "u_regs._1935_", "u_regs._1936_", "u_regs._1939_",
-  "u_regs._1940_", "u_regs._1941_", "u_regs._1942_", "u_regs._1945_",
-  "u_regs._1946_", "u_regs._1947_", "u_regs._1948_", "u_regs._1949_",
-  "u_regs._1950_", "u_regs._1951_", "u_regs._1952_", "u_regs._1953_",
-  "u_regs._1954_", "u_regs._1955_", "u_regs._1956_", "u_regs._1957_",
-  "u_regs._1958_", "u_regs._1959_", "u_regs._1960_", "u_regs._1961_",
-  "u_regs._1963_", "u_regs._1964_", "u_regs._1967_", "u_regs._1968_",
-  "u_regs._1969_", "u_regs._1970_", "u_regs._1971_", "u_regs._1972_",
-  "u_regs._1973_", "u_regs._1974_", "u_regs._1975_", "u_regs._1977_",
-  "u_regs._1978_", "u_regs._1979_", "u_regs._1980_", "u_regs._1981_",
-  "u_regs._1982_", "u_regs._1983_", "u_regs._1984_", "u_regs._1985_",
-  "u_regs._1986_", "u_regs._1987_", "u_regs._1988_", "u_regs._1989_",
-  "u_regs._1990_", "u_regs._1991_", "u_regs._1992_", "u_regs._1993_",
-  "u_regs._1996_", "u_regs._1997_", "u_regs._1998_", "u_regs._1999_",
-  "u_regs._2000_", "u_regs._2001_", "u_regs._2002_", "u_regs._2003_",
-  "u_regs._2004_", "u_regs._2005_", "u_regs._2006_", "u_regs._2007_",
-  "u_regs._2008_", "u_regs._2009_", "u_regs._2010_", "u_regs._2011_",
-  "u_regs._2012_", "u_regs._2013_", "u_regs._2014_", "u_regs._2015_",
-  "u_regs._2016_", "u_regs._2017_", "u_regs._2018_", "u_regs._2019_",
-  "u_regs._2020_", "u_regs._2021_", "u_regs._2022_", "u_regs._2023_",
-  "u_regs._2024_", "u_regs._2025_", "u_regs._2026_", "u_regs._2027_",
-  "u_regs._2028_", "u_regs._2029_", "u_regs._2030_", "u_regs._2031_",
-  "u_regs._2032_", "u_regs._2033_", "u_regs._2034_", "u_regs._2035_",
-  "u_regs._2036_", "u_regs._2037_", "u_regs._2038_", "u_regs._2039_",
-  "u_regs._2040_", "u_regs._2041_", "u_regs._2042_", "u_regs._2043_",
-  "u_regs._2044_", "u_regs._2045_", "u_regs._2046_", "u_regs._2047_",
-  "u_regs._2048_", "u_regs._2049_", "u_regs._2050_", "u_regs._2051_",
-  "u_regs._2052_", "u_regs._2053_", "u_regs._2054_", "u_regs._2056_",
-  "u_regs._2057_", "u_regs._2060_", "u_regs._2061_", "u_regs._2062_",
-  "u_regs._2063_", "u_regs._2064_", "u_regs._2065_", "u_regs._2066_",
-  "u_regs._2067_", "u_regs._2068_", "u_regs._2069_", "u_regs._2070_",
-  "u_regs._2073_", "u_regs._2074_", "u_regs._3_", "u_regs._4_",
-  "u_regs._5_", "u_regs._6_", "u_regs._7_", "u_regs._8_",
-  "u_regs._9_",
 ]
 
-# Goals of the ECO, derived from the change's size in the Saturation count
-# ECO document (section Goals)
+# Goals of the ECO, the expected size of the patch with its allowance, in
+# the Saturation count ECO document (sections Expected size and Goals)
 [[goal]]
 figure = "cells_added"
-max = 1806
+max = 210
 
 [[goal]]
 figure = "cells_removed"
-max = 389
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -230,3 +180,7 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
