@@ -167,8 +167,12 @@ A transfer completes with ``pslverr`` (and no effect) when it
 Registers
 ---------
 
-Addresses are byte offsets. Unnamed bits read 0 and must be written 0,
-because a later release may give them a meaning.
+Addresses are byte offsets. Unnamed bits read 0. A write ignores them, so a
+1 in an unnamed bit changes nothing and reads back as 0, and the lower bound
+of ``INT_ROUNDS`` is judged on bits 24:0 alone (a write of 0xFE00_0001
+fails). Software must still write them 0, because a later release may give
+them a meaning, as release 1.1 did with bit 4 of ``IRQ_STATUS`` and
+``IRQ_ENABLE``.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +362,10 @@ Resets
        ``m_axis_aresetn`` low and both divided clocks stop low. The pclk
        registers keep their values and ``STATUS.SMP_RESET`` reads 1. The
        status registers read 0 from then until a new snapshot arrives.
+       ``IRQ_STATUS`` keeps every bit, ``CLIP`` included, and a write of 1
+       still clears a bit. No bit is set until the second snapshot after
+       the reset, so an event whose snapshot had not reached pclk when the
+       reset arrived may be lost.
        Table accesses fail with ``pslverr``. The table keeps its contents.
        When the reset ends, the configuration is sent again, so an enabled
        block restarts with a flush round.

@@ -190,6 +190,10 @@ spectrum changes, until it shows that spectrum's count. The first
 status registers show one snapshot. No level register is polled when the
 spectrum changes no level count.
 
+A register read is compared in all 32 bits, so unnamed bits must read 0.
+The exceptions are ``STATUS.CFG_BUSY``, which the model does not follow,
+and the ``IRQ_STATUS`` bits that a ``presetn`` has left open.
+
 A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after the first
 mismatch.
 
@@ -275,7 +279,13 @@ Runs
        read-only registers and ``INT_ROUNDS`` below 2, ignored address bits
        1:0, table write and read back, ``IRQ_STATUS`` write-one-to-clear and
        the ``irq`` output, ``pready`` low in ``presetn`` and a write in the
-       first pclk cycle after it.
+       first pclk cycle after it. Ones in unnamed bits: ``CTRL``,
+       ``IRQ_ENABLE``, ``TABLE_ADDR`` and ``ERR_INJECT`` written with their
+       unnamed bits alone read back 0, ``INT_ROUNDS`` then fails its bound
+       and later takes 3 from 0xFE00_0003, and ``CTRL`` is enabled by a
+       write of all ones. With all four ``IRQ_STATUS`` bits set, a write of
+       its unnamed bits clears none, and ``IRQ_ENABLE`` written with its
+       unnamed bits leaves ``irq`` low.
      - register map, presetn alone
    * - ``overrun``
      - ``m_axis_tready`` held low for 38 rounds: the first spectrum waits
@@ -373,6 +383,32 @@ planted in that model one at a time, the intended run failed every time.
    * - half swapped one round early
      - ``dr2``
      - beat 0 of the first spectrum
+
+The checks of unnamed bits in ``apb`` were each seen to fail on a wrong
+input in a scratch copy: a fault planted in ``acs_regs``, a wrong model with
+the case written again from it, or a wrong word in the case file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - wrong input
+     - first failure in ``apb``
+   * - ``INT_ROUNDS`` bound judged on all 32 bits, in the RTL or in the model
+     - the write of 0xFE00_0000 to ``INT_ROUNDS``
+   * - a write of unnamed ``IRQ_STATUS`` bits clears every bit, in the RTL
+       or in the model
+     - ``IRQ_STATUS`` read after that write
+   * - ``CTRL`` enabled only by a write of exactly 1
+     - ``CTRL`` read after the write of all ones
+   * - ``IRQ_STATUS`` bits 7:4 read as ones
+     - the first ``IRQ_STATUS`` read (the run passed before reads compared
+       all 32 bits)
+   * - ``TABLE_ADDR`` takes bits 13:7 as well
+     - ``TABLE_ADDR`` read after the write of its unnamed bits
+   * - ``irq`` expected high after ``IRQ_ENABLE`` is written with its
+       unnamed bits
+     - that ``irq`` check
 
 Mutant survivors
 ----------------

@@ -902,7 +902,7 @@ class Run:
                         if (epoch.index, seen_from) <= (last_clear[0], last_clear[2]):
                             raise ScenarioError("interrupt event races its clear")
                     value |= bit
-        return value, 0xF & ~unknown
+        return value, m.WORD32 & ~unknown
 
 
 def run_scenario(scenario, timing=Timing()):

@@ -25,6 +25,18 @@ def constant_vector(code, valid=None):
     return codes, valid
 
 
+# bits that a write to each register can change, ARM included
+NAMED_BITS = {
+    m.REG_CTRL: 0x1, m.REG_INT_ROUNDS: 0x1FFFFFF, m.REG_IRQ_STATUS: 0xF,
+    m.REG_IRQ_ENABLE: 0xF, m.REG_TABLE_ADDR: 0x7F,
+    m.REG_ERR_INJECT: m.ERR_INJECT_MASK | m.ERR_INJECT_ARM,
+}
+
+
+def unnamed_bits(addr):
+    return m.WORD32 & ~NAMED_BITS[addr]
+
+
 def identity_table():
     return [m.table_word(1 << 30, 0)] * m.MAX_LAGS
 
@@ -476,6 +488,14 @@ def apb():
         scenario.op("read", addr=addr)
     scenario.op("read", addr=m.REG_TABLE_RDATA_LO)
     scenario.op("read", addr=m.REG_TABLE_RDATA_HI)
+
+    # ones in unnamed bits alone change nothing, and INT_ROUNDS then fails its bound
+    for addr in (m.REG_CTRL, m.REG_INT_ROUNDS, m.REG_IRQ_ENABLE, m.REG_TABLE_ADDR,
+                 m.REG_ERR_INJECT):
+        scenario.op("write", addr=addr, data=unnamed_bits(addr))
+        scenario.op("read", addr=addr)
+    scenario.op("write", addr=m.REG_INT_ROUNDS, data=unnamed_bits(m.REG_INT_ROUNDS) | 3)
+    scenario.op("read", addr=m.REG_INT_ROUNDS)
     for addr in (m.REG_IRQ_ENABLE, m.REG_ERR_INJECT):
         scenario.op("write", addr=addr, data=0)
         scenario.op("read", addr=addr)
@@ -486,7 +506,8 @@ def apb():
     scenario.op("tready", mode=TREADY_LOW)
     scenario.op("anchor", gap=64)
     scenario.op("stim", block=8, vector=vector)
-    write_at(scenario, config_edge(2), m.REG_CTRL, 1)
+    write_at(scenario, config_edge(2), m.REG_CTRL, m.WORD32)
+    scenario.op("read", addr=m.REG_CTRL)
     write_at(scenario, ROUND * 6, m.REG_ERR_INJECT, m.ERR_INJECT_ARM | 9 | 12 << 8)
     write_at(scenario, ROUND * 10, m.REG_ERR_INJECT,
              m.ERR_INJECT_ARM | 66 | 40 << 8 | 44 << 16 | 1 << 24)
@@ -497,6 +518,10 @@ def apb():
     scenario.op("wait_ns", ns=1500)
     read_status(scenario)
     scenario.op("read", addr=m.REG_IRQ_STATUS)
+    scenario.op("check_irq")
+    scenario.op("write", addr=m.REG_IRQ_STATUS, data=unnamed_bits(m.REG_IRQ_STATUS))
+    scenario.op("read", addr=m.REG_IRQ_STATUS)
+    scenario.op("write", addr=m.REG_IRQ_ENABLE, data=unnamed_bits(m.REG_IRQ_ENABLE))
     scenario.op("check_irq")
     scenario.op("write", addr=m.REG_IRQ_ENABLE, data=m.IRQ_OVERRUN)
     scenario.op("check_irq")
