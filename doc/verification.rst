@@ -634,7 +634,9 @@ Wherever a run reads the valid count of a spectrum, it now reads
 extreme words in lags 7 to 72, so those spectra saturate one to three lags
 in step 4. In ``apb`` the 1.0 checks read ``IRQ_ENABLE`` back as 0x1F after
 a write of all ones, ``ID`` as 0x4143_5302, and 0x058 as a mapped read-only
-register: it reads 0, and a write completes with ``pslverr``.
+register: it reads 0, and a write completes with ``pslverr``. Its writes of
+unnamed bits leave bit 4 out (0xFFFF_FFE0), and a write of 0xFFFF_FFF0, the
+unnamed bits of release 1.0, to ``IRQ_ENABLE`` reads back 0x10.
 
 .. list-table::
    :header-rows: 1
@@ -670,11 +672,13 @@ register: it reads 0, and a write completes with ``pslverr``.
      - ``CLIP_COUNT`` in both sample resets and in the first pclk cycle after
        ``rst_smp_n`` rises (no wait state). A second ``rst_smp_n`` alone cuts
        a readout after ``CLIP`` was set by the spectrum before it:
-       ``IRQ_STATUS`` and ``irq`` right after E0, the status 600 ns later,
-       and the first spectrum after the restart.
-     - ``CLIP_COUNT`` 0 in reset and after it. ``IRQ_STATUS`` 0x11 and
-       ``irq`` high after E0, ``SPECTRUM_COUNT`` 0. After the restart
-       ``CLIP_COUNT`` 3, ``IRQ_STATUS`` 0x11
+       ``IRQ_STATUS`` and ``irq`` in the reset, ``IRQ_STATUS`` in the first
+       pclk cycle after it and right after E0 with ``irq``, the status
+       600 ns later, and the first spectrum after the restart.
+     - ``CLIP_COUNT`` 0 in reset and after it. ``IRQ_STATUS`` 0x11 in the
+       reset, in the first cycle after it and after E0, with ``irq`` high,
+       ``SPECTRUM_COUNT`` 0. After the restart ``CLIP_COUNT`` 3,
+       ``IRQ_STATUS`` 0x11
    * - ``dr7``
      - ``presetn`` alone twice while a readout is held at its last beat,
        with ``CLIP_COUNT`` and then ``IRQ_STATUS`` in the first pclk cycle
@@ -690,8 +694,27 @@ register: it reads 0, and a write completes with ``pslverr``.
        spectra of 25 rounds with a write of ``CLIP`` to ``IRQ_STATUS`` timed
        against the snapshot of each.
      - ``CLIP_COUNT`` 1. ``IRQ_STATUS`` 0x10 after a write of 0x0F with
-       ``irq`` high, ``irq`` low with ``IRQ_ENABLE`` 0x0F, 0 after a write
-       of 0x10. ``CLIP`` stays set when the write is decoded on its edge
+       ``irq`` high, ``irq`` low with ``IRQ_ENABLE`` 0x0F, 0x10 after a
+       write of 0xFFFF_FFE0, 0 after a write of 0x10. ``CLIP`` stays set
+       when the write is decoded on its edge
+   * - ``clip`` (in the ``dr1`` run)
+     - A case of its own with every lag saturated, or all but one. The
+       constant +3 input over 4 rounds (every lag 9.0) meets a table whose
+       every word puts step 4 one past a bound, high on odd lags and low on
+       even ones, and then the same table with lag 95 on the bound. A valid
+       tail of one block with 60 after it (``N`` = 8) takes every lag from
+       8 on past 16.0 in step 2, first under those words, so that those lags
+       saturate in step 4 too, then under the identity table, with words
+       that take lags 0 to 7 (lag m reads 9 x (8 - m) / 8) past a bound in
+       step 4 but lag 6 onto it. Then ``rst_smp_n`` alone in the next integration, with
+       a write of ``CLIP`` to ``IRQ_STATUS`` in the reset, and a clean
+       spectrum after the restart.
+     - ``CLIP_COUNT`` ``LAGS``, ``LAGS`` - 1, ``LAGS``, ``LAGS`` - 1 (96,
+       95, 96, 95 at the ``LAGS`` built), ``IRQ_STATUS`` 0x11 and ``irq``
+       high after each. In the reset ``IRQ_STATUS`` 0x11 and ``CLIP_COUNT``
+       0, then ``IRQ_STATUS`` 0x01 and ``irq`` low after the write, 0x01 in
+       the first pclk cycle after the reset and after E0. ``CLIP_COUNT`` 0
+       and ``IRQ_STATUS`` 0x01 after the clean spectrum
 
 The meeting write needs the pclk edge on which the snapshot sets ``CLIP``.
 With ``IRQ_ENABLE`` at 0x10, ``irq`` rises on the next pclk edge, so the
@@ -707,6 +730,22 @@ of the last beat or when no write met the snapshot. Because 25 rounds are
 exactly 128 pclk cycles, every spectrum ends at the same pclk phase. In the
 bench run ``CLIP`` was set 6 pclk edges after each last beat, and all four
 writes met it.
+
+The testbench of release 1.1 takes a list of cases in ``+test``, and the
+``dr1`` run is ``+test=dr1,clip``, because the sign-off command allows no
+thirteenth run. At the end of one case both resets are asserted until
+``m_axis_aresetn`` is low and 64 clk_smp cycles more, and the next case then
+starts from its own boot, with its epochs, spectra and anchors counted from
+0 and its own watchdog time. The clock and stream checks run through the
+change.
+
+A ``CLIP_COUNT`` read that depends on ``LAGS`` is written to the case file as
+the count of lags 0 to 95 and one count for each further group of eight
+lags, and the testbench adds up the groups that its ``LAGS`` holds. The
+``CLIP`` bit is taken as settled only when lags 0 to 95 saturate. The
+``clip`` case also passed in scratch builds with ``LAGS`` at 112 and 128
+(112 and 128 lags counted), which the sign-off bench cannot run, since it
+keeps the default ``LAGS``.
 
 Four readings join the settled points of release 1.0:
 
@@ -724,8 +763,10 @@ Four readings join the settled points of release 1.0:
        the first cycle may return 0 or the restored value. The runs expect
        either one there and the restored value 1.5 us later
    * - ``IRQ_STATUS`` during and right after a sample reset
-     - not read, because the model does not settle it while the sample side
-       is in reset. The runs read it right after E0
+     - every bit keeps the value that the reset found, less the bits that a
+       write clears in the reset (:doc:`interface`, section Resets). The
+       model refuses such a read when an event's snapshot may still have been
+       on its way to pclk when the reset arrived
    * - a write of 1 to ``CLIP`` and the snapshot that sets it
      - not settled by the model, since the latency is open. The testbench
        judges the write series above itself, and the model treats ``CLIP``
@@ -733,8 +774,7 @@ Four readings join the settled points of release 1.0:
 
 For these tests the model gained two script operations: ``clip_race``,
 which stands for one write of the series, and a read that expects 0 or the
-settled value. It also refuses, as before, any ``CLIP_COUNT`` read that
-would depend on ``LAGS``, so no test saturates a lag from 96 on.
+settled value.
 
 Before the runs went into the patch, ten faults were planted one at a time
 in a copy of the patched RTL, and each was caught by the run named.
@@ -777,6 +817,45 @@ in a copy of the patched RTL, and each was caught by the run named.
      - ``dr4``
      - ``CLIP_COUNT`` 1 in the sample reset, expected 0
 
+The checks added with ``clip``, the reads of ``IRQ_STATUS`` in a sample
+reset and the unnamed bits of ``apb`` were each seen to fail on a wrong
+input in a scratch copy: a fault planted in the RTL, a wrong model with the
+cases written again from it, or a wrong word in a case file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - wrong input
+     - run
+     - first failure
+   * - bit 6 of the spectrum's count held at 0 (RTL)
+     - ``clip``
+     - ``CLIP_COUNT`` 0x20, expected 0x60 for 96 lags. ``dr1`` alone
+       passes
+   * - a value on a bound counted (model)
+     - ``clip``
+     - ``CLIP_COUNT`` 0x5F, expected 0x60
+   * - ``CLIP`` cleared while the sample side is in reset (RTL)
+     - ``dr4``, ``clip``
+     - ``IRQ_STATUS`` 0x01 in the reset, expected 0x11
+   * - ``IRQ_STATUS`` taken as 0 in reset (model)
+     - ``dr4``, ``clip``
+     - ``IRQ_STATUS`` 0x11 in the reset, expected 0
+   * - writes of ``IRQ_STATUS`` ignored in the sample reset (RTL)
+     - ``clip``
+     - ``IRQ_STATUS`` 0x11 after the write, expected 0x01
+   * - bit 5 of a write also clears ``CLIP`` (RTL)
+     - ``apb``
+     - ``IRQ_STATUS`` 0x0F after a write of 0xFFFF_FFE0, expected 0x1F
+   * - ``CLIP`` flipped in the expected first-cycle read (case file)
+     - ``dr4``, ``clip``
+     - that read
+   * - the counts of lags 96 to 127 left out (case file), ``LAGS`` 128
+     - ``clip``
+     - ``CLIP_COUNT`` 0x80, expected 0x60 for 128 lags. At ``LAGS`` 96 the
+       same case passes
+
 The sign-off command ran on the patched copy (``--only
 lock,design,bench,coverage,mutants``). All five checks pass. The twelve
 runs took 4.2 to 6.3 s of simulation together in the five bench checks run
@@ -787,3 +866,11 @@ mutant drawn in the new logic (the spectrum count condition of the
 ``CLIP`` set) is caught by ``dr1``. The survivors are 11, 13 and 107 of
 release 1.0 and the row-0 bit of ``S x R`` (now 19), for the reasons given
 under Mutant survivors.
+
+With ``clip``, the reads in the sample resets and the unnamed bits in
+place, the same four checks were run again on the patched copy (``--only
+design,bench,coverage,mutants``; the lock check was run on the project
+itself) and pass. The twelve runs took 7.6 s of simulation together,
+against 6.2 s before in the same setting. Lines and branches stay at 100%
+(796 and 318), and the draw of the same 50 mutants again caught 27 of 30
+and 19 of 20, with the same four survivors.
