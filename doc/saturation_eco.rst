@@ -78,7 +78,9 @@ copied from a synthesis of the patched RTL into the final database of 1.0,
 cut wherever a net of 1.0 already gives the same function. The changed
 registers keep their next-state logic of 1.0, and a small front
 (``eco/sat_fronts.v``) before each D input selects the new terms only for
-the new address and the changed bits. Each step is a stage of ``make``
+the new address and the changed bits. The same file gives the logic of the
+new registers of ``acs_regs`` and ``acs_bridge``, written over terms that
+1.0 already has. Each step is a stage of ``make``
 after the ``final`` stage of 1.0, with its database saved, and each runs
 again only when the content of its inputs changes.
 
@@ -175,6 +177,17 @@ read data of 1.0 passes through unless the read hits one of them.
    * - ``irq_q``
      - outside the APB reset
      - the next state of 1.0, or bit 4 of the status and enable
+
+The new registers of ``acs_regs`` and ``acs_bridge`` read three terms of
+1.0 instead of building them again: the status capture (a net of 1.0,
+inverted there), the comparison of the held and captured spectrum counts
+(a net of 1.0), and the snapshot load. The load has no net of its own in
+1.0, but it sets ``status_settle_q`` from 0 to 7, so with that counter at 0
+the next state of its bit 0 is the load. A net of 1.0 is named in the
+fronts by its name in the synthesized netlist of 1.0. The synthesis of 1.0
+is repeatable, and the cone stage fails if such a net is missing or its
+driver is not in the routed design. The fronts are mapped for area,
+because they sit on pclk and clk_div4 paths with nanoseconds of slack.
 
 Expected size
 -------------

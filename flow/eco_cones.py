@@ -426,11 +426,10 @@ def prove(pairs, old, new, leaves, libs, folder, timeout, jobs, smallest=8):
 
 
 class Fronts(Netlist):
-    """The synthesized logic in front of the changed registers. Its input
-    ports are named by the keys of the leaves that they read, or by a
-    changed register's key under the prefix released: for that register's
-    next state in 1.0. Its outputs are named by the changed registers'
-    keys."""
+    """The synthesized fronts. An input port is named by the key of the
+    leaf that it reads, by a register input of 1.0 under the prefix
+    released:, or by a net of 1.0's synthesized netlist under net:. The
+    outputs are named by the keys of the register inputs that they drive."""
 
     def leaf_key(self, net):
         source = self.driver.get(net)
@@ -465,7 +464,10 @@ def synthesize_fronts(source, libs, folder):
         dont_use = " ".join(f"-dont_use {p}" for p in
                             ("*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*", "DFF*", "DHL*", "DLL*",
                              "TIE*", "HB*", "*FILL*", "DECAP*", "TAP*", "BUFx24*", "BUFx16*", "BUFx12*"))
-        out.write(f"abc {' '.join('-liberty ' + lib for lib in mapped)} {dont_use}\n")
+        # The fronts sit on pclk and clk_div4 paths with nanoseconds to
+        # spare, so they are mapped for area.
+        out.write(f"abc -script +strash;dc2;dch,-f;amap;topo {' '.join('-liberty ' + lib for lib in mapped)} "
+                  f"{dont_use}\n")
         out.write("opt_clean -purge\n")
         out.write("insbuf -buf BUFx2_ASAP7_75t_L A Y\n")
         out.write("hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L\n")
@@ -484,11 +486,13 @@ def prove_fronts(old, new, fronts, keys, released, leaves, libs, folder, timeout
     import subprocess
     os.makedirs(folder, exist_ok=True)
     leaf_names = {key: f"l{index}" for index, key in enumerate(sorted(leaves))}
-    prior = {f"r{index}": old.cells[key.split("/")[0]][1][key.split("/")[1]]
-             for index, key in enumerate(released)}
+    prior = {}
+    for index, name in enumerate(released):
+        kind, _, key = name.partition(":")
+        prior[f"r{index}"] = key if kind == "net" else old.cells[key.split("/")[0]][1][key.split("/")[1]]
     front_leaves = dict(leaf_names)
-    for index, key in enumerate(released):
-        front_leaves["released:" + key] = f"r{index}"
+    for index, name in enumerate(released):
+        front_leaves[name] = f"r{index}"
     path = os.path.join(folder, "miter.v")
     with open(path, "w") as out:
         write_cones(new, "gold", {f"o{index}": new.cells[key.split("/")[0]][1][key.split("/")[1]]
@@ -595,7 +599,8 @@ def main():
                           if value in by_value and new.leaf_key(net) is None}
         else:
             candidates = {n: o for n, o in candidates.items() if new_nets[n] == old_nets[o]}
-        del old_nets, new_nets
+        if chunk < args.chunks - 1:
+            del old_nets, new_nets
 
     removed = sorted(set(old_points) - set(new_points))
     added = sorted(set(new_points) - set(old_points))
@@ -644,28 +649,37 @@ def main():
         front_inputs = sorted(n for n, d in fronts.ports.items() if d == "input")
         if sorted(set(changed) - set(front_keys)):
             fail(f"changed registers without a front: {sorted(set(changed) - set(front_keys))}")
-        if sorted(set(front_keys) - set(changed)):
-            fail(f"fronts of registers that do not change: {sorted(set(front_keys) - set(changed))}")
-        released = [n[len("released:"):] for n in front_inputs if n.startswith("released:")]
-        for key in released:
-            if key not in changed:
-                fail(f"front input released:{key} is not a changed register's input")
+        if sorted(set(front_keys) - set(changed) - set(added)):
+            fail(f"fronts of registers that neither change nor are new: "
+                 f"{sorted(set(front_keys) - set(changed) - set(added))}")
+        # released:KEY is the net on a register input of 1.0, net:NAME a net
+        # of the synthesized netlist of 1.0 whose driver the layout keeps
+        released = [n for n in front_inputs if n.startswith(("released:", "net:"))]
+        prior_values = {}
+        for name in released:
+            kind, _, key = name.partition(":")
+            if kind == "released" and key not in old_points:
+                fail(f"front input {name} is no register input of 1.0")
+            if kind == "net" and (key not in old.driver or old.driver[key][0] not in routed_cells):
+                fail(f"front input {name} is no net of 1.0 that the routed design drives")
+            prior_values[name] = old_points[key] if kind == "released" else old_nets[key]
         for key in front_inputs:
-            if not key.startswith("released:") and key not in leaves:
+            if key not in prior_values and key not in leaves:
                 fail(f"front input {key} is no register output or port of the netlists")
         front_values = dict(values)
-        front_values.update({"released:" + key: old_points[key] for key in released})
+        front_values.update(prior_values)
         front_points, front_nets = fronts.evaluate(front_values)
         for key in front_keys:
             if front_points["port:" + key] != new_points[key]:
                 fail(f"the front of {key} differs from the new netlist under random values")
         front_proved = prove_fronts(old, new, fronts, front_keys, released, leaves, args.lib,
                                     os.path.join(args.work, "fronts"), args.timeout * 30)
+    del old_nets, new_nets
 
     # cones of the new registers, and of changed registers without a front,
     # in the new netlist, cut where a proved net of the routed design serves;
     # a reuse that the proof refutes is dropped and the cones are taken again
-    targets = [key for key in changed if key not in front_keys] + added
+    targets = [key for key in changed + added if key not in front_keys]
     refuted = set()
     proved = set()
     while True:
@@ -718,8 +732,9 @@ def main():
                           if pin == "CLK" and load in old_flops)
         if not partners:
             fail(f"new register {cell} shares its clock {clock} with no register of the routed design")
+        d = f"eco:front:{cell}/D" if f"{cell}/D" in front_keys else reference(connections["D"])
         lines.append(f"eco_flop {tcl_quote(cell)} {args.scan_master} "
-                     f"{tcl_quote(reference(connections['D']))} {tcl_quote(reference(connections['QN']))} "
+                     f"{tcl_quote(d)} {tcl_quote(reference(connections['QN']))} "
                      f"{tcl_quote(' '.join(tcl_quote(p) for p in partners))}")
     # front cells go in before any register leaves its released next state
     front_cells = set()
@@ -730,10 +745,16 @@ def main():
             key = fronts.leaf_key(net)
             if key is None:
                 return f"eco:front:{net}"
-            if key.startswith("released:"):
-                return key
+            kind, _, name = key.partition(":")
+            if kind == "released":
+                # the register of a changed input leaves its net to the front
+                return key if name in changed else f"pin:{name}"
+            if kind == "net":
+                return "pin:{}/{}".format(*old.driver[name])
             return reference(leaf_nets[key])
 
+        # a front cell belongs to the unit of the first register that it feeds
+        unit_of = {}
         for key in front_keys:
             stack = [key]
             while stack:
@@ -744,17 +765,15 @@ def main():
                 if cell in front_cells:
                     continue
                 front_cells.add(cell)
+                unit_of[cell] = key.split(".")[0]
                 master, connections = fronts.cells[cell]
                 stack += [n for p, n in connections.items() if fronts.lef_pins[master][p] == "input"]
-        unit = sorted({key.split(".")[0] for key in front_keys})
-        if len(unit) != 1:
-            fail(f"fronts span several units: {unit}")
         for index, cell in enumerate(sorted(front_cells)):
             master, connections = fronts.cells[cell]
             pins = []
             for pin in sorted(connections):
                 pins += [pin, front_reference(connections[pin])]
-            lines.append(f"eco_cell {tcl_quote(f'{unit[0]}.eco_front_{index}')} {master} "
+            lines.append(f"eco_cell {tcl_quote(f'{unit_of[cell]}.eco_front_{index}')} {master} "
                          f"{tcl_quote(' '.join(tcl_quote(p) for p in pins))}")
     for key in changed:
         cell, pin = key.split("/")
