@@ -178,13 +178,14 @@ read data of 1.0 passes through unless the read hits one of them.
      - outside the APB reset
      - the next state of 1.0, or bit 4 of the status and enable
 
-The new registers of ``acs_regs`` and ``acs_bridge`` read three terms of
-1.0 instead of building them again: the status capture (a net of 1.0,
-inverted there), the comparison of the held and captured spectrum counts
-(a net of 1.0), and the snapshot load. The load has no net of its own in
-1.0, but it sets ``status_settle_q`` from 0 to 7, so with that counter at 0
-the next state of its bit 0 is the load. A net of 1.0 is named in the
-fronts by its name in the synthesized netlist of 1.0. The synthesis of 1.0
+The new registers of ``acs_regs`` and ``acs_bridge`` read three nets of
+1.0 instead of building their terms again: the status capture (inverted
+there), the comparison of the held and captured spectrum counts, and the
+snapshot load. The load ends a clk_smp to clk_div4 path with little slack,
+so it is taken where 1.0 forms it. Rebuilt from the next state of
+``status_settle_q`` (which the load sets from 0 to 7), it missed setup by
+96 ps at placement. A net of 1.0 is named in the fronts by its name in the
+synthesized netlist of 1.0. The synthesis of 1.0
 is repeatable, and the cone stage fails if such a net is missing or its
 driver is not in the routed design. The fronts are mapped for area,
 because they sit on pclk and clk_div4 paths with nanoseconds of slack.

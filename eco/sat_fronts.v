@@ -25,9 +25,6 @@ module sat_fronts (
   input  \u_regs.u_apb_reset_sync.u_sync.q_reg/QN ,
   input  \u_regs.apb_link_reset_reg/QN ,
   input  \u_regs.status_valid_q_reg/QN ,
-  input  \u_bridge.status_settle_q[0]_reg/QN ,
-  input  \u_bridge.status_settle_q[1]_reg/QN ,
-  input  \u_bridge.status_settle_q[2]_reg/QN ,
   input  \u_regs.clip_count_q[0]_reg/QN ,
   input  \u_regs.clip_count_q[1]_reg/QN ,
   input  \u_regs.clip_count_q[2]_reg/QN ,
@@ -54,9 +51,9 @@ module sat_fronts (
   input  \u_correct.last_clip_count[7]_reg/QN ,
   input  \u_regs.irq_status_q[4]_reg/QN ,
   input  \u_regs.irq_enable_q[4]_reg/QN ,
-  input  \released:u_bridge.status_settle_q[0]_reg/D ,
   input  \net:_66376_ ,
   input  \net:_66038_ ,
+  input  \net:_35929_ ,
   input  \released:u_regs.prdata[0]_reg/D ,
   input  \released:u_regs.prdata[1]_reg/D ,
   input  \released:u_regs.prdata[2]_reg/D ,
@@ -106,7 +103,6 @@ module sat_fronts (
   wire       status_valid = ~\u_regs.status_valid_q_reg/QN ;
   wire       irq_status = ~\u_regs.irq_status_q[4]_reg/QN ;
   wire       irq_enable = ~\u_regs.irq_enable_q[4]_reg/QN ;
-  wire [2:0] settle = ~{\u_bridge.status_settle_q[2]_reg/QN , \u_bridge.status_settle_q[1]_reg/QN , \u_bridge.status_settle_q[0]_reg/QN };
   wire [7:0] clip_count = ~{\u_regs.clip_count_q[7]_reg/QN , \u_regs.clip_count_q[6]_reg/QN , \u_regs.clip_count_q[5]_reg/QN , \u_regs.clip_count_q[4]_reg/QN , \u_regs.clip_count_q[3]_reg/QN , \u_regs.clip_count_q[2]_reg/QN , \u_regs.clip_count_q[1]_reg/QN , \u_regs.clip_count_q[0]_reg/QN };
   wire [7:0] status_clip = ~{\u_bridge.status_clip_count[7]_reg/QN , \u_bridge.status_clip_count[6]_reg/QN , \u_bridge.status_clip_count[5]_reg/QN , \u_bridge.status_clip_count[4]_reg/QN , \u_bridge.status_clip_count[3]_reg/QN , \u_bridge.status_clip_count[2]_reg/QN , \u_bridge.status_clip_count[1]_reg/QN , \u_bridge.status_clip_count[0]_reg/QN };
   wire [7:0] last_clip = ~{\u_correct.last_clip_count[7]_reg/QN , \u_correct.last_clip_count[6]_reg/QN , \u_correct.last_clip_count[5]_reg/QN , \u_correct.last_clip_count[4]_reg/QN , \u_correct.last_clip_count[3]_reg/QN , \u_correct.last_clip_count[2]_reg/QN , \u_correct.last_clip_count[1]_reg/QN , \u_correct.last_clip_count[0]_reg/QN };
@@ -115,11 +111,12 @@ module sat_fronts (
 
   // Terms of 1.0 taken from its netlist: the status capture (inverted
   // there), the captured spectrum count against the held one, and the
-  // snapshot load. The load sets status_settle_q to 7 from 0, so with the
-  // counter at 0 the next state of its bit 0 is the load.
+  // snapshot load. The load ends a clk_smp to clk_div4 path with little
+  // slack, so it is taken where 1.0 forms it, not rebuilt from
+  // status_settle_q's next state, which missed setup by 96 ps.
   wire capture = ~\net:_66376_ ;
   wire spectrum_differs = \net:_66038_ ;
-  wire status_load = settle == 3'd0 && \released:u_bridge.status_settle_q[0]_reg/D ;
+  wire status_load = \net:_35929_ ;
 
   // APB accesses that 1.0 decodes in this cycle
   wire access = !apb_reset && !pready && !waiting && \port:psel ;
