@@ -486,17 +486,44 @@ $(SAT_HOLD): $(SAT)/repair/inputs.sha256
 	  CELLS_IN=$(SAT)/repair/func_cells.txt CELLS_OUT=$(SAT)/repair/new_cells.txt \
 	  SDC=constraints/flow_shift.sdc $(OPENROAD) -exit -no_init flow/eco_repair.tcl)
 
-# the changed nets alone are routed again
+# The changed nets are routed again among the wires of 1.0, with the nets
+# whose kept wires stop the router (flow/stale_access.tcl). Should that
+# route stop or end with violations, the stage keeps its log and report as
+# route_changed.log and reports/route_changed.rpt, and every net is routed
+# again in a new session (SAT_ROUTE_SCOPE = all, as release 1.0's own ECO
+# stage does); reports/route.rpt then says so in its first line.
 $(SAT)/route/inputs.sha256: $(SAT_HOLD) FORCE
-	$(call digest,$(SAT_HOLD) $(SAT)/repair/changed_nets.txt flow/platform.tcl flow/util.tcl \
-	  flow/incremental_route.tcl flow/eco_route.tcl,\
+	$(call digest,$(SAT_HOLD) $(SAT)/repair/changed_nets.txt $(SAT)/repair/new_cells.txt \
+	  flow/platform.tcl flow/util.tcl flow/incremental_route.tcl flow/stale_access.tcl flow/eco_route.tcl \
+	  $(wildcard constraints/*.sdc),\
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	  SAT_ROUTE_SCOPE=$(SAT_ROUTE_SCOPE),$(OPENROAD) -version)
 
+SAT_ROUTE_RUN = STAGE_DIR=$(SAT)/route ROUTE_IN=$(SAT_HOLD) NETS_IN=$(SAT)/repair/changed_nets.txt \
+  CELLS_IN=$(SAT)/repair/new_cells.txt ROUTE_OUT=$@ $(OPENROAD) -exit -no_init flow/eco_route.tcl
 $(SAT_ROUTE): $(SAT)/route/inputs.sha256
-	$(call run,../$(DESIGN)_sat/route,route,ROUTE_IN=$(SAT_HOLD) NETS_IN=$(SAT)/repair/changed_nets.txt \
-	  ROUTE_OUT=$@ $(OPENROAD) -exit -no_init flow/eco_route.tcl)
+	@mkdir -p $(SAT)/route/reports
+	@rm -f $(SAT)/route/route_changed.log $(SAT)/route/reports/route_changed.rpt
+	@echo "route: running ($(SAT_ROUTE_SCOPE) nets), log in $(SAT)/route/route.log"
+	@start=$$SECONDS; \
+	if SAT_ROUTE_SCOPE=$(SAT_ROUTE_SCOPE) $(SAT_ROUTE_RUN) > $(SAT)/route/route.log 2>&1; then \
+	  echo "route: done in $$((SECONDS - start)) s" | tee -a $(SAT)/route/route.log; \
+	elif [ "$(SAT_ROUTE_SCOPE)" = changed ]; then \
+	  tail -n 30 $(SAT)/route/route.log; \
+	  echo "route: the route of the changed nets failed after $$((SECONDS - start)) s; every net is routed again"; \
+	  mv $(SAT)/route/route.log $(SAT)/route/route_changed.log; \
+	  if [ -f $(SAT)/route/reports/route.rpt ]; then \
+	    mv $(SAT)/route/reports/route.rpt $(SAT)/route/reports/route_changed.rpt; fi; \
+	  if ! SAT_ROUTE_SCOPE=all $(SAT_ROUTE_RUN) > $(SAT)/route/route.log 2>&1; then \
+	    tail -n 30 $(SAT)/route/route.log; echo "route: FAILED after $$((SECONDS - start)) s"; exit 1; fi; \
+	  { echo "the route of the changed nets failed (route_changed.log, reports/route_changed.rpt), so every net was routed again"; \
+	    cat $(SAT)/route/reports/route.rpt; } > $(SAT)/route/reports/route.rpt.new; \
+	  mv $(SAT)/route/reports/route.rpt.new $(SAT)/route/reports/route.rpt; \
+	  echo "route: done, every net, in $$((SECONDS - start)) s" | tee -a $(SAT)/route/route.log; \
+	else \
+	  tail -n 30 $(SAT)/route/route.log; echo "route: FAILED after $$((SECONDS - start)) s"; exit 1; \
+	fi
 
 # fill and reports by the stage of 1.0, then the GDS
 $(SAT)/final/inputs.sha256: $(SAT_ROUTE) FORCE

@@ -62,10 +62,12 @@ export CI_EARLY_CORES = 6
 # of the new paths, which are timed with placement estimates before routing
 export ECO_JOBS = 6
 export SAT_HOLD_MARGIN = 10
-# ECO routing: the changed nets alone among the wires of 1.0 (changed), or
-# every net again from its guides (all). Routing the changed nets alone
-# stopped twice in the router's third pass with DRT-1231 on the scan input
-# of a merge register that no change touched, the second time after every
-# cell within 3 um had lost its wires (run r15), so the whole design is
-# routed again, as the ECO stage of 1.0 does.
-export SAT_ROUTE_SCOPE = all
+# ECO routing: the changed nets among the wires of 1.0 (changed), or every
+# net again from its guides (all). In run r15 the route of the changed nets
+# stopped twice with DRT-1231 on the scan input of a merge register that no
+# change touched. Run r16 found the cause: the router had left wires of 1.0
+# cut on their own pins away from the pin's access point, and a repair
+# pass stops on such a pin when its worker holds the cut but no access
+# point. With changed, those nets lose their wires and are routed with the
+# changed ones; the stage falls back to all if that route fails.
+export SAT_ROUTE_SCOPE = changed

@@ -3,12 +3,18 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] util.tcl]
 source [file join [file dirname [info script]] incremental_route.tcl]
+source [file join [file dirname [info script]] stale_access.tcl]
 
 set_thread_count 4
 set stage $::env(STAGE_DIR)
 set reports $stage/reports
 file mkdir $reports
 
+# the slow corner's views, for the timing read at global route below
+define_corners ss
+foreach lib [corner_libs ss] {
+  read_liberty -corner ss $lib
+}
 read_db $::env(ROUTE_IN)
 set block [ord::get_db_block]
 
@@ -35,14 +41,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTE_ADJUSTMENT)
-# A whole global route first gives the router the demand of every net, so
-# that the changed nets' new guides avoid crowded edges. Guided by the new
-# nets alone (1.9% usage), the first router pass left 4,704 violations among
-# the wires of 1.0 (run r15).
-global_route -verbose -congestion_report_file $reports/congestion_whole.rpt
 global_route -start_incremental
 set unwired 0
 set serial 0
+set changed_names {}
 foreach net $changed {
   set name [$net getName]
   if {[$net getWire] ne "NULL"} {
@@ -66,12 +68,69 @@ foreach net $changed {
     error "cannot give the net back its name $name"
   }
   $fresh setDoNotTouch $held
+  dict set changed_names $name 1
 }
 set overflow [end_incremental_route $reports/congestion.rpt]
+
+# Timing through the new cells at global route, at the slow corner in
+# func, read before detailed routing. This is a report of the stage, not a
+# check: the sign-off run judges timing. A read that fails says so in the
+# report and in the log, and the stage goes on.
+proc report_global_route_timing {report cells_file} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_sdc_checked constraints/flow.sdc
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -late -cell_delay 1.05
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -net_delay 1.05
+  foreach macro $::macro_masters {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+  }
+  estimate_parasitics -global_routing
+  set cells {}
+  set in [open $cells_file]
+  foreach name [split [read $in] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "new cell $name is not found by the timer"
+    }
+    lappend cells $cell
+  }
+  close $in
+  set out [open $report w]
+  puts $out "timing at global route, slow corner, func (constraints/flow.sdc), [llength $cells] new cells"
+  puts $out "design, setup (ps): [string trim [report_checks_text report_worst_slack -max -digits 1]]"
+  puts $out "design, hold at the slow corner (ps): [string trim [report_checks_text report_worst_slack -min -digits 1]]"
+  close $out
+  set text [report_checks_text report_checks -path_delay max -through $cells -group_path_count 10 -fields {slew cap}]
+  set out [open $report a]
+  puts $out "\npaths through the new cells, worst 10:\n$text"
+  close $out
+}
+proc report_checks_text {command args} {
+  utl::teeStringBegin
+  $command {*}$args
+  return [utl::teeStringEnd]
+}
+if {[catch {report_global_route_timing $reports/timing_global_route.rpt $::env(CELLS_IN)} message]} {
+  set out [open $reports/timing_global_route.rpt a]
+  puts $out "timing at global route not read: $message"
+  close $out
+  puts "timing at global route not read: $message"
+}
 
 # With SAT_ROUTE_SCOPE all, every other net gives up its wires as well and
 # keeps its guides, so the router routes the whole design again.
 set rebuilt 0
+set stale {}
+set stale_nets {}
 if {$::env(SAT_ROUTE_SCOPE) eq "all"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -79,7 +138,25 @@ if {$::env(SAT_ROUTE_SCOPE) eq "all"} {
       incr rebuilt
     }
   }
-} elseif {$::env(SAT_ROUTE_SCOPE) ne "changed"} {
+} elseif {$::env(SAT_ROUTE_SCOPE) eq "changed"} {
+  # A kept wire that was cut on its own pin away from the pin's access
+  # point stops the router with DRT-1231 once a repair pass opens a worker
+  # over the cut but not over the access point (run r15, on the scan input
+  # of u_merge.g_region[0].held_q[53]_reg). Those nets are routed again.
+  set stale [stale_access_pins $block $changed_names]
+  foreach item $stale {
+    set name [lindex $item 0]
+    if {![dict exists $stale_nets $name]} {
+      dict set stale_nets $name 1
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+  }
+  set out [open $reports/stale_access.rpt w]
+  foreach item $stale {
+    puts $out $item
+  }
+  close $out
+} else {
   error "SAT_ROUTE_SCOPE is $::env(SAT_ROUTE_SCOPE), not changed or all"
 }
 
@@ -87,52 +164,19 @@ set out [open $reports/route.rpt w]
 puts $out "changed nets: [llength $changed]"
 puts $out "wires removed: $unwired"
 puts $out "incremental global route overflow: $overflow"
+puts $out "pins with stale access: [llength $stale], on nets whose wires are rebuilt: [dict size $stale_nets]"
 puts $out "other nets whose wires are rebuilt: $rebuilt"
 close $out
 
-# The router can stop with DRT-1231 (a pin without an access point). That
-# pin's cell then loses the wires of all its nets, and the router runs
-# again, up to three times.
+# A second call in the same session stopped on the same pin in run r15,
+# even with the wires around it removed, so a stop is final.
 set_thread_count $::env(ECO_ROUTE_THREADS)
-set log ""
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -output_maze $stage/maze.log \
-    -or_seed 1 -drc_report_iter_step 10 -verbose 1} message]
-  append log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> inst_name]} {
-    error "detailed_route stopped: $message"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "detailed_route stopped on $inst_name, which is not in the design: $message"
-  }
-  # The pin's access points are taken by wires around it, so every cell
-  # within 3 um loses the wires of its nets too.
-  set box [$inst getBBox]
-  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-  set stripped 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-        || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr stripped
-      }
-    }
-  }
-  set out [open $reports/route.rpt a]
-  puts $out "router attempt $attempt stopped with DRT-1231 on $inst_name; $stripped nets of the cells within 3 um lose their wires"
-  close $out
-  set log ""
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -output_maze $stage/maze.log \
+  -or_seed 1 -drc_report_iter_step 10 -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  error "detailed_route stopped: $message"
 }
 set counts [regexp -all -inline {Number of violations = (\d+)} $log]
 set out [open $reports/route.rpt a]
