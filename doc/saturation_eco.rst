@@ -132,10 +132,15 @@ again only when the content of its inputs changes.
    * - ``sat-route``
      - ``flow/eco_route.tcl``: each changed net is made again under its own
        name, so that the incremental global route gives it new guides, and
-       its wires go. With ``SAT_ROUTE_SCOPE = changed`` the router routes
-       those nets among the wires of 1.0; with ``all``, the setting in use
-       since run r15, every other net gives up its wires too and is routed
-       again from its guides
+       its wires go. The timing through the new cells is then read at the
+       slow corner on the global routes (``reports/timing_global_route.rpt``).
+       With ``SAT_ROUTE_SCOPE = changed``, the setting since run r16, the
+       nets whose kept wires would stop the router (section Routing) lose
+       their wires too, and the router routes them and the changed nets
+       among the other wires of 1.0. Should that route stop or end with
+       violations, the stage keeps its log and report under the names
+       ``route_changed`` and routes every net again from its guides in a
+       new session (the setting ``all``), and its route report says so
    * - ``sat-final``, ``sat-gds``
      - fill, database, netlist and parasitics by the ``final`` stage script
        of 1.0, and the GDS
@@ -146,6 +151,46 @@ database of 1.0 and keeps the ports, pins, pin order, outline, placement
 and clock tree, with the added and removed cells named under ``except``.
 The equivalence check compares the final netlist with the synthesis of the
 patched RTL, and the RTL check with the patched RTL.
+
+Routing
+-------
+
+Routing only the changed nets among the wires of 1.0 stopped twice in run
+r15 with ``DRT-1231`` (a pin without an access point) on the scan input of
+``u_merge.g_region[0].held_q[53]_reg``, which no change touched, the second
+time after every cell within 3 um had lost its wires. Run r16 read the
+database that the router was given and found the cause, which lies in 1.0's
+wires and the router, not in the ECO:
+
+- when the router cuts a segment at a gcell edge, it writes the end as a
+  wire end without extension on the pin shape, which need not be at the
+  pin's access point;
+- reading the database back, a repair pass takes that pin into every worker
+  whose box holds the cut, and ``FlexDRWorker::initNet_term_helper`` stops
+  with ``DRT-1231`` when the box holds none of the pin's access points.
+  Workers are 7 gcells square at offsets of 0 to -6 gcells, so whether a
+  pass meets such a pin depends on where its violations lie;
+- the routed and final databases of 1.0 already hold such cuts (seven pins
+  that no stored access point of their master can reach from some worker,
+  the pin of run r15 among them), so the stop does not depend on the ECO.
+  Fill is not involved: the cells of the pin's neighbourhood and the fill
+  were listed and none covers an access point.
+
+``flow/stale_access.tcl`` lists every pin where a kept wire of its own net
+ends without extension on the pin shape and a worker position holds the
+cut without any of the pin's access points (``flow/route_probe.tcl`` prints
+the list for any database). ``flow/eco_route.tcl`` removes the wires of
+those nets with the changed ones, so that the router routes them from their
+guides. On run r15's repair database that was 1,798 nets beside its 2,785
+changed ones; routed so, the first 13 passes ran without ``DRT-1231`` and
+the violations fell from 38 to 17, when the run ended with its session, so
+it was not seen to the end. A run on 1.0's final database with one net
+stripped and nothing else changed, which would show the stop without any
+change, was not made.
+
+The nets of the cut pins count as rerouted, so ``nets_rerouted`` comes to
+about the changed nets plus those, over its goal of 400, which stays in
+``signoff/pending`` with this cause.
 
 Front logic
 -----------
@@ -287,4 +332,6 @@ above for an item, and 15% for the nets.
        while the new paths are repaired
    * - ``nets_rerouted``
      - 400
-     - 347 expected, routed among the wires of 1.0
+     - 347 expected, routed among the wires of 1.0; not met while the nets
+       of the router's cut pins are routed again with them (section
+       Routing), listed in ``signoff/pending``
