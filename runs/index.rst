@@ -140,3 +140,19 @@ Runs
      - 0
      - 0 after routing (28 router passes); sign-off DRC and LVS clean
      - 11,338 (sign-off cell area, first build)
+   * - :doc:`r16_route_probe`, r15's databases, flow of b63b7e1's route scripts in a working tree
+     - routing probe: the cause of the ECO route's DRT-1231 (wires of 1.0 cut on their own pins away from the access point); four tries, one killed for memory, one stopped, one at 17 violations after 13 passes when its session ended, one not run
+     -
+     -
+     -
+     -
+     - 17 after pass 13 (r16.3, not finished)
+     -
+   * - :doc:`r17_small_eco`, ECO with fronts, commits 496ce1b to 1172e90, development folder
+     - cones, edit, hold repair and a timing read on placement estimates; the build folder was lost before routing
+     - +117.4 through the new cells, +39.7 the design (func SS, placement estimates)
+     -
+     - 1 hold buffer (6.9 ps, func FF)
+     -
+     - not routed
+     -
