@@ -156,3 +156,11 @@ Runs
      -
      - not routed
      -
+   * - :doc:`r18_release`, make signoff from a clean checkout of b63b7e1, one call
+     - 1.0 and the 1.1 ECO to GDS, both sign-off runs, own checks, hand-off views of 1.1: bootes_acs SIGNOFF PASS (28); bootes_acs_sat SIGNOFF OPEN, only nets_rerouted 1,890 over 400 (listed); ECO 192 cells added, 0 removed, changed nets routed with 1,818 cut-pin nets in 7 passes
+     - +51.3 (1.0), +50.9 (1.1), func SS, sign-off
+     - 0
+     - +4.6 (1.0), +1.6 (1.1), FF, sign-off
+     - 0
+     - 0 after routing; sign-off DRC and LVS clean
+     - 11,253 (1.0), 11,280 (1.1) sign-off cell area
