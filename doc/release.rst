@@ -139,13 +139,25 @@ section Release 1.1 against 1.0) as a functional ECO on the final database
 of release 1.0 (*Saturation count ECO*). The design files of 1.0 are not
 edited, and ``make signoff`` builds and signs off both releases.
 
-Release 1.1 is not made yet. Its release rests on one uninterrupted
-``make signoff`` from a clean checkout, and that run has not been made.
-The ECO's development build, run r15, is recorded in *Runs*, r15. Its
-second build passed every sign-off check but ``record`` (no row yet in
-``runs/signoff.csv``) and the stale rows of ``signoff/pending`` that it
-made obsolete, and every own check of 1.1; its hand-off views were not
-made.
+The release run of 1.1 is run r18 (*Runs*, r18): ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit b63b7e1, with an empty
+build folder and home and only the machine's tools, one uninterrupted call
+from 10:05:59 to 13:21:42 UTC on 22 December, started in the first hour of
+its session; ``make signoff`` exited 0. Its verdicts::
+
+   SIGNOFF PASS bootes_acs: 28 passed
+   SIGNOFF OPEN bootes_acs_sat (not signed off): 28 passed; open: goals
+
+The open item of 1.1 is the goal ``nets_rerouted``: 1,890 nets against
+400, listed in ``signoff/pending`` before the run. The router stops with
+DRT-1231 on wires of 1.0 that it had cut on their own pins, so those nets
+are routed again beside the changed ones (*Saturation count ECO*, section
+Routing). Every other check of 1.1 passed in func and shift at SS, TT and
+FF: frozen (192 cells added, 0 removed, 0 moved, 0 resized), equiv, rtl,
+gatesim, coverage, mutants, DRC, LVS, slack (setup +50.9 ps, hold +1.6 ps
+at FF), electrical and IR (1.89%). Every own check of both releases and
+the views check of 1.1's hand-off views passed. While the goal stays open,
+1.1 is not SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -166,4 +178,4 @@ made.
      - ``signoff/bootes_acs_sat.toml``: the locked limits, a ``[frozen]``
        table on the final database of 1.0, and the ECO's goals
    * - release run
-     - not made
+     - run r18, SIGNOFF OPEN with only ``nets_rerouted`` open and listed

@@ -18,12 +18,22 @@ enable, and `ID` 0x4143_5302 (see `doc/interface.rst`, Release 1.1 against
 patches in `eco/` that make applies to a copy, cones of the changed
 registers copied into the final database of 1.0, and its own sign-off
 configuration `signoff/bootes_acs_sat.toml` with a frozen table (see
-`doc/saturation_eco.rst`). **Release 1.1 is not signed off yet**: its
-release run, one uninterrupted `make signoff` from a clean checkout, has not
-been made. Its development build is run r15 (`runs/r15_saturation_eco.rst`),
-whose verdict is given below.
+`doc/saturation_eco.rst`). **Release 1.1's release run is r18**
+(`runs/r18_release.rst`): one uninterrupted `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of b63b7e1 with an empty
+build folder and home, started in the first hour of its session, exit 0.
+`signoff run signoff/bootes_acs_sat.toml` gave **SIGNOFF OPEN**: 28 checks
+pass in func and shift at SS, TT and FF (frozen, equiv, rtl, gatesim,
+DRC, LVS, slack, electrical, IR among them), and the one open item is the
+goal `nets_rerouted` (1,890 against 400), listed in `signoff/pending`: the
+router stops with DRT-1231 on wires of 1.0 cut on their own pins, so those
+1,818 nets are routed again beside the 307 changed ones (cause in
+`doc/saturation_eco.rst`, section Routing). Every own check of 1.1 passed
+and the hand-off views of 1.1 passed their check. 1.1 is therefore not
+SIGNOFF PASS while that row stands.
 
-**Release 1.0 stays signed off: SIGNOFF PASS** in run r14, `make signoff`
+**Release 1.0 stays signed off: SIGNOFF PASS** in run r18 (the same
+run rebuilt it from its locked files, 28 checks) as in run r14, `make signoff`
 from a clean checkout (commits 031a9b6 to 167f739, one build folder, see
 `doc/release.rst` and `runs/r14_release.rst`), with every own check
 passing and the hand-off views checked; judged again with the release
@@ -32,40 +42,33 @@ Its RTL, constraints and flow stage scripts are locked, and `make signoff`
 still rebuilds and signs it off. Sign-off is the installed `signoff`
 command, which the project needs.
 
-![routed bootes_acs with the saturation count ECO, run r15, metal 3 to 7](runs/r15_layout.png)
+![routed bootes_acs with the saturation count ECO, run r18, metal 3 to 7](runs/r18_layout.png)
 
-The picture is the routed GDS of run r15's second ECO build (`make
-sat-layout-image`, `flow/layout_image.py`). The table gives that build's
-figures: the ECO stages and patches of commit 11f3eae on r14's final
-database, `sign-off` being `signoff run signoff/bootes_acs_sat.toml` and
-`own check` one of `scripts/own_checks.sh sat`. Every check of that
-sign-off run passed but for the three rows of `signoff/pending` that the
-first build's misses had left, under which nothing failed any more (they
-are now removed), and `record`, since `runs/signoff.csv` has no row for
-`bootes_acs_sat` until a run with `--record`; the run is not a release
-run. Every own check of 1.1 passed, the scan shift through all eight
-chains among them; the hand-off views of 1.1 were not made.
+The picture is the routed GDS of 1.1 from run r18 (`flow/layout_image.py`).
+The table gives run r18's figures for 1.1, from the design files and ECO
+stages of commit b63b7e1 on that run's final database of 1.0; `sign-off`
+is `signoff run signoff/bootes_acs_sat.toml` and `own check` one of
+`scripts/own_checks.sh sat`.
 
-| target (specification) | limit | r15, second ECO build | from |
+| target (specification) | limit | r18, release 1.1 | from |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | met | +40.6 ps (func SS, a new path into `status_clip_count`); first build -43.9 | sign-off `slack` |
-| hold, both modes, SS/TT/FF | met | +5.4 ps (func and shift FF) | sign-off `slack` |
+| setup, both modes, SS/TT/FF | met | +50.9 ps (func SS) | sign-off `slack` |
+| hold, both modes, SS/TT/FF | met | +1.6 ps (FF, new path `last_clip_count[2]` to `status_clip_count[2]`) | sign-off `slack` |
 | slew, capacitance | Liberty and SDC limits | met in both modes at every corner | sign-off `electrical` |
 | frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass | sign-off `frozen` |
-| ECO'd netlist against the patched synthesis | equal | pass | sign-off `equiv` |
-| DRC, LVS, routing, gate-level simulation, bench, coverage, mutants | pass | pass | sign-off |
-| IR drop; power at TT | at most 3% | VDD 1.89%; 45.6 mW (estimates: SRAM power) | sign-off `ir`, `power` |
-| ECO size (frozen figures) | goals: 1,806 added, 389 removed, 0 moved, 0 resized | 1,763 added, 189 removed, 0 moved, 0 resized, 37,020 nets rerouted | sign-off `frozen`, `goals` |
-| scan shift, all eight chains | passes | 1,115, 1,121 and 575 flops in chains 5, 6, 7, 0 mismatches | own check `scan_shift` |
-| clk_smp, clk_div2, clk_div4 insertion, SS | 350, 420, 420 ps | 329.7, 368.0, 329.1 ps | own check `clocks_func_ss` |
-| m_axis_aclk at its pin, SS | at most 420 ps | 394.5 ps | as above |
-| skew within each domain, SS | at most 80 ps | clk_smp 39.8, clk_div2 55.0, clk_div4 32.1, pclk 8.9 ps | as above |
-| skew of scan_clk in shift, SS | at most 80 ps | 78.2 ps | own check `clocks_shift_ss` |
-| crossing skew clk_smp to clk_div2, clk_div4 | at most 80 ps | 48.1, 22.7 ps at SS; 44.6, 36.1 at FF | own check `clocks_*` |
-| SLVT share | at most 32% | 12.92% routed | own check `design_final` |
-| utilization over the L | band 47.5 to 65% | 51.57% (ECO placed) | own check `design_place` |
-| port to accumulator latency | at most 7 cycles | 5 cycles | own check `latency` |
-| four-state power-up and resets | passes | passes | own check `fourstate` |
+| ECO'd netlist against the patched synthesis and RTL | equal | pass | sign-off `equiv`, `rtl` |
+| DRC, LVS, routing, gate-level simulation, bench, coverage, mutants | pass | pass; lines 796/796, branches 318/318, mutants 27/30 and 19/20 | sign-off |
+| IR drop; power at TT | at most 3% | VDD 1.89%, VSS 1.64%; 45.57 mW (estimates: SRAM power) | sign-off `ir`, `power` |
+| ECO size (goals) | 210 added, 0 removed, 0 moved, 0 resized, 400 nets | 192, 0, 0, 0; 1,890 nets rerouted (open, listed) | sign-off `frozen`, `goals` |
+| scan shift, all eight chains | passes | chains 5, 6, 7 of 1,115, 1,121, 575 flops, 0 mismatches | own check `scan_shift` |
+| clk_smp, clk_div2, clk_div4 insertion, SS | 350, 420, 420 ps | 329.9, 367.9, 327.4 ps | own check `clocks_func_ss` |
+| m_axis_aclk at its pin, SS | at most 420 ps | 394.0 ps | as above |
+| skew within each domain, SS | at most 80 ps | clk_smp 39.7, clk_div2 54.9, clk_div4 30.1, pclk 12.5 ps | as above |
+| skew of scan_clk in shift, SS | at most 80 ps | 77.7 ps | own check `clocks_shift_ss` |
+| crossing skew clk_smp to clk_div2, clk_div4, SS | at most 80 ps | 52.3, 20.8 ps | own check `clocks_func_ss` |
+| SLVT share | at most 32% | 13.07% routed | own check `design_final` |
+| utilization over the L | band 47.5 to 65% | 51.06% | own check `design_place` |
+| hand-off views against flat timing | within 25 ps | 0 failures, largest 12.4 ps | `make handoff` check |
 
 Release 1.0's figures are below. Every one is from run r14, the design
 files of commit 167f739 (the RTL of 2902db1); `sign-off` means the
@@ -198,6 +201,18 @@ sat-src`, `sat-synth`, `sat-cones`, `sat-edit`, `sat-repair`, `sat-route`,
 
 Closed:
 
+- Release 1.1's release run r18 (`runs/r18_release.rst`): one
+  uninterrupted `make signoff` from a clean checkout of b63b7e1; release
+  1.0 rebuilt and SIGNOFF PASS (28 checks) with the changed 1.0 bench; 1.1
+  every check but the listed goal, every own check of both, the hand-off
+  views of 1.1 checked; `runs/signoff.csv` holds both configurations.
+- The ECO is sized to the change: the expected size was written first
+  (189 cells, 347 nets), the changed registers keep 1.0's next-state logic
+  behind proved fronts, and run r18 added 192 cells and removed none.
+- Tests: `CLIP_COUNT` at 96 and 95 saturated lags, `IRQ_STATUS` bit 4
+  during and after a sample reset, the 1.0 apb run writing ones into
+  unnamed bits.
+- CI: a clean clone of b63b7e1 passed `bash .ci/run` in 791 s.
 - Release 1.0 (`doc/release.rst`): SIGNOFF PASS with 28 checks passing in
   func and shift at SS, TT and FF, every own check passing, the hand-off
   views built and checked.
@@ -227,24 +242,18 @@ Closed:
 
 Open:
 
-- Release 1.1 has no release run: one uninterrupted `make signoff` from a
-  clean checkout, started in the first hour of a session, is the next step.
-- The first ECO build's misses (setup -43.9 ps at func SS, 17 slew pins
-  over the limit) are met in r15's second build with the isolating buffers
-  of 11f3eae (setup +40.6 ps); that is a development build, not a release
-  run. `scan_clk` skew in shift is 78.2 ps at SS against 80 after the ECO.
-- The ECO routes every wire again (`SAT_ROUTE_SCOPE = all`). Routing the
-  changed nets alone among the wires of 1.0 stopped twice in the router's
-  third pass with DRT-1231 on the scan input of a merge register that no
-  change touched (run r15); the cause is not known, so the requirement
-  that only the changed nets are routed again is not met.
+- Release 1.1's goal `nets_rerouted`: 1,890 nets against 400 in run r18,
+  listed in `signoff/pending`, so its sign-off is SIGNOFF OPEN, not PASS.
+  The changed nets are routed among the wires of 1.0 (307 nets), but the
+  router stops with DRT-1231 on wires of 1.0 that it cut on their own pins
+  away from the access point, so those nets (1,818) are routed again too
+  (`doc/saturation_eco.rst`, Routing). A route of 1.0's final database with
+  one net stripped and nothing else changed was not run.
+- Hold at FF is +1.6 ps in 1.1 (a new path into `status_clip_count[2]`),
+  against +4.6 ps in 1.0; `scan_clk` skew is 77.7 ps against 80.
 - In the cone stage, 168 registers of `acs_correct` (multiplier stages) are
   taken as unchanged on 2^18 random values because their proofs ran out of
   time; the sign-off equivalence check proves the whole netlist.
-- The 1.0 sign-off run was not repeated with the changed bench of 1.0 in
-  this work; its bench passes in CI, and the same tests are part of the
-  1.1 bench that passed gate-level simulation in r15's second build. The
-  hand-off views of 1.1 have not been made.
 - Mutants 11 and 13 (bank 5's read enable, group 10's clock gate enable)
   change only activity, which the bench cannot see (the design check
   refuses a bound checker); mutant 107 (table start) is unreachable at the
