@@ -471,7 +471,7 @@ $(SAT_EDIT): $(SAT)/edit/inputs.sha256
 # hold repair of the changed nets at the fast corner, in func and in shift
 $(SAT)/repair/inputs.sha256: $(SAT_EDIT) FORCE
 	$(call digest,$(SAT_EDIT) $(SAT)/edit/changed_nets.txt $(SAT)/edit/new_cells.txt flow/platform.tcl \
-	  flow/util.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc),SAT_HOLD_MARGIN=$(SAT_HOLD_MARGIN),\
+	  flow/util.tcl flow/eco_endpoint.tcl flow/eco_repair.tcl $(wildcard constraints/*.sdc),SAT_HOLD_MARGIN=$(SAT_HOLD_MARGIN),\
 	  $(OPENROAD) -version)
 
 $(SAT_HOLD): $(SAT)/repair/inputs.sha256
@@ -487,43 +487,43 @@ $(SAT_HOLD): $(SAT)/repair/inputs.sha256
 	  SDC=constraints/flow_shift.sdc $(OPENROAD) -exit -no_init flow/eco_repair.tcl)
 
 # The changed nets are routed again among the wires of 1.0, with the nets
-# whose kept wires stop the router (flow/stale_access.tcl). Should that
-# route stop or end with violations, the stage keeps its log and report as
-# route_changed.log and reports/route_changed.rpt, and every net is routed
-# again in a new session (SAT_ROUTE_SCOPE = all, as release 1.0's own ECO
-# stage does); reports/route.rpt then says so in its first line.
+# whose kept wires can stop the router (flow/eco_route.tcl, scope
+# SAT_ROUTE_SCOPE). Should that route stop or end with violations, its log
+# and report are kept under the scope's name (route_SCOPE.log,
+# reports/route_SCOPE.rpt), and the next scope of SAT_ROUTE_FALLBACK is
+# routed in a new session; reports/route.rpt then names the failed scopes
+# in its first lines.
 $(SAT)/route/inputs.sha256: $(SAT_HOLD) FORCE
 	$(call digest,$(SAT_HOLD) $(SAT)/repair/changed_nets.txt $(SAT)/repair/new_cells.txt \
 	  flow/platform.tcl flow/util.tcl flow/incremental_route.tcl flow/stale_access.tcl flow/eco_route.tcl \
 	  $(wildcard constraints/*.sdc),\
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	  SAT_ROUTE_SCOPE=$(SAT_ROUTE_SCOPE),$(OPENROAD) -version)
+	  SAT_ROUTE_SCOPE=$(SAT_ROUTE_SCOPE) SAT_ROUTE_FALLBACK=$(SAT_ROUTE_FALLBACK),$(OPENROAD) -version)
 
 SAT_ROUTE_RUN = STAGE_DIR=$(SAT)/route ROUTE_IN=$(SAT_HOLD) NETS_IN=$(SAT)/repair/changed_nets.txt \
   CELLS_IN=$(SAT)/repair/new_cells.txt ROUTE_OUT=$@ $(OPENROAD) -exit -no_init flow/eco_route.tcl
 $(SAT_ROUTE): $(SAT)/route/inputs.sha256
 	@mkdir -p $(SAT)/route/reports
-	@rm -f $(SAT)/route/route_changed.log $(SAT)/route/reports/route_changed.rpt
-	@echo "route: running ($(SAT_ROUTE_SCOPE) nets), log in $(SAT)/route/route.log"
-	@start=$$SECONDS; \
-	if SAT_ROUTE_SCOPE=$(SAT_ROUTE_SCOPE) $(SAT_ROUTE_RUN) > $(SAT)/route/route.log 2>&1; then \
-	  echo "route: done in $$((SECONDS - start)) s" | tee -a $(SAT)/route/route.log; \
-	elif [ "$(SAT_ROUTE_SCOPE)" = changed ]; then \
+	@rm -f $(SAT)/route/route_*.log $(SAT)/route/reports/route_*.rpt $(SAT)/route/reports/route.rpt
+	@start=$$SECONDS; failed=; \
+	for scope in $(SAT_ROUTE_SCOPE) $(SAT_ROUTE_FALLBACK); do \
+	  echo "route: running ($$scope), log in $(SAT)/route/route.log"; \
+	  if SAT_ROUTE_SCOPE=$$scope $(SAT_ROUTE_RUN) > $(SAT)/route/route.log 2>&1; then \
+	    if [ -n "$$failed" ]; then \
+	      { echo "failed scopes, each with its route_SCOPE.log and reports/route_SCOPE.rpt:$$failed"; \
+	        cat $(SAT)/route/reports/route.rpt; } > $(SAT)/route/reports/route.rpt.new; \
+	      mv $(SAT)/route/reports/route.rpt.new $(SAT)/route/reports/route.rpt; fi; \
+	    echo "route: done ($$scope) in $$((SECONDS - start)) s" | tee -a $(SAT)/route/route.log; \
+	    exit 0; fi; \
 	  tail -n 30 $(SAT)/route/route.log; \
-	  echo "route: the route of the changed nets failed after $$((SECONDS - start)) s; every net is routed again"; \
-	  mv $(SAT)/route/route.log $(SAT)/route/route_changed.log; \
+	  echo "route: the route of scope $$scope failed after $$((SECONDS - start)) s"; \
+	  mv $(SAT)/route/route.log $(SAT)/route/route_$$scope.log; \
 	  if [ -f $(SAT)/route/reports/route.rpt ]; then \
-	    mv $(SAT)/route/reports/route.rpt $(SAT)/route/reports/route_changed.rpt; fi; \
-	  if ! SAT_ROUTE_SCOPE=all $(SAT_ROUTE_RUN) > $(SAT)/route/route.log 2>&1; then \
-	    tail -n 30 $(SAT)/route/route.log; echo "route: FAILED after $$((SECONDS - start)) s"; exit 1; fi; \
-	  { echo "the route of the changed nets failed (route_changed.log, reports/route_changed.rpt), so every net was routed again"; \
-	    cat $(SAT)/route/reports/route.rpt; } > $(SAT)/route/reports/route.rpt.new; \
-	  mv $(SAT)/route/reports/route.rpt.new $(SAT)/route/reports/route.rpt; \
-	  echo "route: done, every net, in $$((SECONDS - start)) s" | tee -a $(SAT)/route/route.log; \
-	else \
-	  tail -n 30 $(SAT)/route/route.log; echo "route: FAILED after $$((SECONDS - start)) s"; exit 1; \
-	fi
+	    mv $(SAT)/route/reports/route.rpt $(SAT)/route/reports/route_$$scope.rpt; fi; \
+	  failed="$$failed $$scope"; \
+	done; \
+	echo "route: FAILED in every scope ($$failed) after $$((SECONDS - start)) s"; exit 1
 
 # fill and reports by the stage of 1.0, then the GDS
 $(SAT)/final/inputs.sha256: $(SAT_ROUTE) FORCE
@@ -551,3 +551,33 @@ SAT_LAYOUT_PNG := $(SAT)/final/$(DESIGN).png
 sat-layout-image: $(SAT_LAYOUT_PNG)
 $(SAT_LAYOUT_PNG): $(SAT_GDS) flow/layout_image.py
 	klayout -zz -r flow/layout_image.py -rd gds=$(SAT_GDS) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$@
+
+# Hold of the ECO's new paths at the fast corner, before routing (the
+# repair's placement estimates, on the repaired database) and after it
+# (the flow's extraction, on the final database), and the repair margin
+# that their shift calls for (flow/eco_hold_shift.py). A report for
+# choosing SAT_HOLD_MARGIN, not a sign-off check.
+SAT_HOLD_SHIFT := $(SAT)/hold_shift/hold_shift.rpt
+.PHONY: sat-hold-shift
+sat-hold-shift: $(SAT_HOLD_SHIFT)
+$(SAT)/hold_shift/inputs.sha256: $(SAT_HOLD) $(SAT_FINAL) FORCE
+	$(call digest,$(SAT_HOLD) $(SAT_FINAL) $(SAT)/repair/changed_nets.txt flow/platform.tcl flow/util.tcl \
+	  flow/eco_endpoint.tcl flow/eco_hold_paths.tcl flow/eco_hold_shift.py constraints/flow.sdc constraints/flow_shift.sdc \
+	  $(wildcard constraints/*.sdc),SAT_HOLD_FLOOR=$(SAT_HOLD_FLOOR) SAT_HOLD_MARGIN=$(SAT_HOLD_MARGIN),\
+	  $(OPENROAD) -version)
+
+HOLD_PATHS = HOLD_NETS=$(SAT)/repair/changed_nets.txt $(OPENROAD) -exit -no_init flow/eco_hold_paths.tcl
+$(SAT_HOLD_SHIFT): $(SAT)/hold_shift/inputs.sha256
+	$(call run,../$(DESIGN)_sat/hold_shift,func_placement,HOLD_DB=$(SAT_HOLD) HOLD_SDC=constraints/flow.sdc \
+	  HOLD_PARASITICS=placement HOLD_OUT=$(SAT)/hold_shift/func_placement.tsv $(HOLD_PATHS))
+	$(call run,../$(DESIGN)_sat/hold_shift,func_extract,HOLD_DB=$(SAT_FINAL) HOLD_SDC=constraints/flow.sdc \
+	  HOLD_PARASITICS=extract HOLD_OUT=$(SAT)/hold_shift/func_extract.tsv $(HOLD_PATHS))
+	$(call run,../$(DESIGN)_sat/hold_shift,shift_placement,HOLD_DB=$(SAT_HOLD) HOLD_SDC=constraints/flow_shift.sdc \
+	  HOLD_PARASITICS=placement HOLD_OUT=$(SAT)/hold_shift/shift_placement.tsv $(HOLD_PATHS))
+	$(call run,../$(DESIGN)_sat/hold_shift,shift_extract,HOLD_DB=$(SAT_FINAL) HOLD_SDC=constraints/flow_shift.sdc \
+	  HOLD_PARASITICS=extract HOLD_OUT=$(SAT)/hold_shift/shift_extract.tsv $(HOLD_PATHS))
+	python3 flow/eco_hold_shift.py --floor $(SAT_HOLD_FLOOR) --margin $(SAT_HOLD_MARGIN) \
+	  $(foreach mode,func shift,--pair $(mode) $(SAT)/hold_shift/$(mode)_placement.tsv $(SAT)/hold_shift/$(mode)_extract.tsv) \
+	  > $@.new
+	mv $@.new $@
+	tail -n 3 $@

@@ -62,12 +62,21 @@ export CI_EARLY_CORES = 6
 # of the new paths, which are timed with placement estimates before routing
 export ECO_JOBS = 6
 export SAT_HOLD_MARGIN = 10
-# ECO routing: the changed nets among the wires of 1.0 (changed), or every
-# net again from its guides (all). In run r15 the route of the changed nets
-# stopped twice with DRT-1231 on the scan input of a merge register that no
-# change touched. Run r16 found the cause: the router had left wires of 1.0
-# cut on their own pins away from the pin's access point, and a repair
-# pass stops on such a pin when its worker holds the cut but no access
-# point. With changed, those nets lose their wires and are routed with the
-# changed ones; the stage falls back to all if that route fails.
-export SAT_ROUTE_SCOPE = changed
+# the worst routed hold of release 1.0 at FF (sign-off slack, runs r14 and
+# r18), which no new path of the ECO may end below: make sat-hold-shift
+# compares it with the new paths' shift from placement to routing
+export SAT_HOLD_FLOOR = 4.6
+# ECO routing: the changed nets are routed among the wires of 1.0. In run
+# r15 that route stopped twice with DRT-1231 on the scan input of a merge
+# register that no change touched. Run r16 found the cause: the router had
+# left wires of 1.0 cut on their own pins away from the pin's access point,
+# and a repair pass stops on such a pin when its worker holds the cut but
+# no access point of the pin. The scope says which of those nets lose
+# their wires as well (flow/eco_route.tcl): narrow, the nets of the pins
+# that no access point stored for their master reaches from some worker
+# over the cut; local, those and the nets of every such cut within one
+# worker of the changed nets' guides; stale, every net with such a cut
+# (release run r18: 1,818 nets, routed clean); all, every net. A failed
+# route is followed by the fallback scopes in order, each in a new session.
+export SAT_ROUTE_SCOPE = narrow
+export SAT_ROUTE_FALLBACK = local stale all

@@ -3,6 +3,7 @@
 # the repair only buffers the changed nets and only sizes new cells.
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] util.tcl]
+source [file join [file dirname [info script]] eco_endpoint.tcl]
 
 set_thread_count 4
 set stage $::env(STAGE_DIR)
@@ -75,19 +76,18 @@ set side min
 report_checks -path_delay $side -group_path_count 20 -format end > $reports/before.rpt
 
 # misses within the margin among the changed nets' paths
+# Every path end within the margin is read; one whose endpoint or net
+# cannot be read stops the stage (flow/eco_endpoint.tcl). Output ports are
+# read through the database: in release run r18 the timer gave no net for
+# the 19 stream output ports within the margin in each mode, and the
+# stage skipped them.
 proc new_path_misses {margin} {
-  global changed side
+  global changed side block
   set misses {}
   foreach path_end [find_timing_paths -path_delay $side -slack_max $margin \
       -group_path_count 100000 -endpoint_path_count 1] {
-    if {$path_end eq "NULL" || [catch {get_property $path_end endpoint} endpoint] || $endpoint eq "NULL"} {
-      continue
-    }
-    if {[catch {get_full_name [get_nets -of_objects $endpoint]} net_name]} {
-      continue
-    }
-    if {[dict exists $changed $net_name]} {
-      lappend misses [list [get_full_name $endpoint] [get_property $path_end slack]]
+    if {[dict exists $changed [endpoint_net_name $block $path_end]]} {
+      lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
     }
   }
   return $misses

@@ -126,45 +126,86 @@ if {[catch {report_global_route_timing $reports/timing_global_route.rpt $::env(C
   puts "timing at global route not read: $message"
 }
 
-# With SAT_ROUTE_SCOPE all, every other net gives up its wires as well and
-# keeps its guides, so the router routes the whole design again.
+# Which kept wires go besides the changed nets' (SAT_ROUTE_SCOPE). A kept
+# wire cut on its own pin away from the pin's access point makes the pin
+# a term of each worker whose box holds the cut, and the router stops
+# with DRT-1231 when that box holds none of the pin's access points (run
+# r15, on the scan input of u_merge.g_region[0].held_q[53]_reg; run r16
+# found the cause; flow/stale_access.tcl).
+# - narrow: the nets of the pins that no access point stored for their
+#   master pin reaches from some worker over the cut;
+# - local: those, and the nets of every such cut within one worker of the
+#   changed nets' global-route guides, where the repair passes work;
+# - stale: the nets of every such cut (release run r18: 1,818 nets);
+# - all: every wire; each net keeps its guides and the router routes the
+#   whole design again.
 set rebuilt 0
 set stale {}
+set stripped {}
 set stale_nets {}
-if {$::env(SAT_ROUTE_SCOPE) eq "all"} {
+set stripped_nets {}
+proc distinct_pins {items} {
+  set pins {}
+  foreach item $items {
+    dict set pins [lindex $item 1] 1
+  }
+  return [dict size $pins]
+}
+set scope $::env(SAT_ROUTE_SCOPE)
+if {$scope eq "all"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rebuilt
     }
   }
-} elseif {$::env(SAT_ROUTE_SCOPE) eq "changed"} {
-  # A kept wire that was cut on its own pin away from the pin's access
-  # point stops the router with DRT-1231 once a repair pass opens a worker
-  # over the cut but not over the access point (run r15, on the scan input
-  # of u_merge.g_region[0].held_q[53]_reg). Those nets are routed again.
+} elseif {$scope in {narrow local stale}} {
   set stale [stale_access_pins $block $changed_names]
   foreach item $stale {
+    dict set stale_nets [lindex $item 0] 1
+  }
+  if {$scope eq "stale"} {
+    set stripped $stale
+  } else {
+    set stripped [unreachable_pins $block $stale [stored_access_points $block]]
+    if {$scope eq "local"} {
+      set changed_nets {}
+      foreach name [dict keys $changed_names] {
+        lappend changed_nets [$block findNet $name]
+      }
+      foreach item [cuts_near_guides $block $stale $changed_nets] {
+        if {$item ni $stripped} {
+          lappend stripped $item
+        }
+      }
+    }
+  }
+  foreach item $stripped {
     set name [lindex $item 0]
-    if {![dict exists $stale_nets $name]} {
-      dict set stale_nets $name 1
+    if {![dict exists $stripped_nets $name]} {
+      dict set stripped_nets $name 1
       odb::dbWire_destroy [[$block findNet $name] getWire]
     }
   }
   set out [open $reports/stale_access.rpt w]
   foreach item $stale {
-    puts $out $item
+    puts $out "$item [expr {$item in $stripped ? "stripped" : "kept"}]"
   }
   close $out
 } else {
-  error "SAT_ROUTE_SCOPE is $::env(SAT_ROUTE_SCOPE), not changed or all"
+  error "SAT_ROUTE_SCOPE is $scope, not narrow, local, stale or all"
 }
 
 set out [open $reports/route.rpt w]
+puts $out "scope: $scope"
 puts $out "changed nets: [llength $changed]"
 puts $out "wires removed: $unwired"
 puts $out "incremental global route overflow: $overflow"
-puts $out "pins with stale access: [llength $stale], on nets whose wires are rebuilt: [dict size $stale_nets]"
+puts $out "cuts on pins away from the chosen access point: [llength $stale], on [distinct_pins $stale] pins of [dict size $stale_nets] nets"
+puts $out "of which stripped: [llength $stripped], on [distinct_pins $stripped] pins of [dict size $stripped_nets] nets, whose wires are rebuilt"
+foreach item $stripped {
+  puts $out "  stripped: $item"
+}
 puts $out "other nets whose wires are rebuilt: $rebuilt"
 close $out
 
@@ -176,6 +217,19 @@ set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -output_maz
   -or_seed 1 -drc_report_iter_step 10 -verbose 1} message]
 set log [utl::teeStringEnd]
 if {$failed} {
+  # the pin that stopped the router, and the set that held it
+  set out [open $reports/route.rpt a]
+  puts $out "detailed_route stopped: $message"
+  if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    set held {}
+    foreach item $stale {
+      if {[lindex $item 1] eq $pin} {
+        lappend held "$item [expr {$item in $stripped ? "stripped" : "kept"}]"
+      }
+    }
+    puts $out "stopping pin $pin: [expr {[llength $held] ? "among the cut pins: [join $held {; }]" : "not among the cut pins"}]"
+  }
+  close $out
   error "detailed_route stopped: $message"
 }
 set counts [regexp -all -inline {Number of violations = (\d+)} $log]

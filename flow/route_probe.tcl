@@ -93,18 +93,21 @@ if {[info exists ::env(PROBE_NETS)]} {
   puts $summary "incremental global route overflow: $overflow"
 }
 
-# Pins with stale access, and those among them that no access point stored
-# for their master pin, in any orientation, could reach.
+# Cuts on pins away from the chosen access point, those among them that
+# no access point stored for their master pin, in any orientation, could
+# reach (the route stage's narrow scope).
 set start [clock seconds]
 set stale [stale_access_pins $block $skip]
 set grid [$block getGCellGrid]
 set die [$block getDieArea]
 set stale_nets {}
+set stale_pins {}
 set unreachable {}
 set out [open $folder/stale_access.rpt w]
 foreach item $stale {
   lassign $item name pin x y layer
   dict set stale_nets $name 1
+  dict set stale_pins $pin 1
   set slash [string last / $pin]
   set owner [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
   lassign [$owner getLocation] owner_x owner_y
@@ -119,8 +122,15 @@ foreach item $stale {
   puts $out "$item $reach"
 }
 close $out
-puts $summary "pins with stale access: [llength $stale] on [dict size $stale_nets] nets ([expr {[clock seconds] - $start}] s)"
-puts $summary "of which no stored access point reaches: [llength $unreachable]"
+proc pins_of {items} {
+  set pins {}
+  foreach item $items {
+    dict set pins [lindex $item 1] 1
+  }
+  return [dict keys $pins]
+}
+puts $summary "cuts on pins away from the chosen access point: [llength $stale], on [dict size $stale_pins] pins of [dict size $stale_nets] nets ([expr {[clock seconds] - $start}] s)"
+puts $summary "pins that no stored access point of the master pin reaches: [llength [pins_of $unreachable]]"
 foreach item $unreachable {
   puts $summary "  $item"
 }

@@ -4,7 +4,8 @@
 # DRT-1231 when that box holds none of the pin's access points. Workers are
 # 7 gcells square at offsets of 0 to -6 gcells. Only the access point that
 # the last routing chose is kept in the database, so a listed pin may still
-# have another one inside the box. Returns a list of {net pin x y layer}.
+# have another one inside the box. Returns a list of {net pin x y layer},
+# one for each such cut, so a pin may stand in it more than once.
 proc stale_access_pins {block {skip {}}} {
   set grid [$block getGCellGrid]
   set grid_x [$grid getGridX]
@@ -79,7 +80,6 @@ proc stale_access_pins {block {skip {}}} {
         }
         if {[worker_without_access $grid_x $grid_y $die $x $y $aps]} {
           lappend found [list [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y $layer]
-          break
         }
       }
     }
@@ -130,4 +130,95 @@ proc worker_without_access {grid_x grid_y die x y aps} {
     }
   }
   return 0
+}
+
+# The access points that the database holds for each master pin, over
+# all of its access classes, as offsets from the instance's origin: a
+# dict from master/pin to a flat list of x y. The router gives a pin only
+# the points of the instance's own class (FlexDRWorker::initNet_term_helper
+# takes every point of pin access index getPinAccessIdx, offset by the
+# instance's origin, and stops with DRT-1231 when none lies in the
+# worker's box), but the database's interface gives no class of a point,
+# so this is a superset of what the router gives: a pin that none of
+# these points reaches surely stops a worker that holds its cut. The
+# points that the instances of one class chose are no better: an
+# instance's chosen point is mostly the same for its whole class.
+proc stored_access_points {block} {
+  set stored [dict create]
+  foreach ap [$block getAccessPoints] {
+    set mpin [$ap getMPin]
+    if {$mpin ne "NULL"} {
+      set mterm [$mpin getMTerm]
+      dict lappend stored "[[$mterm getMaster] getName]/[$mterm getName]" {*}[$ap getPoint]
+    }
+  }
+  return $stored
+}
+
+# The cuts (items of stale_access_pins) of pins that some worker position
+# over the cut holds without any stored point of the master pin.
+proc unreachable_pins {block stale stored} {
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set die [$block getDieArea]
+  set found {}
+  foreach item $stale {
+    lassign $item name pin x y layer
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "cut pin $pin: no such instance"
+    }
+    set key "[[$inst getMaster] getName]/[string range $pin [expr {$slash + 1}] end]"
+    if {![dict exists $stored $key]} {
+      error "cut pin $pin: the database holds no access point of $key"
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set aps {}
+    foreach {ap_x ap_y} [dict get $stored $key] {
+      lappend aps [expr {$ap_x + $inst_x}] [expr {$ap_y + $inst_y}]
+    }
+    if {[worker_without_access $grid_x $grid_y $die $x $y $aps]} {
+      lappend found $item
+    }
+  }
+  return $found
+}
+
+# The cuts (items of stale_access_pins) that lie within one worker (7
+# gcells) of the global-route guides of the given nets. After its first
+# pass, which covers the die once at offset 0, the router opens workers
+# only around violations, and the ECO's violations come from the new
+# wires; a cut far from them is met only by the first pass, as in the
+# route of 1.0 that made it.
+proc cuts_near_guides {block stale nets} {
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set reach_x [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+  set reach_y [expr {7 * ([lindex $grid_y 1] - [lindex $grid_y 0])}]
+  set boxes {}
+  foreach net $nets {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0 && [$net getTermCount] > 1} {
+      error "net [$net getName] has no global-route guides"
+    }
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend boxes [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]
+    }
+  }
+  set found {}
+  foreach item $stale {
+    lassign $item name pin x y layer
+    foreach {x0 y0 x1 y1} $boxes {
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        lappend found $item
+        break
+      }
+    }
+  }
+  return $found
 }

@@ -50,6 +50,7 @@ line "database $::env(ODB), stage $stage"
 
 # instances by kind
 set cells 0
+set buffers_ties 0
 set slvt 0
 set taps 0
 set spacers 0
@@ -85,6 +86,9 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  if {[regexp {^(BUFx|HB[0-9]xp|TIEHI|TIELO)} $name]} {
+    incr buffers_ties
+  }
   set cell_area [expr {$cell_area + $area}]
   if {$flavour eq "SL"} {
     incr slvt
@@ -97,6 +101,9 @@ if {$cells == 0} {
   stop "no standard cells in the database"
 }
 line "standard cells $cells, SLVT $slvt, taps $taps, fill and decap $spacers, macros $macros"
+# the layout's counterpart of sign-off's size figure, which counts the
+# synthesis netlist without buffers and ties
+line "standard cells without buffers (BUFx*, HB*xp*) and ties (TIEHI*, TIELO*) [expr {$cells - $buffers_ties}]"
 
 # SLVT share of the standard cells
 set slvt_limit 32.0
