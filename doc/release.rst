@@ -179,3 +179,9 @@ the views check of 1.1's hand-off views passed. While the goal stays open,
        table on the final database of 1.0, and the ECO's goals
    * - release run
      - run r18, SIGNOFF OPEN with only ``nets_rerouted`` open and listed
+
+Changes to the ECO after run r18, not yet in a release run: the route's
+scopes (*Saturation count ECO*, section Routing; run r19), the hold
+margin of the new paths at 15 ps (section Hold margin of the new paths),
+and a hold repair that stops on a path end it cannot read. The next
+release run of 1.1 is made from the commit that carries them.

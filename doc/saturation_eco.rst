@@ -134,13 +134,14 @@ again only when the content of its inputs changes.
        name, so that the incremental global route gives it new guides, and
        its wires go. The timing through the new cells is then read at the
        slow corner on the global routes (``reports/timing_global_route.rpt``).
-       With ``SAT_ROUTE_SCOPE = changed``, the setting since run r16, the
-       nets whose kept wires would stop the router (section Routing) lose
-       their wires too, and the router routes them and the changed nets
-       among the other wires of 1.0. Should that route stop or end with
-       violations, the stage keeps its log and report under the names
-       ``route_changed`` and routes every net again from its guides in a
-       new session (the setting ``all``), and its route report says so
+       The scope ``SAT_ROUTE_SCOPE`` (section Routing) says which nets of
+       1.0 whose kept wires could stop the router lose their wires too; the
+       router routes them and the changed nets among the other wires of
+       1.0. Should that route stop or end with violations, the stage keeps
+       its log and report under the scope's name (``route_SCOPE.log``,
+       ``reports/route_SCOPE.rpt``) and routes the next scope of
+       ``SAT_ROUTE_FALLBACK`` in a new session, and its route report names
+       the failed scopes in its first line
    * - ``sat-final``, ``sat-gds``
      - fill, database, netlist and parasitics by the ``final`` stage script
        of 1.0, and the GDS
@@ -176,21 +177,73 @@ wires and the router, not in the ECO:
   Fill is not involved: the cells of the pin's neighbourhood and the fill
   were listed and none covers an access point.
 
-``flow/stale_access.tcl`` lists every pin where a kept wire of its own net
-ends without extension on the pin shape and a worker position holds the
-cut without any of the pin's access points (``flow/route_probe.tcl`` prints
-the list for any database). ``flow/eco_route.tcl`` removes the wires of
-those nets with the changed ones, so that the router routes them from their
-guides. On run r15's repair database that was 1,798 nets beside its 2,785
-changed ones; routed so, the first 13 passes ran without ``DRT-1231`` and
-the violations fell from 38 to 17, when the run ended with its session, so
-it was not seen to the end. A run on 1.0's final database with one net
-stripped and nothing else changed, which would show the stop without any
-change, was not made.
+``flow/stale_access.tcl`` lists every cut where a kept wire of a pin's
+own net ends without extension on the pin shape and a worker position
+holds the cut without the pin's chosen access point
+(``flow/route_probe.tcl`` prints the list for any database).
+``FlexDRWorker::initNet_term_helper`` looks for every access point of the
+pin's class, the instance's own pin access index; the database's Tcl and
+Python interfaces give those only as an opaque vector, so the stage can
+read the chosen point of each instance, or every point stored for the
+master pin over all classes and orientations, a superset. Which of the
+nets with such cuts lose their wires with the changed ones is the route's
+scope (``SAT_ROUTE_SCOPE``, with ``SAT_ROUTE_FALLBACK`` tried in order in
+new sessions when a route fails):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - scope
+     - nets routed again besides the changed ones
+     - seen
+   * - (none)
+     - none
+     - run r15: ``DRT-1231`` twice, on a pin no change touched
+   * - ``narrow``
+     - the nets of pins that no stored point of their master reaches from
+       some worker over the cut (7 on the repaired database)
+     - run r19.1: ``DRT-1231`` in the third pass on a pin of the stale
+       set that stored points of other classes reach
+   * - ``local``
+     - those, and the nets of every cut within one worker of the changed
+       nets' guides (448)
+     - run r19.2
+   * - ``stale``
+     - the nets of every cut (1,818)
+     - release run r18: clean after 7 passes
+   * - ``all``
+     - every net, from its guides
+     - release 1.0's own ECO stage
+
+In run r19.1 the first pass left 2,015 violations across the die, not only
+beside the new wires, so the second and third passes opened workers far
+from them; the cut that stopped it lay more than one worker from any
+changed net's guides.
 
 The nets of the cut pins count as rerouted, so ``nets_rerouted`` comes to
-about the changed nets plus those, over its goal of 400, which stays in
-``signoff/pending`` with this cause.
+the changed nets plus those, over its goal of 400 in every scope that has
+routed clean, and stays in ``signoff/pending`` with this cause.
+
+Hold margin of the new paths
+----------------------------
+
+The hold repair times the new paths on placement estimates, before the
+route. Its margin (``SAT_HOLD_MARGIN``) is chosen so that no new path ends
+below the worst routed hold of 1.0, 4.6 ps at FF (``SAT_HOLD_FLOOR``). At
+10 ps, in release run r18, the new path into
+``u_bridge.status_clip_count[2]_reg/D`` went from 12.0 ps on placement
+estimates to +1.6 ps in sign-off: a shift of 10.4 ps, so the margin is
+4.6 + 10.4 = 15 ps. At 15 ps the repair adds 16 buffers (run r19), six
+more than the expected size allowed for (section Expected size), which
+takes the added cells to 207 of the goal's 210; the goal stays as it was
+set. ``make sat-hold-shift`` lists every new path's hold on
+placement estimates (the repaired database) and on the flow's extraction
+(the final database), with their shift and the margin that the largest
+shift calls for (``flow/eco_hold_paths.tcl``, ``flow/eco_hold_shift.py``).
+The hold repair stops on a path end whose endpoint or net it cannot read;
+it reads an output port's net from the database, since the timer gives
+none.
 
 Front logic
 -----------

@@ -59,9 +59,15 @@ export CI_BENCH_CORES = 6
 export CI_EARLY_CORES = 6
 
 # release 1.1 ECO: proofs side by side, and the hold margin of the repair
-# of the new paths, which are timed with placement estimates before routing
+# of the new paths, which are timed with placement estimates before routing.
+# In release run r18 the margin was 10 ps, and the new path into
+# u_bridge.status_clip_count[2]_reg/D, at 12.0 ps on placement estimates
+# (run r19 read the same repaired database), ended at +1.6 ps in sign-off
+# at FF: a shift of 10.4 ps. With the floor below, 4.6 + 10.4 = 15 ps; at
+# 15 the repair adds 16 buffers (run r19, 207 cells added of the goal's
+# 210). make sat-hold-shift measures every new path's shift once routed.
 export ECO_JOBS = 6
-export SAT_HOLD_MARGIN = 10
+export SAT_HOLD_MARGIN = 15
 # the worst routed hold of release 1.0 at FF (sign-off slack, runs r14 and
 # r18), which no new path of the ECO may end below: make sat-hold-shift
 # compares it with the new paths' shift from placement to routing

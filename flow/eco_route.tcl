@@ -220,7 +220,7 @@ if {$failed} {
   # the pin that stopped the router, and the set that held it
   set out [open $reports/route.rpt a]
   puts $out "detailed_route stopped: $message"
-  if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  if {[regexp {Pin (\S+) does not have access point} "$message\n$log" -> pin]} {
     set held {}
     foreach item $stale {
       if {[lindex $item 1] eq $pin} {

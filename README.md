@@ -32,6 +32,20 @@ router stops with DRT-1231 on wires of 1.0 cut on their own pins, so those
 and the hand-off views of 1.1 passed their check. 1.1 is therefore not
 SIGNOFF PASS while that row stands.
 
+**After run r18** (run r19, `runs/r19_route_scopes.rst`, development
+folder, commit 2814912 and later; not a release run): the ECO's route has
+scopes (`doc/saturation_eco.rst`, Routing). The narrow scope, the changed
+nets and the 7 nets whose cut pins no stored access point reaches, stopped
+with DRT-1231 in its third pass on a pin that the wide set of r18 holds;
+the local scope, which adds the cuts within one worker of the changed
+nets' guides (448 nets), was the next try (result in the run record). Every
+scope that can route clean strips more than the 93 nets that the goal
+leaves beside the 307 changed ones, so `nets_rerouted` stays listed. The
+hold repair's margin for the new paths is 15 ps, from the 10.4 ps shift of
+r18's worst new path (16 hold buffers, 207 cells added of 210); the hold
+repair now stops on a path end it cannot read. No release run has used
+these changes yet: the next session starts one.
+
 **Release 1.0 stays signed off: SIGNOFF PASS** in run r18 (the same
 run rebuilt it from its locked files, 28 checks) as in run r14, `make signoff`
 from a clean checkout (commits 031a9b6 to 167f739, one build folder, see
@@ -244,13 +258,26 @@ Open:
 
 - Release 1.1's goal `nets_rerouted`: 1,890 nets against 400 in run r18,
   listed in `signoff/pending`, so its sign-off is SIGNOFF OPEN, not PASS.
-  The changed nets are routed among the wires of 1.0 (307 nets), but the
-  router stops with DRT-1231 on wires of 1.0 that it cut on their own pins
-  away from the access point, so those nets (1,818) are routed again too
-  (`doc/saturation_eco.rst`, Routing). A route of 1.0's final database with
-  one net stripped and nothing else changed was not run.
-- Hold at FF is +1.6 ps in 1.1 (a new path into `status_clip_count[2]`),
-  against +4.6 ps in 1.0; `scan_clk` skew is 77.7 ps against 80.
+  The router stops with DRT-1231 on wires of 1.0 that it cut on their own
+  pins away from the access point (`doc/saturation_eco.rst`, Routing).
+  Approaches: the changed nets alone (run r15, stopped), every net with
+  such a cut (run r18, clean, 1,890), the narrow set (run r19.1, stopped
+  on a pin of r18's set), the cuts near the changed nets (run r19.2, see
+  its record). The router looks for every access point of the pin's
+  access class, which the database's interface does not give. A route of
+  1.0's final database with one net stripped and nothing else changed was
+  not run.
+- Hold at FF is +1.6 ps in 1.1 in run r18 (a new path into
+  `status_clip_count[2]`), against +4.6 ps in 1.0. The margin of 15 ps
+  meant to keep new paths at 4.6 ps or more has not been routed or signed
+  off yet. `scan_clk` skew is 77.7 ps against 80.
+- r18's before-and-after table set 1.0's placed utilization (47.56%)
+  beside 1.1's after its edit (51.06%), and sign-off `size` (which counts
+  the synthesis netlist in `files.synth`: 1.0's synthesis against the
+  patched copy's, two syntheses) rose by 1,240. On like databases (run
+  r19): 1.0's final database 50.95%, 80,609 cells, 71,907 without buffers
+  and ties; 1.0's final with the edit's 191 cells 51.06%, 80,800 and
+  72,065. The release run's record gives both final databases.
 - In the cone stage, 168 registers of `acs_correct` (multiplier stages) are
   taken as unchanged on 2^18 random values because their proofs ran out of
   time; the sign-off equivalence check proves the whole netlist.
