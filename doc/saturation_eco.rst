@@ -208,10 +208,11 @@ new sessions when a route fails):
    * - ``local``
      - those, and the nets of every cut within one worker of the changed
        nets' guides (448)
-     - run r19.2
+     - run r19.2: 3,968 violations after the first pass, stopped by hand
+       in the second, not seen to the end
    * - ``stale``
      - the nets of every cut (1,818)
-     - release run r18: clean after 7 passes
+     - release run r18: clean after 7 passes; the release's setting
    * - ``all``
      - every net, from its guides
      - release 1.0's own ECO stage

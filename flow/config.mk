@@ -84,5 +84,8 @@ export SAT_HOLD_FLOOR = 4.6
 # worker of the changed nets' guides; stale, every net with such a cut
 # (release run r18: 1,818 nets, routed clean); all, every net. A failed
 # route is followed by the fallback scopes in order, each in a new session.
-export SAT_ROUTE_SCOPE = narrow
-export SAT_ROUTE_FALLBACK = local stale all
+# The narrow scope stopped with DRT-1231 in run r19.1 on a pin of the stale
+# set, and the local one was not seen to the end (run r19.2), so the
+# release is routed with the scope that has routed clean.
+export SAT_ROUTE_SCOPE = stale
+export SAT_ROUTE_FALLBACK = all

@@ -165,10 +165,10 @@ Runs
      - 0 after routing; sign-off DRC and LVS clean
      - 11,253 (1.0), 11,280 (1.1) sign-off cell area
    * - :doc:`r19_route_scopes`, 1.0 and the ECO rebuilt in the development folder from 2814912, route scopes tried
-     - ECO route with the narrow scope (7 nets beside the 307 changed): DRT-1231 in its third pass on a pin that the stale set of r18 holds; then the local scope (448 nets); hold margin of the new paths derived (15 ps, 16 buffers, 207 cells added), repair only
+     - ECO route with the narrow scope (7 nets beside the 307 changed): DRT-1231 in its third pass on a pin that the stale set of r18 holds; then the local scope (448 nets), stopped by hand in its second pass; hold margin of the new paths derived (15 ps, 16 buffers, 207 cells added), repair only
      - +51.3 (1.0, flow extraction after its ECO stage, SS)
      -
      - +4.6 (1.0, FF, flow extraction)
      - 0
-     - narrow: 2,015 after pass 0, 766 after pass 1, stopped; local: see the record
+     - narrow: 2,015 after pass 0, 766 after pass 1, stopped; local: 3,968 after pass 0, 1,411 at 90% of pass 1, stopped by hand
      - 11,253 (1.0), 11,280 (1.0 final with the edit's cells)

@@ -57,7 +57,10 @@ Attempts
      - local: the narrow set and the nets of every cut within one worker
        (7 gcells) of the changed nets' global-route guides: 671 cuts on
        448 nets; the fallback of the same make call, started 22:05
-     - see below
+     - violations 3,968 after pass 0 (19 min 5 s), 1,411 at 90% of pass
+       1 when it was stopped by hand at 22:41, to run CI alone before the
+       session's landing; not seen to the end. Even routed clean, its 448
+       nets beside the 307 changed ones are over the goal of 400
 
 The router's lines of r19.1 (``route_narrow.log``)::
 
@@ -73,6 +76,21 @@ The router's lines of r19.1 (``route_narrow.log``)::
    [INFO DRT-0195] Start 2nd optimization iteration.
        Completing 90% with 740 violations.
    [ERROR DRT-1231] Pin g_group\[2\].u_group.g_lag\[0\].u_lag.dump_q\[11\]_reg/SI does not have access point
+
+The router's lines of r19.2 (``route.log``, pass 0)::
+
+   [INFO DRT-0199]   Number of violations = 3968.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     52      0     24      0
+   EOL                  0     62      0     44      0     19      0      0
+   Metal Spacing      133    355      0    131      0      6      0      2
+   Recheck              7    682      0    462      0    101      0      8
+   Short                0    633     22    385      3    159      5      4
+   eolKeepOut           0    375      0    213      0     81      0      0
+
+The release keeps the stale scope of r18, the one that has routed clean
+(``SAT_ROUTE_SCOPE = stale``, fallback ``all``); narrow and local stay
+as settings of the stage.
 
 The stopping pin (net ``net8252``, cut at (120840, 26883) on M2) is in the
 stale set: its chosen access point misses some worker over the cut, while

@@ -38,9 +38,11 @@ scopes (`doc/saturation_eco.rst`, Routing). The narrow scope, the changed
 nets and the 7 nets whose cut pins no stored access point reaches, stopped
 with DRT-1231 in its third pass on a pin that the wide set of r18 holds;
 the local scope, which adds the cuts within one worker of the changed
-nets' guides (448 nets), was the next try (result in the run record). Every
-scope that can route clean strips more than the 93 nets that the goal
-leaves beside the 307 changed ones, so `nets_rerouted` stays listed. The
+nets' guides (448 nets), had 3,968 violations after its first pass and
+was stopped by hand in its second, not seen to the end. Both strip more
+than the 93 nets that the goal leaves beside the 307 changed ones, and the
+release keeps r18's stale scope, which routed clean, so `nets_rerouted`
+stays listed. The
 hold repair's margin for the new paths is 15 ps, from the 10.4 ps shift of
 r18's worst new path (16 hold buffers, 207 cells added of 210); the hold
 repair now stops on a path end it cannot read. No release run has used
@@ -262,8 +264,8 @@ Open:
   pins away from the access point (`doc/saturation_eco.rst`, Routing).
   Approaches: the changed nets alone (run r15, stopped), every net with
   such a cut (run r18, clean, 1,890), the narrow set (run r19.1, stopped
-  on a pin of r18's set), the cuts near the changed nets (run r19.2, see
-  its record). The router looks for every access point of the pin's
+  on a pin of r18's set), the cuts near the changed nets (run r19.2,
+  stopped by hand in its second pass, and over the goal in any case). The router looks for every access point of the pin's
   access class, which the database's interface does not give. A route of
   1.0's final database with one net stripped and nothing else changed was
   not run.
