@@ -1,10 +1,11 @@
 Route scopes of the saturation count ECO
 ========================================
 
-Run r19 rebuilt release 1.0 and the ECO's stages up to the hold repair in
-the development folder from commit 2814912 (``make sat-hold-shift``, one
-call after ``make sat-edit``), then routed the ECO with the new scopes of
-``flow/eco_route.tcl``. Times are UTC on 22 December; the machine of this
+Run r19 rebuilt release 1.0 and the ECO's stages up to the edit in an
+empty development folder (``make sat-edit``, started 17:41 from 88bbacb
+with the changes of 2814912 in the working tree, none of which those
+stages read), then the hold repair and the routes with the new scopes of
+``flow/eco_route.tcl`` (``make sat-hold-shift`` from 2814912, one call). Times are UTC on 22 December; the machine of this
 session routes about 1.8 times slower than that of run r18 (1.0's detailed
 routing 3,326 s against 1,849 s, on the same 12 threads).
 
