@@ -228,7 +228,12 @@ Closed:
 - Tests: `CLIP_COUNT` at 96 and 95 saturated lags, `IRQ_STATUS` bit 4
   during and after a sample reset, the 1.0 apb run writing ones into
   unnamed bits.
-- CI: a clean clone of b63b7e1 passed `bash .ci/run` in 791 s.
+- CI: a clean clone of b63b7e1 passed `bash .ci/run` in 791 s; a clean
+  clone of 75738b7 passed in 1,561 s on this session's machine, alone,
+  over the 20-minute aim (global placement 866 s, synthesis 262 s; the
+  machine routes about 1.8 times slower than r18's). A first clone of
+  2814912, run beside a detailed route, failed its four-state run on the
+  300 s time-out (52 to 95 s in earlier records).
 - Release 1.0 (`doc/release.rst`): SIGNOFF PASS with 28 checks passing in
   func and shift at SS, TT and FF, every own check passing, the hand-off
   views built and checked.
