@@ -581,3 +581,34 @@ $(SAT_HOLD_SHIFT): $(SAT)/hold_shift/inputs.sha256
 	  > $@.new
 	mv $@.new $@
 	tail -n 3 $@
+
+# The ECO route stage's hold read at global route (reports/
+# timing_global_route.rpt), with its worst path written out and set beside
+# placement estimates and extracted wires (flow/eco_grt_hold.tcl). Reads
+# the repaired database only; routes nothing that is kept.
+SAT_GRT_HOLD := $(SAT)/grt_hold/grt_hold.rpt
+.PHONY: sat-grt-hold
+sat-grt-hold: $(SAT_GRT_HOLD)
+$(SAT)/grt_hold/inputs.sha256: $(SAT_HOLD) FORCE
+	$(call digest,$(SAT_HOLD) $(SAT)/repair/changed_nets.txt flow/platform.tcl flow/util.tcl \
+	  flow/incremental_route.tcl flow/eco_grt_hold.tcl constraints/flow.sdc $(wildcard constraints/*.sdc),\
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT),$(OPENROAD) -version)
+$(SAT_GRT_HOLD): $(SAT)/grt_hold/inputs.sha256
+	$(call run,../$(DESIGN)_sat/grt_hold,grt_hold,ROUTE_IN=$(SAT_HOLD) NETS_IN=$(SAT)/repair/changed_nets.txt \
+	  PROBE_OUT=$@.new $(OPENROAD) -exit -no_init flow/eco_grt_hold.tcl)
+	mv $@.new $@
+	grep '^==' $@
+
+# Summaries of a finished sign-off run's own reports, for the records: power
+# by group and unit (scripts/report_power_split.py) and setup endpoints near
+# failing per capture clock (scripts/report_setup_margin.py). They read
+# build/signoff/$(REPORT_RUN)/ and run no tool. Reports, not checks.
+REPORT_RUN ?= $(DESIGN)_sat
+REPORT_MODE ?= func
+REPORT_CORNER ?= SS
+.PHONY: report-power report-setup
+report-power:
+	python3 scripts/report_power_split.py build/signoff/$(REPORT_RUN) signoff/$(DESIGN).limits.toml
+report-setup:
+	python3 scripts/report_setup_margin.py build/signoff/$(REPORT_RUN) $(REPORT_MODE) $(REPORT_CORNER)
