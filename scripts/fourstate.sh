@@ -6,7 +6,11 @@ cd "$root"
 
 rtl=rtl
 out=build/fourstate/clean
-limit=300
+# The wall-clock limit guards against a simulation that hangs; the bench
+# bounds its own waits in simulated time. A run takes about 35 s alone on
+# the machine of run r20; beside both sign-off runs of make signoff, a
+# planted copy of run r20 was still running at 300 s, the earlier limit.
+limit=1200
 log=
 while [ $# -gt 0 ]; do
   case $1 in

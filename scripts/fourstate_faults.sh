@@ -23,14 +23,15 @@ expects=()
 limits=()
 
 # one planted copy of the RTL: name, file, sed program, changed diff lines,
-# expected result (a check that fails, or a message of the driver), time limit
+# expected result (a check that fails, or a message of the driver), time
+# limit (that of scripts/fourstate.sh unless given)
 plant() {
   names+=("$1")
   files+=("$2")
   programs+=("$3")
   sizes+=("$4")
   expects+=("$5")
-  limits+=("${6:-300}")
+  limits+=("${6:-1200}")
 }
 
 # design faults, each to be caught by a check of the testbench
@@ -87,7 +88,7 @@ for i in "${!names[@]}"; do
   done
   run "${names[$i]}" "$base/${names[$i]}/rtl" "${limits[$i]}" &
   if [ $i = 1 ]; then
-    run baseline rtl 300 &
+    run baseline rtl 1200 &
   fi
 done
 wait
