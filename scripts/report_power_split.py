@@ -6,7 +6,9 @@ timer's power of each instance in watts (internal, switching, leakage),
 and clocks.log, whose GROUP lines class the instances as sign-off does
 (registers 'sequential', drivers of clock pins 'clock', the latter first).
 Macros are the instances whose master the configuration's [power.macro_mw]
-lists; that table's power is added to each, as sign-off adds it. Everything
+lists; that table's power is added to each, as sign-off adds it to the
+total and not to the internal, switching and leakage parts ('configured'
+below). Everything
 else is combinational logic.
 
 Units are the first level of the instance name (u_capture, g_group[3],
@@ -27,7 +29,7 @@ import sys
 import tomllib
 
 GROUPS = ("clock", "sequential", "combinational", "macro")
-PARTS = ("internal", "switching", "leakage")
+PARTS = ("internal", "switching", "leakage", "configured")
 
 
 def fail(message):
@@ -46,10 +48,14 @@ def read_groups(log_path):
 
 
 def unit_of(name):
-    if "." not in name:
-        return "top level (cells the flow added)"
+    # A unit is an instance of the RTL's top (u_NAME or g_group[k]). The
+    # flow names its clock buffers after the nets they drive, whose names
+    # can hold dots (clkbuf_0_g_group[2].u_group...), so the first level
+    # alone does not tell a unit.
     first = name.split(".", 1)[0]
-    return first
+    if "." in name and re.fullmatch(r"u_\w+|g_group\[\d+\]", first):
+        return first
+    return "top level (cells the flow added)"
 
 
 def main():
@@ -85,16 +91,17 @@ def main():
             fail(f"{table} line {number}: not a number")
         if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * abs(total):
             fail(f"{table} line {number}: parts do not add up to the total")
+        configured = 0.0
         if cell in macro_mw:
             group = "macro"
-            internal += macro_mw[cell] / 1e3
+            configured = macro_mw[cell] / 1e3
         else:
             group = group_of.get(name, "combinational")
         unit = unit_of(name)
         if not args.by_lag_group and unit.startswith("g_group["):
             unit = "g_group[*] (lag groups)"
         cell_sums = sums.setdefault(unit, {}).setdefault(group, dict.fromkeys(PARTS, 0.0))
-        for part, value in zip(PARTS, (internal, switching, leakage)):
+        for part, value in zip(PARTS, (internal, switching, leakage, configured)):
             cell_sums[part] += value
         count += 1
     if count == 0:
@@ -113,7 +120,7 @@ def main():
 
     # the totals against sign-off's own figures
     checks = [("power_mw", total())]
-    checks += [(f"{part}_power_mw", total(part=part)) for part in PARTS]
+    checks += [(f"{part}_power_mw", total(part=part)) for part in PARTS[:3]]
     checks += [(f"{group}_power_mw", total(group=group)) for group in GROUPS]
     print(f"# power by group and unit, from {table} and {folder / 'clocks.log'} (scripts/report_power_split.py)")
     print(f"# run: {report.get('verdict', '?')}; {count} instances; macros with [power.macro_mw] of {args.limits}")
@@ -128,14 +135,14 @@ def main():
 
     print()
     print("by group (mW)")
-    print(f"{'group':<16}{'internal':>10}{'switching':>11}{'leakage':>10}{'total':>10}{'share':>8}")
+    print(f"{'group':<16}{'internal':>10}{'switching':>11}{'leakage':>10}{'configured':>12}{'total':>10}{'share':>8}")
     whole = total()
     for group in GROUPS:
         parts = [total(group=group, part=part) for part in PARTS]
-        print(f"{group:<16}" + "".join(f"{value:>{w}.3f}" for value, w in zip(parts, (10, 11, 10)))
+        print(f"{group:<16}" + "".join(f"{value:>{w}.3f}" for value, w in zip(parts, (10, 11, 10, 12)))
               + f"{sum(parts):>10.3f}{100 * sum(parts) / whole:>7.1f}%")
     parts = [total(part=part) for part in PARTS]
-    print(f"{'all':<16}" + "".join(f"{value:>{w}.3f}" for value, w in zip(parts, (10, 11, 10))) + f"{whole:>10.3f}")
+    print(f"{'all':<16}" + "".join(f"{value:>{w}.3f}" for value, w in zip(parts, (10, 11, 10, 12))) + f"{whole:>10.3f}")
 
     print()
     print("by unit (mW): total, and its clock, sequential, combinational and macro parts")
