@@ -139,25 +139,33 @@ section Release 1.1 against 1.0) as a functional ECO on the final database
 of release 1.0 (*Saturation count ECO*). The design files of 1.0 are not
 edited, and ``make signoff`` builds and signs off both releases.
 
-The release run of 1.1 is run r18 (*Runs*, r18): ``make signoff
-SIGNOFF_ARGS=--record`` in a clean clone of commit b63b7e1, with an empty
-build folder and home and only the machine's tools, one uninterrupted call
-from 10:05:59 to 13:21:42 UTC on 22 December, started in the first hour of
-its session; ``make signoff`` exited 0. Its verdicts::
+Release 1.1 has no release run that passed. Its latest, run r20 (*Runs*,
+r20), is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+commit eba2e4f, with an empty build folder and home and only the
+machine's tools, one uninterrupted call started at 23:42 UTC on 22
+December as the first work of its session. Its sign-off verdicts::
 
    SIGNOFF PASS bootes_acs: 28 passed
    SIGNOFF OPEN bootes_acs_sat (not signed off): 28 passed; open: goals
 
-The open item of 1.1 is the goal ``nets_rerouted``: 1,890 nets against
+The open item of 1.1 is the goal ``nets_rerouted``: 1,899 nets against
 400, listed in ``signoff/pending`` before the run. The router stops with
 DRT-1231 on wires of 1.0 that it had cut on their own pins, so those nets
 are routed again beside the changed ones (*Saturation count ECO*, section
 Routing). Every other check of 1.1 passed in func and shift at SS, TT and
-FF: frozen (192 cells added, 0 removed, 0 moved, 0 resized), equiv, rtl,
-gatesim, coverage, mutants, DRC, LVS, slack (setup +50.9 ps, hold +1.6 ps
-at FF), electrical and IR (1.89%). Every own check of both releases and
-the views check of 1.1's hand-off views passed. While the goal stays open,
-1.1 is not SIGNOFF PASS.
+FF: frozen (207 cells added, 0 removed, 0 moved, 0 resized), equiv, rtl,
+gatesim, coverage, mutants, DRC, LVS, slack (setup +51.0 ps, hold +4.0 ps
+at FF), electrical and IR (1.89%). Every own check of 1.1 passed, and the views check of 1.1's hand-off views passed (0 failures).
+The run failed on one own check of 1.0, ``fourstate_faults``: a planted
+copy hit the four-state runs' 300 s wall-clock limit while both sign-off
+runs ran beside it. Commit a1aeee7 raises the limit to 1,200 s, and 1.1
+needs a new release run from it. While the goal stays open, 1.1 is not
+SIGNOFF PASS.
+
+The run before it, r18 (*Runs*, r18, from commit b63b7e1), had passed
+every check and own check but the same goal (1,890 nets), with a hold of
++1.6 ps at FF on a new path; the hold repair's margin for the new paths
+has since gone from 10 to 15 ps.
 
 .. list-table::
    :header-rows: 1
@@ -178,10 +186,13 @@ the views check of 1.1's hand-off views passed. While the goal stays open,
      - ``signoff/bootes_acs_sat.toml``: the locked limits, a ``[frozen]``
        table on the final database of 1.0, and the ECO's goals
    * - release run
-     - run r18, SIGNOFF OPEN with only ``nets_rerouted`` open and listed
+     - run r20 (and r18 before it): SIGNOFF OPEN with only
+       ``nets_rerouted`` open and listed; r20 failed on an own check's
+       time-out, fixed since, so a new release run is due
 
-Changes to the ECO after run r18, not yet in a release run: the route's
-scopes (*Saturation count ECO*, section Routing; run r19), the hold
+Run r20 is the first release run with the route's scopes (release
+setting ``stale``; *Saturation count ECO*, section Routing), the hold
 margin of the new paths at 15 ps (section Hold margin of the new paths),
-and a hold repair that stops on a path end it cannot read. The next
-release run of 1.1 is made from the commit that carries them.
+and a hold repair that stops on a path end it cannot read. Changes after
+it, not yet in a release run: the four-state runs' time limit of 1,200 s
+(a1aeee7) and report tools that read finished runs only.

@@ -172,3 +172,11 @@ Runs
      - 0
      - narrow: 2,015 after pass 0, 766 after pass 1, stopped; local: 3,968 after pass 0, 1,411 at 90% of pass 1, stopped by hand
      - 11,253 (1.0), 11,280 (1.0 final with the edit's cells)
+   * - :doc:`r20_release`, make signoff from a clean checkout of eba2e4f, one call
+     - 1.0 and the 1.1 ECO to GDS, both sign-off runs, own checks, hand-off views of 1.1: bootes_acs SIGNOFF PASS (28); bootes_acs_sat SIGNOFF OPEN, only nets_rerouted 1,899 over 400 (listed); ECO 207 cells added (15 ps hold margin, 16 buffers), 0 removed; route on the stale scope clean in 5 passes; run FAILED on the own check fourstate_faults of 1.0 (a planted copy at the 300 s time-out), limit raised in a1aeee7
+     - +51.3 (1.0), +51.0 (1.1), func SS, sign-off
+     - 0
+     - +4.6 (1.0), +4.0 (1.1, a path of 1.0), FF, sign-off
+     - 0
+     - 0 after routing; sign-off DRC and LVS clean
+     - 11,253 (1.0), 11,281 (1.1) sign-off cell area

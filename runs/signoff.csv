@@ -18,16 +18,16 @@ bootes_acs,wire_length_um,416474
 bootes_acs_sat,bench_samples_per_cycle,8
 bootes_acs_sat,bench_workload_end_ns,28749.6
 bootes_acs_sat,bench_workload_start_ns,23629.6
-bootes_acs_sat,cell_area_um2,11279.6
+bootes_acs_sat,cell_area_um2,11280.7
 bootes_acs_sat,core_area_um2,28609.5
 bootes_acs_sat,die_area_um2,30093.1
 bootes_acs_sat,excepted_endpoints,2603
 bootes_acs_sat,exceptions,22
-bootes_acs_sat,hold_slack_ns,0.001585
+bootes_acs_sat,hold_slack_ns,0.004017
 bootes_acs_sat,max_delays_ns,15.6
 bootes_acs_sat,period_ns,0.8
-bootes_acs_sat,power_mw,45.5682
-bootes_acs_sat,setup_slack_ns,0.05092
+bootes_acs_sat,power_mw,45.5689
+bootes_acs_sat,setup_slack_ns,0.051026
 bootes_acs_sat,synth_cells,76416
 bootes_acs_sat,timed_endpoints,43104
-bootes_acs_sat,wire_length_um,420575
+bootes_acs_sat,wire_length_um,420584

@@ -18,38 +18,30 @@ enable, and `ID` 0x4143_5302 (see `doc/interface.rst`, Release 1.1 against
 patches in `eco/` that make applies to a copy, cones of the changed
 registers copied into the final database of 1.0, and its own sign-off
 configuration `signoff/bootes_acs_sat.toml` with a frozen table (see
-`doc/saturation_eco.rst`). **Release 1.1's release run is r18**
-(`runs/r18_release.rst`): one uninterrupted `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of b63b7e1 with an empty
-build folder and home, started in the first hour of its session, exit 0.
-`signoff run signoff/bootes_acs_sat.toml` gave **SIGNOFF OPEN**: 28 checks
-pass in func and shift at SS, TT and FF (frozen, equiv, rtl, gatesim,
-DRC, LVS, slack, electrical, IR among them), and the one open item is the
-goal `nets_rerouted` (1,890 against 400), listed in `signoff/pending`: the
-router stops with DRT-1231 on wires of 1.0 cut on their own pins, so those
-1,818 nets are routed again beside the 307 changed ones (cause in
-`doc/saturation_eco.rst`, section Routing). Every own check of 1.1 passed
-and the hand-off views of 1.1 passed their check. 1.1 is therefore not
-SIGNOFF PASS while that row stands.
+`doc/saturation_eco.rst`). **Release 1.1's latest release run is r20** (`runs/r20_release.rst`):
+one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of eba2e4f with an empty build folder and home, started as the
+first work of its session. Its sign-off runs gave what the release asks
+for: `signoff run signoff/bootes_acs.toml` **SIGNOFF PASS** (28 checks),
+and `signoff run signoff/bootes_acs_sat.toml` **SIGNOFF OPEN** with 28
+checks passing in func and shift at SS, TT and FF (frozen, equiv, rtl,
+gatesim, DRC, LVS, slack, electrical, IR among them) and the goal
+`nets_rerouted` (1,899 against 400, listed in `signoff/pending`) as its
+only open item. **But the run failed**: the own check `fourstate_faults`
+of 1.0 counted a miss when its planted copy `tvalid_reset` hit the
+four-state runs' 300 s wall-clock limit beside both sign-off runs on this
+slower machine (it ended in 139 s in 1.1's own checks). Commit a1aeee7
+raises that limit to 1,200 s; every other own check of 1.0 and all own
+checks of 1.1 passed, and the hand-off views of 1.1 passed their check. A new release run from a1aeee7 or later is
+needed before 1.1 can be released; until its goal row is closed 1.1 is
+SIGNOFF OPEN, not PASS, in any case. The ECO added 207 cells (goal 210)
+and removed, moved or resized none; the new paths' hold repair at its
+15 ps margin left 1.1's worst hold at +4.0 ps at FF, on two scan paths of
+1.0 whose nets the ECO did not change (1.0: +4.6 ps); every new path is at +9.4 ps or more after routing (`make sat-hold-shift`).
 
-**After run r18** (run r19, `runs/r19_route_scopes.rst`, development
-folder, commit 2814912 and later; not a release run): the ECO's route has
-scopes (`doc/saturation_eco.rst`, Routing). The narrow scope, the changed
-nets and the 7 nets whose cut pins no stored access point reaches, stopped
-with DRT-1231 in its third pass on a pin that the wide set of r18 holds;
-the local scope, which adds the cuts within one worker of the changed
-nets' guides (448 nets), had 3,968 violations after its first pass and
-was stopped by hand in its second, not seen to the end. Both strip more
-than the 93 nets that the goal leaves beside the 307 changed ones, and the
-release keeps r18's stale scope, which routed clean, so `nets_rerouted`
-stays listed. The
-hold repair's margin for the new paths is 15 ps, from the 10.4 ps shift of
-r18's worst new path (16 hold buffers, 207 cells added of 210); the hold
-repair now stops on a path end it cannot read. No release run has used
-these changes yet: the next session starts one.
-
-**Release 1.0 stays signed off: SIGNOFF PASS** in run r18 (the same
-run rebuilt it from its locked files, 28 checks) as in run r14, `make signoff`
+**Release 1.0 stays signed off: SIGNOFF PASS** in runs r18 and r20
+(each rebuilt it from its locked files, 28 checks; in r20 its own check
+`fourstate_faults` failed on the time-out above) as in run r14, `make signoff`
 from a clean checkout (commits 031a9b6 to 167f739, one build folder, see
 `doc/release.rst` and `runs/r14_release.rst`), with every own check
 passing and the hand-off views checked; judged again with the release
@@ -58,33 +50,33 @@ Its RTL, constraints and flow stage scripts are locked, and `make signoff`
 still rebuilds and signs it off. Sign-off is the installed `signoff`
 command, which the project needs.
 
-![routed bootes_acs with the saturation count ECO, run r18, metal 3 to 7](runs/r18_layout.png)
+![routed bootes_acs with the saturation count ECO, run r20, metal 3 to 7](runs/r20_layout.png)
 
-The picture is the routed GDS of 1.1 from run r18 (`flow/layout_image.py`).
-The table gives run r18's figures for 1.1, from the design files and ECO
-stages of commit b63b7e1 on that run's final database of 1.0; `sign-off`
+The picture is the routed GDS of 1.1 from run r20 (`flow/layout_image.py`).
+The table gives run r20's figures for 1.1, from the design files and ECO
+stages of commit eba2e4f on that run's final database of 1.0; `sign-off`
 is `signoff run signoff/bootes_acs_sat.toml` and `own check` one of
-`scripts/own_checks.sh sat`.
+`scripts/own_checks.sh sat`, both in that run.
 
-| target (specification) | limit | r18, release 1.1 | from |
+| target (specification) | limit | r20, release 1.1 | from |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | met | +50.9 ps (func SS) | sign-off `slack` |
-| hold, both modes, SS/TT/FF | met | +1.6 ps (FF, new path `last_clip_count[2]` to `status_clip_count[2]`) | sign-off `slack` |
+| setup, both modes, SS/TT/FF | met | +51.0 ps (func SS) | sign-off `slack` |
+| hold, both modes, SS/TT/FF | met | +4.0 ps (FF, `u_regs.prdata[26]` to `prdata[23]/SI`, a path of 1.0) | sign-off `slack` |
 | slew, capacitance | Liberty and SDC limits | met in both modes at every corner | sign-off `electrical` |
 | frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass | sign-off `frozen` |
 | ECO'd netlist against the patched synthesis and RTL | equal | pass | sign-off `equiv`, `rtl` |
 | DRC, LVS, routing, gate-level simulation, bench, coverage, mutants | pass | pass; lines 796/796, branches 318/318, mutants 27/30 and 19/20 | sign-off |
 | IR drop; power at TT | at most 3% | VDD 1.89%, VSS 1.64%; 45.57 mW (estimates: SRAM power) | sign-off `ir`, `power` |
-| ECO size (goals) | 210 added, 0 removed, 0 moved, 0 resized, 400 nets | 192, 0, 0, 0; 1,890 nets rerouted (open, listed) | sign-off `frozen`, `goals` |
+| ECO size (goals) | 210 added, 0 removed, 0 moved, 0 resized, 400 nets | 207, 0, 0, 0; 1,899 nets rerouted (open, listed) | sign-off `frozen`, `goals` |
 | scan shift, all eight chains | passes | chains 5, 6, 7 of 1,115, 1,121, 575 flops, 0 mismatches | own check `scan_shift` |
 | clk_smp, clk_div2, clk_div4 insertion, SS | 350, 420, 420 ps | 329.9, 367.9, 327.4 ps | own check `clocks_func_ss` |
 | m_axis_aclk at its pin, SS | at most 420 ps | 394.0 ps | as above |
-| skew within each domain, SS | at most 80 ps | clk_smp 39.7, clk_div2 54.9, clk_div4 30.1, pclk 12.5 ps | as above |
+| skew within each domain, SS | at most 80 ps | clk_smp 39.7, clk_div2 54.9, clk_div4 30.2, pclk 12.0 ps | as above |
 | skew of scan_clk in shift, SS | at most 80 ps | 77.7 ps | own check `clocks_shift_ss` |
-| crossing skew clk_smp to clk_div2, clk_div4, SS | at most 80 ps | 52.3, 20.8 ps | own check `clocks_func_ss` |
-| SLVT share | at most 32% | 13.07% routed | own check `design_final` |
-| utilization over the L | band 47.5 to 65% | 51.06% | own check `design_place` |
-| hand-off views against flat timing | within 25 ps | 0 failures, largest 12.4 ps | `make handoff` check |
+| crossing skew clk_smp to clk_div2, clk_div4, SS | at most 80 ps | 51.7, 20.1 ps | own check `clocks_func_ss` |
+| SLVT share | at most 32% | 13.06% routed | own check `design_final` |
+| utilization | band 47.5 to 65% | 51.07% final (1.0 final: 50.95%) | own check `design_final` |
+| hand-off views against flat timing | within 25 ps | 0 failures in 40 comparisons, the largest 14.8 ps (`m_axis_tready` setup at SS) | `make handoff` check |
 
 Release 1.0's figures are below. Every one is from run r14, the design
 files of commit 167f739 (the RTL of 2902db1); `sign-off` means the
@@ -164,7 +156,9 @@ checks on the placed database run together once placement ends. Each
 step's output is printed when the step ends, with its finishing time, and
 a failed step lets the others finish. The job slots and the cores of the
 sign-off runs are set in `flow/config.mk`, and every tool runs on a fixed
-thread count. From a clean clone of 30583c7 with an empty home,
+thread count. Latest figure: a clean clone of 4aadc6d passed in 2,026 s
+on a machine about twice as slow as run r18's, with other work beside it
+(run r20 record, section CI). Earlier, from a clean clone of 30583c7 with an empty home,
 `bash .ci/run` passed in 1,043 s (17 minutes 23 seconds), under the aim of
 20 minutes, while a 12-thread detailed routing ran beside it on the same
 machine; on an idle machine a clone of e64623c (release 1.0) had passed in
@@ -217,6 +211,18 @@ sat-src`, `sat-synth`, `sat-cones`, `sat-edit`, `sat-repair`, `sat-route`,
 
 Closed:
 
+- Run r20 (`runs/r20_release.rst`), one uninterrupted `make signoff` from
+  a clean checkout of eba2e4f: 1.0 SIGNOFF PASS (28 checks); 1.1 SIGNOFF
+  OPEN with only the listed goal `nets_rerouted` open; the ECO's route on
+  the stale scope clean in five passes; 207 cells added, none removed,
+  moved or resized; every own check of 1.1 passed, and the hand-off views of 1.1 passed their check. Its record has the stage
+  times beside r18's (this machine 1.98 times slower), the like-for-like
+  table of both final databases, the new paths' hold placed and routed,
+  the cause of the route stage's -19.8 ps hold read, and power and setup
+  margins by group, unit and clock.
+- The cause of the run's own-check failure: the four-state runs' 300 s
+  wall-clock limit, met by a planted copy beside both sign-off runs; now
+  1,200 s (a1aeee7).
 - Release 1.1's release run r18 (`runs/r18_release.rst`): one
   uninterrupted `make signoff` from a clean checkout of b63b7e1; release
   1.0 rebuilt and SIGNOFF PASS (28 checks) with the changed 1.0 bench; 1.1
@@ -228,12 +234,14 @@ Closed:
 - Tests: `CLIP_COUNT` at 96 and 95 saturated lags, `IRQ_STATUS` bit 4
   during and after a sample reset, the 1.0 apb run writing ones into
   unnamed bits.
-- CI: a clean clone of b63b7e1 passed `bash .ci/run` in 791 s; a clean
-  clone of 75738b7 passed in 1,561 s on this session's machine, alone,
-  over the 20-minute aim (global placement 866 s, synthesis 262 s; the
-  machine routes about 1.8 times slower than r18's). A first clone of
-  2814912, run beside a detailed route, failed its four-state run on the
-  300 s time-out (52 to 95 s in earlier records).
+- CI: a clean clone of 4aadc6d (the code of this record's commits) passed
+`bash .ci/run` in 2,026 s, over the 20-minute aim, while the tail of run
+r20 (hand-off views), `make sat-hold-shift` and the layout picture ran
+beside it: synthesis 275 s, floorplan 50 s, global placement 1,062 s,
+placement 390 s, then the placed-database checks (the last 2,026 s after
+the start); the four-state run and its faults ended at 161 s and 527 s
+with the 1,200 s limit. Earlier: a clean clone of 75738b7 alone, 1,561 s;
+b63b7e1 on run r18's machine, 791 s.
 - Release 1.0 (`doc/release.rst`): SIGNOFF PASS with 28 checks passing in
   func and shift at SS, TT and FF, every own check passing, the hand-off
   views built and checked.
@@ -263,28 +271,36 @@ Closed:
 
 Open:
 
-- Release 1.1's goal `nets_rerouted`: 1,890 nets against 400 in run r18,
-  listed in `signoff/pending`, so its sign-off is SIGNOFF OPEN, not PASS.
-  The router stops with DRT-1231 on wires of 1.0 that it cut on their own
-  pins away from the access point (`doc/saturation_eco.rst`, Routing).
-  Approaches: the changed nets alone (run r15, stopped), every net with
-  such a cut (run r18, clean, 1,890), the narrow set (run r19.1, stopped
-  on a pin of r18's set), the cuts near the changed nets (run r19.2,
-  stopped by hand in its second pass, and over the goal in any case). The router looks for every access point of the pin's
-  access class, which the database's interface does not give. A route of
-  1.0's final database with one net stripped and nothing else changed was
-  not run.
-- Hold at FF is +1.6 ps in 1.1 in run r18 (a new path into
-  `status_clip_count[2]`), against +4.6 ps in 1.0. The margin of 15 ps
-  meant to keep new paths at 4.6 ps or more has not been routed or signed
-  off yet. `scan_clk` skew is 77.7 ps against 80.
-- r18's before-and-after table set 1.0's placed utilization (47.56%)
-  beside 1.1's after its edit (51.06%), and sign-off `size` (which counts
-  the synthesis netlist in `files.synth`: 1.0's synthesis against the
-  patched copy's, two syntheses) rose by 1,240. On like databases (run
-  r19): 1.0's final database 50.95%, 80,609 cells, 71,907 without buffers
-  and ties; 1.0's final with the edit's 191 cells 51.06%, 80,800 and
-  72,065. The release run's record gives both final databases.
+- Release 1.1 has no release run that passed: run r20 failed on the own
+  check `fourstate_faults` of 1.0 (a time-out, fixed in a1aeee7), so the
+  next session starts a new release run from the landed main.
+- Release 1.1's goal `nets_rerouted`: 1,899 nets against 400 in run r20
+  (1,890 in r18), listed in `signoff/pending`, so its sign-off is SIGNOFF
+  OPEN, not PASS. The router stops with DRT-1231 on wires of 1.0 that it
+  cut on their own pins away from the access point
+  (`doc/saturation_eco.rst`, Routing). Approaches: the changed nets alone
+  (run r15, stopped), every net with such a cut (runs r18 and r20, clean),
+  the narrow set of 314 nets (run r19.1, stopped on a pin of r18's set),
+  the cuts near the changed nets, 448 nets (run r19.2, stopped by hand in
+  its second pass, and over the goal in any case). The router looks for
+  every access point of the pin's access class, which the database's
+  interface does not give. A route of 1.0's final database with one net
+  stripped and nothing else changed was not run.
+- Hold at FF is +4.0 ps in 1.1 (run r20), 0.6 ps under 1.0's +4.6 ps, on
+  two scan paths of 1.0 whose nets the ECO did not change
+  (`u_regs.prdata[23]/SI`, `u_bridge.table_live_q/SI`); what moved them
+  (the 1,818 rebuilt nets or the new cells) was not traced. Met, but a weakness. The
+  new paths end at +9.4 ps or more (run r20, `make sat-hold-shift`); their
+  largest placement-to-route shift, 12.5 ps, is over r18's 10.4 ps, so the
+  report's rule would ask for an 18 ps margin.
+  `scan_clk` skew is 77.7 ps against 80.
+- The ECO route stage's timing read at global route gives wires only to
+  the nets it routed, so its figures (hold -19.8 ps, setup +145.3 ps) are
+  not the layout's (run r20 record); the stage's report is not a check.
+- CI time: 2,026 s for a clean clone of 4aadc6d beside other work (run
+  r20 record, section CI), over the 20-minute aim on this machine, which
+  is about twice as slow as run r18's; global placement (1,062 s) and
+  placement (390 s) take most of it.
 - In the cone stage, 168 registers of `acs_correct` (multiplier stages) are
   taken as unchanged on 2^18 random values because their proofs ran out of
   time; the sign-off equivalence check proves the whole netlist.
