@@ -525,3 +525,8 @@ database, which ended 1,783 to 2,026 s after the start; the bench, the
 1.1 copy's bench and RTL checks, the four-state run (161 s) and its faults
 (527 s, under the new 1,200 s limit) ended beside synthesis and placement.
 The machine is about twice as slow as run r18's, where CI took 791 s.
+
+A clean clone of 453010e, run alone afterwards, passed in 2,063 s:
+synthesis 375 s, floorplan 58 s, global placement 1,123 s, placement
+311 s, then the checks on the placed database; the four-state faults
+ended at 625 s. Also over the aim; global placement is most of it.

@@ -297,8 +297,11 @@ Open:
 - The ECO route stage's timing read at global route gives wires only to
   the nets it routed, so its figures (hold -19.8 ps, setup +145.3 ps) are
   not the layout's (run r20 record); the stage's report is not a check.
-- CI time: 2,026 s for a clean clone of 4aadc6d beside other work (run
-  r20 record, section CI), over the 20-minute aim on this machine, which
+- CI time: a clean clone of 453010e, run alone, passed `bash .ci/run` in
+  2,063 s (synthesis 375 s, floorplan 58 s, global placement 1,123 s,
+  placement 311 s, then the placed-database checks; the four-state faults
+  ended at 625 s); 2,026 s for a clone of 4aadc6d beside other work (run
+  r20 record, section CI). Both are over the 20-minute aim on this machine, which
   is about twice as slow as run r18's; global placement (1,062 s) and
   placement (390 s) take most of it.
 - In the cone stage, 168 registers of `acs_correct` (multiplier stages) are
