@@ -302,8 +302,8 @@ Open:
   placement 311 s, then the placed-database checks; the four-state faults
   ended at 625 s); 2,026 s for a clone of 4aadc6d beside other work (run
   r20 record, section CI). Both are over the 20-minute aim on this machine, which
-  is about twice as slow as run r18's; global placement (1,062 s) and
-  placement (390 s) take most of it.
+  is about twice as slow as run r18's; global placement and
+  placement take most of it.
 - In the cone stage, 168 registers of `acs_correct` (multiplier stages) are
   taken as unchanged on 2^18 random values because their proofs ran out of
   time; the sign-off equivalence check proves the whole netlist.
