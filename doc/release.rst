@@ -139,11 +139,11 @@ section Release 1.1 against 1.0) as a functional ECO on the final database
 of release 1.0 (*Saturation count ECO*). The design files of 1.0 are not
 edited, and ``make signoff`` builds and signs off both releases.
 
-Release 1.1 has no release run that passed. Its latest, run r20 (*Runs*,
-r20), is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
-commit eba2e4f, with an empty build folder and home and only the
-machine's tools, one uninterrupted call started at 23:42 UTC on 22
-December as the first work of its session. Its sign-off verdicts::
+Release 1.1's release run is r21 (*Runs*, r21): ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit e176057, with an empty
+build folder and home and only the machine's tools, one uninterrupted call
+started at 07:54 UTC on 23 December as the first work of its session,
+ended after 6 hours 14 minutes with exit 0. Its sign-off verdicts::
 
    SIGNOFF PASS bootes_acs: 28 passed
    SIGNOFF OPEN bootes_acs_sat (not signed off): 28 passed; open: goals
@@ -155,12 +155,17 @@ are routed again beside the changed ones (*Saturation count ECO*, section
 Routing). Every other check of 1.1 passed in func and shift at SS, TT and
 FF: frozen (207 cells added, 0 removed, 0 moved, 0 resized), equiv, rtl,
 gatesim, coverage, mutants, DRC, LVS, slack (setup +51.0 ps, hold +4.0 ps
-at FF), electrical and IR (1.89%). Every own check of 1.1 passed, and the views check of 1.1's hand-off views passed (0 failures).
-The run failed on one own check of 1.0, ``fourstate_faults``: a planted
-copy hit the four-state runs' 300 s wall-clock limit while both sign-off
-runs ran beside it. Commit a1aeee7 raises the limit to 1,200 s, and 1.1
-needs a new release run from it. While the goal stays open, 1.1 is not
-SIGNOFF PASS.
+at FF), electrical and IR (1.89%). Every own check of 1.0 (15) and of 1.1
+(13) passed, and the views check of 1.1's hand-off views passed (0
+failures in 40 comparisons, the largest 14.8 ps). The new paths' hold
+after routing is +9.39 ps or more, above 1.0's worst of +4.6 ps. While the
+goal stays open, 1.1 is not SIGNOFF PASS.
+
+Run r20 (*Runs*, r20, from commit eba2e4f) built the same layout with the
+same figures, but failed on the own check ``fourstate_faults`` of 1.0: a
+planted copy hit the four-state runs' 300 s wall-clock limit while both
+sign-off runs ran beside it. Commit a1aeee7 raised the limit to 1,200 s,
+and in r21 the check passed beside both sign-off runs.
 
 The run before it, r18 (*Runs*, r18, from commit b63b7e1), had passed
 every check and own check but the same goal (1,890 nets), with a hold of
@@ -186,13 +191,14 @@ has since gone from 10 to 15 ps.
      - ``signoff/bootes_acs_sat.toml``: the locked limits, a ``[frozen]``
        table on the final database of 1.0, and the ECO's goals
    * - release run
-     - run r20 (and r18 before it): SIGNOFF OPEN with only
-       ``nets_rerouted`` open and listed; r20 failed on an own check's
-       time-out, fixed since, so a new release run is due
+     - run r21 (r18 and r20 before it): SIGNOFF OPEN with only
+       ``nets_rerouted`` open and listed; every own check and the views
+       check passed (r20 had failed on an own check's time-out, fixed
+       since)
 
-Run r20 is the first release run with the route's scopes (release
+Runs r20 and r21 are the release runs with the route's scopes (release
 setting ``stale``; *Saturation count ECO*, section Routing), the hold
 margin of the new paths at 15 ps (section Hold margin of the new paths),
-and a hold repair that stops on a path end it cannot read. Changes after
-it, not yet in a release run: the four-state runs' time limit of 1,200 s
-(a1aeee7) and report tools that read finished runs only.
+and a hold repair that stops on a path end it cannot read; r21 adds the
+four-state runs' time limit of 1,200 s (a1aeee7) and report tools that
+read finished runs only.

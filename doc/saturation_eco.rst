@@ -212,8 +212,8 @@ new sessions when a route fails):
        in the second, not seen to the end
    * - ``stale``
      - the nets of every cut (1,818)
-     - release runs r18 and r20: clean after 7 and 5 passes (1,890 and
-       1,899 nets rerouted); the release's setting
+     - release runs r18, r20 and r21: clean after 7, 5 and 5 passes
+       (1,890, 1,899 and 1,899 nets rerouted); the release's setting
    * - ``all``
      - every net, from its guides
      - release 1.0's own ECO stage
@@ -245,16 +245,17 @@ placement estimates (the repaired database) and on the flow's extraction
 shift calls for (``flow/eco_hold_paths.tcl``, ``flow/eco_hold_shift.py``).
 The hold repair stops on a path end whose endpoint or net it cannot read;
 it reads an output port's net from the database, since the timer gives
-none. Release run r20 used the 15 ps margin: 207 cells added, and 1.1's
-worst hold at FF +4.0 ps, on paths of 1.0 rather than new ones (*Runs*,
-r20, gives the new paths' hold placed and routed).
+none. Release runs r20 and r21 used the 15 ps margin: 207 cells added,
+and 1.1's worst hold at FF +4.0 ps, on paths of 1.0 rather than new ones;
+every new path ends at +9.39 ps or more after routing (*Runs*, r20 and
+r21, give the new paths' hold placed and routed).
 
 The route stage's timing read at global route (``reports/
 timing_global_route.rpt``) gives wires only to the nets that its session
 routed; all others are timed with their pins' load alone, so that read is
 optimistic for data and clock alike and can show a hold miss that the
-layout does not have (-19.8 ps on a scan path of 1.0 in runs r19 and
-r20, +95.4 ps in sign-off). ``make sat-grt-hold`` sets that read beside
+layout does not have (-19.8 ps on a scan path of 1.0 in runs r19,
+r20 and r21, +95.4 ps in sign-off). ``make sat-grt-hold`` sets that read beside
 placement estimates and extracted wires.
 
 Front logic

@@ -180,3 +180,11 @@ Runs
      - 0
      - 0 after routing; sign-off DRC and LVS clean
      - 11,253 (1.0), 11,281 (1.1) sign-off cell area
+   * - :doc:`r21_release`, make signoff from a clean checkout of e176057, one call, exit 0
+     - 1.0 and the 1.1 ECO to GDS, both sign-off runs, own checks, hand-off views of 1.1: bootes_acs SIGNOFF PASS (28); bootes_acs_sat SIGNOFF OPEN, only nets_rerouted 1,899 over 400 (listed); ECO 207 cells added, 0 removed; route on the stale scope clean in 5 passes; every own check of 1.0 (15) and 1.1 (13) passed, views check 0 failures; new paths' routed hold +9.39 ps or more; the same layout and figures as r20
+     - +51.3 (1.0), +51.0 (1.1), func SS, sign-off
+     - 0
+     - +4.6 (1.0), +4.0 (1.1, a path of 1.0), FF, sign-off
+     - 0
+     - 0 after routing; sign-off DRC and LVS clean
+     - 11,253 (1.0), 11,281 (1.1) sign-off cell area

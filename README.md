@@ -18,30 +18,28 @@ enable, and `ID` 0x4143_5302 (see `doc/interface.rst`, Release 1.1 against
 patches in `eco/` that make applies to a copy, cones of the changed
 registers copied into the final database of 1.0, and its own sign-off
 configuration `signoff/bootes_acs_sat.toml` with a frozen table (see
-`doc/saturation_eco.rst`). **Release 1.1's latest release run is r20** (`runs/r20_release.rst`):
-one uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of eba2e4f with an empty build folder and home, started as the
-first work of its session. Its sign-off runs gave what the release asks
+`doc/saturation_eco.rst`). **Release 1.1's release run is r21** (`runs/r21_release.rst`): one
+uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+e176057 with an empty build folder and home, started as the first work of
+its session, which ended after 6 hours 14 minutes with exit 0. Its sign-off runs gave what the release asks
 for: `signoff run signoff/bootes_acs.toml` **SIGNOFF PASS** (28 checks),
 and `signoff run signoff/bootes_acs_sat.toml` **SIGNOFF OPEN** with 28
 checks passing in func and shift at SS, TT and FF (frozen, equiv, rtl,
 gatesim, DRC, LVS, slack, electrical, IR among them) and the goal
 `nets_rerouted` (1,899 against 400, listed in `signoff/pending`) as its
-only open item. **But the run failed**: the own check `fourstate_faults`
-of 1.0 counted a miss when its planted copy `tvalid_reset` hit the
-four-state runs' 300 s wall-clock limit beside both sign-off runs on this
-slower machine (it ended in 139 s in 1.1's own checks). Commit a1aeee7
-raises that limit to 1,200 s; every other own check of 1.0 and all own
-checks of 1.1 passed, and the hand-off views of 1.1 passed their check. A new release run from a1aeee7 or later is
-needed before 1.1 can be released; until its goal row is closed 1.1 is
-SIGNOFF OPEN, not PASS, in any case. The ECO added 207 cells (goal 210)
-and removed, moved or resized none; the new paths' hold repair at its
-15 ps margin left 1.1's worst hold at +4.0 ps at FF, on two scan paths of
-1.0 whose nets the ECO did not change (1.0: +4.6 ps); every new path is at +9.4 ps or more after routing (`make sat-hold-shift`).
+only open item, so 1.1 is not signed off PASS while that row is open.
+Every own check of 1.0 (15) and of 1.1 (13) passed, and the hand-off views
+of 1.1 passed their check (0 failures in 40 comparisons, the largest 14.8 ps). The ECO added 207 cells (goal 210) and removed, moved or
+resized none; 1.1's worst hold is +4.0 ps at FF, on two scan paths of 1.0
+whose nets the ECO did not change (1.0: +4.6 ps); every new path is at
++9.39 ps or more after routing (`make sat-hold-shift`). The layout and every
+sign-off figure are the same as in run r20 (commit eba2e4f), which failed
+only on an own check's wall-clock limit, since fixed.
 
-**Release 1.0 stays signed off: SIGNOFF PASS** in runs r18 and r20
-(each rebuilt it from its locked files, 28 checks; in r20 its own check
-`fourstate_faults` failed on the time-out above) as in run r14, `make signoff`
+**Release 1.0 stays signed off: SIGNOFF PASS** in runs r18, r20 and r21
+(each rebuilt it from its locked files, 28 checks, with every own check
+passing in r18 and r21; in r20 its own check `fourstate_faults` failed on
+a wall-clock limit, since raised) as in run r14, `make signoff`
 from a clean checkout (commits 031a9b6 to 167f739, one build folder, see
 `doc/release.rst` and `runs/r14_release.rst`), with every own check
 passing and the hand-off views checked; judged again with the release
@@ -50,15 +48,16 @@ Its RTL, constraints and flow stage scripts are locked, and `make signoff`
 still rebuilds and signs it off. Sign-off is the installed `signoff`
 command, which the project needs.
 
-![routed bootes_acs with the saturation count ECO, run r20, metal 3 to 7](runs/r20_layout.png)
+![routed bootes_acs with the saturation count ECO, run r21, metal 3 to 7](runs/r21_layout.png)
 
-The picture is the routed GDS of 1.1 from run r20 (`flow/layout_image.py`).
-The table gives run r20's figures for 1.1, from the design files and ECO
-stages of commit eba2e4f on that run's final database of 1.0; `sign-off`
+The picture is the routed GDS of 1.1 from run r21 (`flow/layout_image.py`).
+The table gives run r21's figures for 1.1, from the design files and ECO
+stages of commit e176057 on that run's final database of 1.0 (run r20,
+from eba2e4f, gave the same figures); `sign-off`
 is `signoff run signoff/bootes_acs_sat.toml` and `own check` one of
 `scripts/own_checks.sh sat`, both in that run.
 
-| target (specification) | limit | r20, release 1.1 | from |
+| target (specification) | limit | r21, release 1.1 | from |
 |---|---|---|---|
 | setup, both modes, SS/TT/FF | met | +51.0 ps (func SS) | sign-off `slack` |
 | hold, both modes, SS/TT/FF | met | +4.0 ps (FF, `u_regs.prdata[26]` to `prdata[23]/SI`, a path of 1.0) | sign-off `slack` |
@@ -211,18 +210,23 @@ sat-src`, `sat-synth`, `sat-cones`, `sat-edit`, `sat-repair`, `sat-route`,
 
 Closed:
 
-- Run r20 (`runs/r20_release.rst`), one uninterrupted `make signoff` from
-  a clean checkout of eba2e4f: 1.0 SIGNOFF PASS (28 checks); 1.1 SIGNOFF
-  OPEN with only the listed goal `nets_rerouted` open; the ECO's route on
-  the stale scope clean in five passes; 207 cells added, none removed,
-  moved or resized; every own check of 1.1 passed, and the hand-off views of 1.1 passed their check. Its record has the stage
-  times beside r18's (this machine 1.98 times slower), the like-for-like
-  table of both final databases, the new paths' hold placed and routed,
-  the cause of the route stage's -19.8 ps hold read, and power and setup
-  margins by group, unit and clock.
-- The cause of the run's own-check failure: the four-state runs' 300 s
-  wall-clock limit, met by a planted copy beside both sign-off runs; now
-  1,200 s (a1aeee7).
+- Release 1.1's release run r21 (`runs/r21_release.rst`): one
+  uninterrupted `make signoff` from a clean checkout of e176057, exit 0;
+  1.0 SIGNOFF PASS (28 checks); 1.1 SIGNOFF OPEN with only the listed goal
+  `nets_rerouted` open; 207 cells added, none removed, moved or resized;
+  the ECO's route on the stale scope clean in five passes; every own check
+  of 1.0 (15) and 1.1 (13) passed, and the hand-off views of 1.1 passed
+  their check; the new paths' hold after routing at +9.39 ps or more. Its
+  record has the stage times beside r18's and r20's (this machine 1.93
+  times slower than r18's), the like-for-like table of both final
+  databases, the new paths' hold placed and routed, the cause of the route
+  stage's -19.8 ps hold read, and power and setup margins by group, unit
+  and clock. Every figure equals run r20's.
+- Run r20 (`runs/r20_release.rst`, eba2e4f): the same verdicts and
+  figures, but `make signoff` failed on the own check `fourstate_faults`
+  of 1.0, whose planted copy met the four-state runs' 300 s wall-clock
+  limit beside both sign-off runs; the limit is 1,200 s since a1aeee7,
+  and r21 passed that check beside both sign-off runs.
 - Release 1.1's release run r18 (`runs/r18_release.rst`): one
   uninterrupted `make signoff` from a clean checkout of b63b7e1; release
   1.0 rebuilt and SIGNOFF PASS (28 checks) with the changed 1.0 bench; 1.1
@@ -271,32 +275,29 @@ b63b7e1 on run r18's machine, 791 s.
 
 Open:
 
-- Release 1.1 has no release run that passed: run r20 failed on the own
-  check `fourstate_faults` of 1.0 (a time-out, fixed in a1aeee7), so the
-  next session starts a new release run from the landed main.
-- Release 1.1's goal `nets_rerouted`: 1,899 nets against 400 in run r20
-  (1,890 in r18), listed in `signoff/pending`, so its sign-off is SIGNOFF
+- Release 1.1's goal `nets_rerouted`: 1,899 nets against 400 in runs r20
+  and r21 (1,890 in r18), listed in `signoff/pending`, so its sign-off is SIGNOFF
   OPEN, not PASS. The router stops with DRT-1231 on wires of 1.0 that it
   cut on their own pins away from the access point
   (`doc/saturation_eco.rst`, Routing). Approaches: the changed nets alone
-  (run r15, stopped), every net with such a cut (runs r18 and r20, clean),
+  (run r15, stopped), every net with such a cut (runs r18, r20 and r21, clean),
   the narrow set of 314 nets (run r19.1, stopped on a pin of r18's set),
   the cuts near the changed nets, 448 nets (run r19.2, stopped by hand in
   its second pass, and over the goal in any case). The router looks for
   every access point of the pin's access class, which the database's
   interface does not give. A route of 1.0's final database with one net
   stripped and nothing else changed was not run.
-- Hold at FF is +4.0 ps in 1.1 (run r20), 0.6 ps under 1.0's +4.6 ps, on
+- Hold at FF is +4.0 ps in 1.1 (runs r20 and r21), 0.6 ps under 1.0's +4.6 ps, on
   two scan paths of 1.0 whose nets the ECO did not change
   (`u_regs.prdata[23]/SI`, `u_bridge.table_live_q/SI`); what moved them
   (the 1,818 rebuilt nets or the new cells) was not traced. Met, but a weakness. The
-  new paths end at +9.4 ps or more (run r20, `make sat-hold-shift`); their
+  new paths end at +9.39 ps or more (runs r20 and r21, `make sat-hold-shift`); their
   largest placement-to-route shift, 12.5 ps, is over r18's 10.4 ps, so the
   report's rule would ask for an 18 ps margin.
   `scan_clk` skew is 77.7 ps against 80.
 - The ECO route stage's timing read at global route gives wires only to
   the nets it routed, so its figures (hold -19.8 ps, setup +145.3 ps) are
-  not the layout's (run r20 record); the stage's report is not a check.
+  not the layout's (run r20 and r21 records); the stage's report is not a check.
 - CI time: a clean clone of 453010e, run alone, passed `bash .ci/run` in
   2,063 s (synthesis 375 s, floorplan 58 s, global placement 1,123 s,
   placement 311 s, then the placed-database checks; the four-state faults
