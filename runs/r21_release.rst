@@ -46,10 +46,12 @@ The run gave what the release asks for, and nothing failed:
 - The new paths' hold after routing: every one at or above 1.0's worst
   (+4.6 ps); the lowest is +9.39 ps (below).
 
-The layout is that of run r20: the ECO route's lines, ``runs/signoff.csv``
-(``--record`` rewrote both configurations' rows with the same values, so
-the file did not change), every sign-off figure in the tables below and
-the picture (``r21_layout.png``, byte for byte r20's) are the same. The
+Every figure that can be set beside run r20's is the same: the ECO
+route's lines, ``runs/signoff.csv`` (``--record`` rewrote both
+configurations' rows with the same values, so the file did not change),
+every sign-off figure in the tables below and the picture
+(``r21_layout.png``, byte for byte r20's). r20's databases were not kept,
+so the two layouts were not compared shape by shape. The
 flow runs every tool on a fixed thread count, and the commits from
 eba2e4f to e176057 change no RTL, constraint, patch or flow stage script:
 they add report targets and scripts, raise the four-state limit, reword
