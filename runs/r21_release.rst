@@ -536,8 +536,15 @@ sign-off folder.
 CI
 --
 
-The CI run made when e176057 landed, on this machine, passed ``bash
-.ci/run`` in 1,646 s; its step times were not seen. A clean clone of
-e176057 was timed alone after this run and its report stages; its figure
-is given in the next section once it ends.
-
+A clean clone of e176057 (the code of this run; the later commits change
+records and documents only), with an empty home, run alone after this
+run and its report stages (started at 14:16, load 1.33), passed ``bash
+.ci/run`` in 1,601 s. That is over the 20-minute aim. Where the time went,
+from its step lines: synthesis 232 s, floorplan 47 s, global placement
+910 s, placement 240 s; then the checks on the placed database, which
+ended 1,433 to 1,601 s after the start (the sign-off run ``--early``
+at 1,554 s, the flow's placed check 168 s, ``ci-place`` at 1,598 s). The
+bench, the 1.1 copy's bench and RTL checks and the four-state run and its
+faults ended beside synthesis and placement (the last of them at 338 s).
+Global placement is 57% of it. The CI run made when e176057 landed, on
+this machine, had passed in 1,646 s (its step times were not seen).

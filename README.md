@@ -155,9 +155,9 @@ checks on the placed database run together once placement ends. Each
 step's output is printed when the step ends, with its finishing time, and
 a failed step lets the others finish. The job slots and the cores of the
 sign-off runs are set in `flow/config.mk`, and every tool runs on a fixed
-thread count. Latest figure: a clean clone of 4aadc6d passed in 2,026 s
-on a machine about twice as slow as run r18's, with other work beside it
-(run r20 record, section CI). Earlier, from a clean clone of 30583c7 with an empty home,
+thread count. Latest figure: a clean clone of e176057, run alone, passed
+in 1,601 s on a machine about twice as slow as run r18's, over the
+20-minute aim (run r21 record, section CI). Earlier, from a clean clone of 30583c7 with an empty home,
 `bash .ci/run` passed in 1,043 s (17 minutes 23 seconds), under the aim of
 20 minutes, while a 12-thread detailed routing ran beside it on the same
 machine; on an idle machine a clone of e64623c (release 1.0) had passed in
@@ -238,14 +238,10 @@ Closed:
 - Tests: `CLIP_COUNT` at 96 and 95 saturated lags, `IRQ_STATUS` bit 4
   during and after a sample reset, the 1.0 apb run writing ones into
   unnamed bits.
-- CI: a clean clone of 4aadc6d (the code of this record's commits) passed
-`bash .ci/run` in 2,026 s, over the 20-minute aim, while the tail of run
-r20 (hand-off views), `make sat-hold-shift` and the layout picture ran
-beside it: synthesis 275 s, floorplan 50 s, global placement 1,062 s,
-placement 390 s, then the placed-database checks (the last 2,026 s after
-the start); the four-state run and its faults ended at 161 s and 527 s
-with the 1,200 s limit. Earlier: a clean clone of 75738b7 alone, 1,561 s;
-b63b7e1 on run r18's machine, 791 s.
+- CI: a clean clone of e176057, run alone after run r21, passed `bash
+  .ci/run` in 1,601 s, over the 20-minute aim (see Open); earlier clones
+  of 453010e alone 2,063 s, of 4aadc6d beside other work 2,026 s, of
+  75738b7 alone 1,561 s, and b63b7e1 on run r18's machine 791 s.
 - Release 1.0 (`doc/release.rst`): SIGNOFF PASS with 28 checks passing in
   func and shift at SS, TT and FF, every own check passing, the hand-off
   views built and checked.
@@ -298,13 +294,13 @@ Open:
 - The ECO route stage's timing read at global route gives wires only to
   the nets it routed, so its figures (hold -19.8 ps, setup +145.3 ps) are
   not the layout's (run r20 and r21 records); the stage's report is not a check.
-- CI time: a clean clone of 453010e, run alone, passed `bash .ci/run` in
-  2,063 s (synthesis 375 s, floorplan 58 s, global placement 1,123 s,
-  placement 311 s, then the placed-database checks; the four-state faults
-  ended at 625 s); 2,026 s for a clone of 4aadc6d beside other work (run
-  r20 record, section CI). Both are over the 20-minute aim on this machine, which
-  is about twice as slow as run r18's; global placement and
-  placement take most of it.
+- CI time: a clean clone of e176057, run alone after run r21, passed
+  `bash .ci/run` in 1,601 s (run r21 record, section CI), over the
+  20-minute aim on this machine, which is about twice as slow as run
+  r18's: synthesis 232 s, floorplan 47 s, global placement 910 s (57% of
+  the whole), placement 240 s, then the checks on the placed database,
+  the last ending at 1,601 s. The benches and four-state runs end beside
+  synthesis and placement (the last at 338 s).
 - In the cone stage, 168 registers of `acs_correct` (multiplier stages) are
   taken as unchanged on 2^18 random values because their proofs ran out of
   time; the sign-off equivalence check proves the whole netlist.
