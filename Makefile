@@ -496,13 +496,16 @@ $(SAT_HOLD): $(SAT)/repair/inputs.sha256
 $(SAT)/route/inputs.sha256: $(SAT_HOLD) FORCE
 	$(call digest,$(SAT_HOLD) $(SAT)/repair/changed_nets.txt $(SAT)/repair/new_cells.txt \
 	  flow/platform.tcl flow/util.tcl flow/incremental_route.tcl flow/stale_access.tcl flow/eco_route.tcl \
-	  $(wildcard constraints/*.sdc),\
+	  flow/held_route.tcl flow/eco_route_held.tcl flow/eco_route_held_stage.tcl $(wildcard constraints/*.sdc),\
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	  SAT_ROUTE_SCOPE=$(SAT_ROUTE_SCOPE) SAT_ROUTE_FALLBACK=$(SAT_ROUTE_FALLBACK),$(OPENROAD) -version)
+	  SAT_ROUTE_SCOPE=$(SAT_ROUTE_SCOPE) SAT_ROUTE_FALLBACK=$(SAT_ROUTE_FALLBACK) \
+	  SAT_HELD_ATTEMPTS=$(SAT_HELD_ATTEMPTS) SAT_HELD_END_ITER=$(SAT_HELD_END_ITER),$(OPENROAD) -version)
 
 SAT_ROUTE_RUN = STAGE_DIR=$(SAT)/route ROUTE_IN=$(SAT_HOLD) NETS_IN=$(SAT)/repair/changed_nets.txt \
-  CELLS_IN=$(SAT)/repair/new_cells.txt ROUTE_OUT=$@ $(OPENROAD) -exit -no_init flow/eco_route.tcl
+  CELLS_IN=$(SAT)/repair/new_cells.txt ROUTE_OUT=$@ OPENROAD_EXE=$(OPENROAD) HELD_ATTEMPTS=$(SAT_HELD_ATTEMPTS) \
+  HELD_END_ITER_EARLY=$(SAT_HELD_END_ITER) \
+  $(OPENROAD) -exit -no_init flow/eco_route.tcl
 $(SAT_ROUTE): $(SAT)/route/inputs.sha256
 	@mkdir -p $(SAT)/route/reports
 	@rm -f $(SAT)/route/route_*.log $(SAT)/route/reports/route_*.rpt $(SAT)/route/reports/route.rpt
@@ -524,6 +527,16 @@ $(SAT_ROUTE): $(SAT)/route/inputs.sha256
 	  failed="$$failed $$scope"; \
 	done; \
 	echo "route: FAILED in every scope ($$failed) after $$((SECONDS - start)) s"; exit 1
+
+# Faults planted in the held route's inputs and splice: a signal via lost
+# or unknown in the DEF, a held shape moved, a spliced point moved, a held
+# wire changed, a special box lost (scripts/held_route_faults.sh,
+# scripts/held_splice_faults.tcl). Each comparison of scope held must
+# catch its fault. Reads the route stage's folder held/.
+.PHONY: sat-held-faults
+sat-held-faults: $(SAT_ROUTE)
+	HELD=$(SAT)/route/held OPENROAD=$(OPENROAD) scripts/held_route_faults.sh
+	HELD=$(SAT)/route/held HOLD_DB=$(SAT_HOLD) $(OPENROAD) -exit -no_init scripts/held_splice_faults.tcl
 
 # fill and reports by the stage of 1.0, then the GDS
 $(SAT)/final/inputs.sha256: $(SAT_ROUTE) FORCE
@@ -582,10 +595,31 @@ $(SAT_HOLD_SHIFT): $(SAT)/hold_shift/inputs.sha256
 	mv $@.new $@
 	tail -n 3 $@
 
-# The ECO route stage's hold read at global route (reports/
-# timing_global_route.rpt), with its worst path written out and set beside
-# placement estimates and extracted wires (flow/eco_grt_hold.tcl). Reads
-# the repaired database only; routes nothing that is kept.
+# Timing of the final database of 1.1 in both modes, setup at SS and hold
+# at FF for each clock, on the flow's extraction (flow/eco_timing.tcl), as
+# the final stage reads func. A report for the record, not a check.
+SAT_TIMING := $(SAT)/timing/timing.rpt
+.PHONY: sat-timing
+sat-timing: $(SAT_TIMING)
+$(SAT)/timing/inputs.sha256: $(SAT_FINAL) FORCE
+	$(call digest,$(SAT_FINAL) $(FLOW_TCL) flow/eco_timing.tcl constraints/flow.sdc constraints/flow_shift.sdc \
+	  $(wildcard constraints/*.sdc),,$(OPENROAD) -version)
+$(SAT_TIMING): $(SAT)/timing/inputs.sha256
+	$(call run,../$(DESIGN)_sat/timing/func,timing,TIMING_DB=$(SAT_FINAL) SDC=constraints/flow.sdc \
+	  $(OPENROAD) -exit -no_init flow/eco_timing.tcl)
+	$(call run,../$(DESIGN)_sat/timing/shift,timing,TIMING_DB=$(SAT_FINAL) SDC=constraints/flow_shift.sdc \
+	  $(OPENROAD) -exit -no_init flow/eco_timing.tcl)
+	for mode in func shift; do echo "== $$mode (setup SS, hold FF, ps)"; \
+	  cat $(SAT)/timing/$$mode/reports/timing.rpt; done > $@.new
+	mv $@.new $@
+	cat $@
+
+# The hold read at global route that the ECO route stage made up to release
+# run r21 (its reports/timing_global_route.rpt, which gave wires only to the
+# nets that its session routed; the stage no longer makes it), with its
+# worst path written out and set beside placement estimates and extracted
+# wires (flow/eco_grt_hold.tcl). Reads the repaired database only; routes
+# nothing that is kept. make sat-timing reads the final database instead.
 SAT_GRT_HOLD := $(SAT)/grt_hold/grt_hold.rpt
 .PHONY: sat-grt-hold
 sat-grt-hold: $(SAT_GRT_HOLD)

@@ -89,3 +89,11 @@ export SAT_HOLD_FLOOR = 4.6
 # release is routed with the scope that has routed clean.
 export SAT_ROUTE_SCOPE = stale
 export SAT_ROUTE_FALLBACK = all
+# Scratch sessions of the held scope (flow/eco_route_held_stage.tcl): the
+# first routes the changed nets alone among held wiring, each further one
+# also the held nets that the one before named at a pin without access or
+# in a violation left. Each but the last ends its detailed route after
+# SAT_HELD_END_ITER iterations, since a short with a held wire stays to the
+# router's last iteration.
+export SAT_HELD_ATTEMPTS = 4
+export SAT_HELD_END_ITER = 10

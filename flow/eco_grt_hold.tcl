@@ -1,5 +1,5 @@
-# Hold at the slow corner in func, as the ECO's route stage reads it at
-# global route (flow/eco_route.tcl, reports/timing_global_route.rpt), with
+# Hold at the slow corner in func, as the ECO's route stage read it at
+# global route up to release run r21 (reports/timing_global_route.rpt), with
 # the worst path written out, and the same path on placement estimates and
 # with the routed wires extracted. A probe of a report, not a check: it
 # routes nothing that is kept, writes no database, and sign-off judges hold.

@@ -1,20 +1,20 @@
 # Routing of the ECO. The changed nets lose their wires and get new global
-# routes, and the router routes them among the wires of the released layout.
+# routes, and the router routes them among the wires of the released layout
+# (SAT_ROUTE_SCOPE): in scope held, every other net's wire is an obstacle
+# that the router cannot take (flow/eco_route_held.tcl); in the others,
+# the router holds every other wire as a net of its own, and some of them
+# are routed again.
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] util.tcl]
 source [file join [file dirname [info script]] incremental_route.tcl]
 source [file join [file dirname [info script]] stale_access.tcl]
+source [file join [file dirname [info script]] held_route.tcl]
 
 set_thread_count 4
 set stage $::env(STAGE_DIR)
 set reports $stage/reports
 file mkdir $reports
 
-# the slow corner's views, for the timing read at global route below
-define_corners ss
-foreach lib [corner_libs ss] {
-  read_liberty -corner ss $lib
-}
 read_db $::env(ROUTE_IN)
 set block [ord::get_db_block]
 
@@ -33,6 +33,14 @@ foreach name [split [read $in] \n] {
   }
 }
 close $in
+
+set scope $::env(SAT_ROUTE_SCOPE)
+if {$scope eq "held"} {
+  source [file join [file dirname [info script]] eco_route_held_stage.tcl]
+  route_held $block $changed $stage $reports
+  write_db $::env(ROUTE_OUT)
+  exit
+}
 
 # A fresh session's incremental global route routes only the nets made in
 # it (a pin taken off and put back does not count), so each changed net is
@@ -72,60 +80,6 @@ foreach net $changed {
 }
 set overflow [end_incremental_route $reports/congestion.rpt]
 
-# Timing through the new cells at global route, at the slow corner in
-# func, read before detailed routing. This is a report of the stage, not a
-# check: the sign-off run judges timing. A read that fails says so in the
-# report and in the log, and the stage goes on.
-proc report_global_route_timing {report cells_file} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
-  set ::clock_tree_built 1
-  read_sdc_checked constraints/flow.sdc
-  set_timing_derate -early -cell_delay 0.95
-  set_timing_derate -late -cell_delay 1.05
-  set_timing_derate -early -net_delay 0.95
-  set_timing_derate -late -net_delay 1.05
-  foreach macro $::macro_masters {
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
-  }
-  estimate_parasitics -global_routing
-  set cells {}
-  set in [open $cells_file]
-  foreach name [split [read $in] \n] {
-    if {$name eq ""} {
-      continue
-    }
-    set cell [get_cells -quiet $name]
-    if {[llength $cell] != 1} {
-      error "new cell $name is not found by the timer"
-    }
-    lappend cells $cell
-  }
-  close $in
-  set out [open $report w]
-  puts $out "timing at global route, slow corner, func (constraints/flow.sdc), [llength $cells] new cells"
-  puts $out "design, setup (ps): [string trim [report_checks_text report_worst_slack -max -digits 1]]"
-  puts $out "design, hold at the slow corner (ps): [string trim [report_checks_text report_worst_slack -min -digits 1]]"
-  close $out
-  set text [report_checks_text report_checks -path_delay max -through $cells -group_path_count 10 -fields {slew cap}]
-  set out [open $report a]
-  puts $out "\npaths through the new cells, worst 10:\n$text"
-  close $out
-}
-proc report_checks_text {command args} {
-  utl::teeStringBegin
-  $command {*}$args
-  return [utl::teeStringEnd]
-}
-if {[catch {report_global_route_timing $reports/timing_global_route.rpt $::env(CELLS_IN)} message]} {
-  set out [open $reports/timing_global_route.rpt a]
-  puts $out "timing at global route not read: $message"
-  close $out
-  puts "timing at global route not read: $message"
-}
-
 # Which kept wires go besides the changed nets' (SAT_ROUTE_SCOPE). A kept
 # wire cut on its own pin away from the pin's access point makes the pin
 # a term of each worker whose box holds the cut, and the router stops
@@ -151,7 +105,6 @@ proc distinct_pins {items} {
   }
   return [dict size $pins]
 }
-set scope $::env(SAT_ROUTE_SCOPE)
 if {$scope eq "all"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -193,7 +146,7 @@ if {$scope eq "all"} {
   }
   close $out
 } else {
-  error "SAT_ROUTE_SCOPE is $scope, not narrow, local, stale or all"
+  error "SAT_ROUTE_SCOPE is $scope, not held, narrow, local, stale or all"
 }
 
 set out [open $reports/route.rpt w]
