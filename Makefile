@@ -252,7 +252,8 @@ CHECK_ENV = ODB=$(PLACE) CORE_UTILIZATION=$(CORE_UTILIZATION) DIE_SIZE="$(DIE_SI
 # step's output is printed whole when it ends, followed by its finishing
 # time, and a failed step lets the others finish.
 CI_STEPS = model bench sat-bench sat-rtl-checks ci-place early check-floorplan check-floorplan-faults \
-  check-design check-latency fourstate fourstate-faults check-targets-faults check-correct check-correct-faults
+  check-design check-latency fourstate fourstate-faults check-targets-faults check-correct check-correct-faults \
+  held-rules-faults
 
 .PHONY: ci model bench early check-floorplan check-floorplan-faults cases
 ci:
@@ -496,15 +497,18 @@ $(SAT_HOLD): $(SAT)/repair/inputs.sha256
 $(SAT)/route/inputs.sha256: $(SAT_HOLD) FORCE
 	$(call digest,$(SAT_HOLD) $(SAT)/repair/changed_nets.txt $(SAT)/repair/new_cells.txt \
 	  flow/platform.tcl flow/util.tcl flow/incremental_route.tcl flow/stale_access.tcl flow/eco_route.tcl \
-	  flow/held_route.tcl flow/eco_route_held.tcl flow/eco_route_held_stage.tcl $(wildcard constraints/*.sdc),\
+	  flow/held_route.tcl flow/eco_route_held.tcl flow/eco_route_held_stage.tcl flow/held_conflicts.py \
+	  flow/held_corners.py \
+	  $(wildcard constraints/*.sdc),\
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	  SAT_ROUTE_SCOPE=$(SAT_ROUTE_SCOPE) SAT_ROUTE_FALLBACK=$(SAT_ROUTE_FALLBACK) \
-	  SAT_HELD_ATTEMPTS=$(SAT_HELD_ATTEMPTS) SAT_HELD_END_ITER=$(SAT_HELD_END_ITER),$(OPENROAD) -version)
+	  SAT_HELD_ATTEMPTS=$(SAT_HELD_ATTEMPTS) SAT_HELD_END_ITER=$(SAT_HELD_END_ITER) \
+	  "SAT_HELD_CORNERS=$(SAT_HELD_CORNERS)",$(OPENROAD) -version)
 
 SAT_ROUTE_RUN = STAGE_DIR=$(SAT)/route ROUTE_IN=$(SAT_HOLD) NETS_IN=$(SAT)/repair/changed_nets.txt \
   CELLS_IN=$(SAT)/repair/new_cells.txt ROUTE_OUT=$@ OPENROAD_EXE=$(OPENROAD) HELD_ATTEMPTS=$(SAT_HELD_ATTEMPTS) \
-  HELD_END_ITER_EARLY=$(SAT_HELD_END_ITER) \
+  HELD_END_ITER_EARLY=$(SAT_HELD_END_ITER) HELD_CORNERS="$(SAT_HELD_CORNERS)" \
   $(OPENROAD) -exit -no_init flow/eco_route.tcl
 $(SAT_ROUTE): $(SAT)/route/inputs.sha256
 	@mkdir -p $(SAT)/route/reports
@@ -533,10 +537,15 @@ $(SAT_ROUTE): $(SAT)/route/inputs.sha256
 # wire changed, a special box lost (scripts/held_route_faults.sh,
 # scripts/held_splice_faults.tcl). Each comparison of scope held must
 # catch its fault. Reads the route stage's folder held/.
-.PHONY: sat-held-faults
-sat-held-faults: $(SAT_ROUTE)
+.PHONY: sat-held-faults held-rules-faults
+sat-held-faults: $(SAT_ROUTE) held-rules-faults
 	HELD=$(SAT)/route/held OPENROAD=$(OPENROAD) scripts/held_route_faults.sh
 	HELD=$(SAT)/route/held HOLD_DB=$(SAT_HOLD) $(OPENROAD) -exit -no_init scripts/held_splice_faults.tcl
+
+# the release rules of the held route on small cases of their own
+# (scripts/held_rules_faults.py): runs in seconds, in CI
+held-rules-faults:
+	python3 scripts/held_rules_faults.py
 
 # fill and reports by the stage of 1.0, then the GDS
 $(SAT)/final/inputs.sha256: $(SAT_ROUTE) FORCE

@@ -95,5 +95,9 @@ export SAT_ROUTE_FALLBACK = all
 # in a violation left. Each but the last ends its detailed route after
 # SAT_HELD_END_ITER iterations, since a short with a held wire stays to the
 # router's last iteration.
-export SAT_HELD_ATTEMPTS = 4
+export SAT_HELD_ATTEMPTS = 6
 export SAT_HELD_END_ITER = 10
+# Corner-to-corner spacing that the router does not check against held
+# wires: the technology LEF's LEF58_CORNERSPACING of M2 and M3 (20 nm),
+# M2.S.6 and M3.S.6 in the sign-off deck (run r22.2).
+export SAT_HELD_CORNERS = M2 20 M3 20

@@ -9,11 +9,13 @@
 #
 # Inputs (environment): HELD_DEF, the design; HELD_NETS, the route set,
 # one name a line; HELD_SHAPES, the shapes of every other signal net as
-# the stage's session has them (write_net_shapes); HELD_DIR, this
+# the stage's session has them (write_net_shapes); HELD_VIAS, the vias'
+# boxes; HELD_CORNERS, "LAYER SPACING ..." for the corner check;
+# HELD_END_ITER, the router's last iteration or empty; HELD_DIR, this
 # attempt's folder. Outputs in HELD_DIR: steps.txt and shapes.txt (the
 # route set's new wires), attempt.rpt, route_drc.rpt and, when the route
-# fails on held wiring, release.txt (held nets to route again, one
-# "NAME<tab>REASON" a line).
+# fails on held wiring or stands too close to it corner to corner,
+# release.txt (held nets to route again, one "NAME<tab>REASON" a line).
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] util.tcl]
 source [file join [file dirname [info script]] held_route.tcl]
@@ -289,4 +291,20 @@ foreach name [lsort [dict keys $route_set]] {
 }
 close $out
 note "route set written ([elapsed])"
+
+# The router does not check its wires corner to corner against the held
+# ones (run r22.2); the held nets that stand too close go in the next
+# attempt (flow/held_corners.py).
+set layers {}
+foreach {layer spacing} $::env(HELD_CORNERS) {
+  lappend layers --layer $layer $spacing
+}
+set summary [exec python3 [file join [file dirname [info script]] held_corners.py] \
+  --held $::env(HELD_SHAPES) --routed $dir/shapes.txt --vias $::env(HELD_VIAS) {*}$layers \
+  --out $dir/release.txt]
+note "corners against held wires ($::env(HELD_CORNERS)): $summary"
+if {[file size $dir/release.txt] > 0} {
+  error "routed wires stand corner to corner under the spacing with held wires, see $dir/release.txt"
+}
+file delete $dir/release.txt
 close $report

@@ -5,10 +5,12 @@
 # changed nets' wires from the scratch session's and leaves every other
 # wire as it was.
 #
-# Should a held wire stop the router (a changed net's pin that has no
-# access point among the held shapes, or a violation that the router left
-# on a held shape), the scratch session names the held nets whose shapes
-# are there; those nets are released, that is routed anew with the
+# Held nets whose wires touch a new cell are released before routing
+# (flow/held_conflicts.py). Should a held wire stop the router (a changed
+# net's pin that has no access point among the held shapes, or a
+# violation that the router left on a held shape), or stand corner to
+# corner too close to a routed wire (flow/held_corners.py), the scratch
+# session names the held nets whose shapes are there; those nets are released, that is routed anew with the
 # changed nets, and the route is made again in a new scratch session, up
 # to HELD_ATTEMPTS sessions. Each released net and its reason go into the
 # route report.
@@ -37,6 +39,101 @@ proc held_same_file {a b} {
   return $differ
 }
 
+# Writes what flow/held_conflicts.py reads besides the held shapes: each
+# via's boxes, each layer's minimum spacing, and each new cell's pin and
+# obstruction boxes on routing and cut layers, in the design's coordinates.
+# A pin's boxes must span the pin's own bounding box as the database
+# gives it, which checks the placement transform.
+proc write_new_cell_geometry {block cells_file path} {
+  set tech [[$block getDb] getTech]
+  set out [open $path w]
+  foreach via [concat [$tech getVias] [$block getVias]] {
+    foreach box [$via getBoxes] {
+      puts $out "via [$via getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getSpacing] > 0} {
+      puts $out "spacing [$layer getName] [$layer getSpacing]"
+      lappend layers [$layer getName]
+    }
+  }
+  set in [open $cells_file]
+  set cells 0
+  foreach name [split [read $in] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "new cell $name is not in the database"
+    }
+    incr cells
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] lx ly
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "(none)" : [$net getName]}]
+      set span {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes [list pin $net_name $box]
+          set placed [held_place_box $box $orient $lx $ly $width $height]
+          if {$span eq ""} {
+            set span $placed
+          } else {
+            lassign $span a b c d
+            lassign $placed e f g h
+            set span [list [expr {min($a, $e)}] [expr {min($b, $f)}] [expr {max($c, $g)}] [expr {max($d, $h)}]]
+          }
+        }
+      }
+      set bbox [$iterm getBBox]
+      set expected [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+      if {$span ne "" && $span ne $expected} {
+        error "new cell $name, pin [[$iterm getMTerm] getName]: placed boxes span $span, the database gives $expected ($orient)"
+      }
+    }
+    foreach box [$master getObstructions] {
+      lappend boxes [list obstruction - $box]
+    }
+    foreach item $boxes {
+      lassign $item kind net_name box
+      if {[$box isVia]} {
+        error "new cell $name: a via in its master's geometry, which the held route does not read"
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $layers} {
+        continue
+      }
+      puts $out "cell $name $kind $net_name $layer [join [held_place_box $box $orient $lx $ly $width $height]]"
+    }
+  }
+  close $in
+  close $out
+  return $cells
+}
+
+# a master's box placed at the instance's location in its orientation
+proc held_place_box {box orient lx ly width height} {
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  switch $orient {
+    R0 { return [list [expr {$lx + $x1}] [expr {$ly + $y1}] [expr {$lx + $x2}] [expr {$ly + $y2}]] }
+    MX { return [list [expr {$lx + $x1}] [expr {$ly + $height - $y2}] [expr {$lx + $x2}] [expr {$ly + $height - $y1}]] }
+    MY { return [list [expr {$lx + $width - $x2}] [expr {$ly + $y1}] [expr {$lx + $width - $x1}] [expr {$ly + $y2}]] }
+    R180 { return [list [expr {$lx + $width - $x2}] [expr {$ly + $height - $y2}] [expr {$lx + $width - $x1}] [expr {$ly + $height - $y1}]] }
+    default { error "orientation $orient is not handled" }
+  }
+}
+
 proc route_held {block changed stage reports} {
   set start [clock milliseconds]
   set dir $stage/held
@@ -54,7 +151,24 @@ proc route_held {block changed stage reports} {
   write_def $dir/design.def
   set script [file join $::held_script_dir eco_route_held.tcl]
 
+  # Held wires that touch a new cell go before any routing: the router
+  # checks no fixed shape against another (flow/held_conflicts.py).
   set released [dict create]
+  set cells [write_new_cell_geometry $block $::env(CELLS_IN) $dir/new_cells.txt]
+  set ::env(HELD_VIAS) $dir/new_cells.txt
+  write_net_shapes $block $dir/held_before.txt $route_set
+  set summary [exec python3 [file join $::held_script_dir held_conflicts.py] --shapes $dir/held_before.txt \
+    --geometry $dir/new_cells.txt --out $dir/release_cells.txt]
+  puts "held route: $cells new cells; $summary"
+  set in [open $dir/release_cells.txt]
+  foreach line [split [read $in] \n] {
+    if {$line ne ""} {
+      lassign [split $line \t] name reason
+      dict set released $name "before routing: $reason"
+    }
+  }
+  close $in
+  set touching [dict size $released]
   set uncapped 0
   set attempt 0
   while {1} {
@@ -168,7 +282,7 @@ proc route_held {block changed stage reports} {
   puts $out "changed nets: [llength $changed]"
   puts $out "wires removed: $unwired"
   puts $out "scratch sessions: $attempt"
-  puts $out "released nets: [dict size $released]"
+  puts $out "released nets: [dict size $released] ($touching before routing, whose wires touch one of $cells new cells; [expr {[dict size $released] - $touching}] named by the router)"
   dict for {name reason} $released {
     puts $out "  released: $name: $reason"
   }
