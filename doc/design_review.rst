@@ -13,7 +13,8 @@ forwarded clock's flop) had one reading of their own, which gave DR-19.
 DR-20 came from the sign-off gate-level simulation. The saturation count of
 release 1.1 had one reading of its specification change and RTL plan
 (:doc:`saturation_eco`) before its RTL was written, given the requirements,
-the specification and the change request, which gave DR-21 to DR-25. Every
+the specification and the change request, which gave DR-21 to DR-25. DR-26
+came from the route of 1.1's changed nets among held wiring (run r22). Every
 finding that held
 is listed
 below with the fix now in the specification and the test or run that covers
@@ -280,3 +281,19 @@ a note of what replaced them.
      - Outside the resets, ``CLIP_COUNT`` changes only in a snapshot that
        also changes ``SPECTRUM_COUNT``. The resets table gives the rest.
      - 1.1 bench: each reset alone in mid-readout
+   * - DR-26
+     - The ECO's route with every net of 1.0 held as special wiring: a
+       changed net's pin covered by held wires has no access point, and
+       the router checks no held shape against another fixed one nor
+       corner to corner against its own wires. Run r22.2 was clean by the
+       router's count and had 43 LVS shorts (held M2 wires over new scan
+       flops) and 20 corner-spacing markers in sign-off.
+     - serious
+     - The held route releases held nets by rule, each with its reason in
+       the route report: before routing those whose wires touch a new
+       cell, after an attempt those named in the router's violations or at
+       a pin without access, and those corner to corner under spacing with
+       a routed wire. The nets over the new flops set a floor of 402 nets
+       rerouted, over the goal of 400, so the release keeps the stale scope.
+     - the held route's report (released nets and reasons), ``make
+       held-rules-faults`` and ``make sat-held-faults``, run r22

@@ -132,16 +132,20 @@ again only when the content of its inputs changes.
    * - ``sat-route``
      - ``flow/eco_route.tcl``: each changed net is made again under its own
        name, so that the incremental global route gives it new guides, and
-       its wires go. The timing through the new cells is then read at the
-       slow corner on the global routes (``reports/timing_global_route.rpt``).
-       The scope ``SAT_ROUTE_SCOPE`` (section Routing) says which nets of
-       1.0 whose kept wires could stop the router lose their wires too; the
-       router routes them and the changed nets among the other wires of
-       1.0. Should that route stop or end with violations, the stage keeps
-       its log and report under the scope's name (``route_SCOPE.log``,
-       ``reports/route_SCOPE.rpt``) and routes the next scope of
-       ``SAT_ROUTE_FALLBACK`` in a new session, and its route report names
-       the failed scopes in its first line
+       its wires go. The scope ``SAT_ROUTE_SCOPE`` (section Routing) says
+       which nets of 1.0 whose kept wires could stop the router lose their
+       wires too; the router routes them and the changed nets among the
+       other wires of 1.0. Scope ``held`` instead routes in a scratch
+       session with every other wire held as special wiring (section
+       Routing, Held route). Should that route stop or end with
+       violations, the stage keeps its log and report under the scope's
+       name (``route_SCOPE.log``, ``reports/route_SCOPE.rpt``) and routes
+       the next scope of ``SAT_ROUTE_FALLBACK`` in a new session, and its
+       route report names the failed scopes in its first line. Up to
+       release run r21 the stage also read timing at global route
+       (``reports/timing_global_route.rpt``); that read gave wires only to
+       the nets that its session routed and is no longer made (section Hold
+       margin of the new paths)
    * - ``sat-final``, ``sat-gds``
      - fill, database, netlist and parasitics by the ``final`` stage script
        of 1.0, and the GDS
@@ -217,6 +221,12 @@ new sessions when a route fails):
    * - ``all``
      - every net, from its guides
      - release 1.0's own ECO stage
+   * - ``held``
+     - no net's wire is given to the router: every net outside the route
+       set is special wiring. The route set is the changed nets and the
+       held nets released by rule (Held route, below)
+     - run r22: the 80 nets of 1.0 whose M2 wires touch the new scan
+       flops must move, so 402 nets or more, over the goal before routing
 
 In run r19.1 the first pass left 2,015 violations across the die, not only
 beside the new wires, so the second and third passes opened workers far
@@ -226,6 +236,64 @@ changed net's guides.
 The nets of the cut pins count as rerouted, so ``nets_rerouted`` comes to
 the changed nets plus those, over its goal of 400 in every scope that has
 routed clean, and stays in ``signoff/pending`` with this cause.
+
+Held route
+~~~~~~~~~~
+
+Scope ``held`` follows the ECO notes of the sign-off tool's help: the
+stage's session removes the changed nets' wires and writes the repaired
+design as a DEF; a scratch session (``flow/eco_route_held.tcl``) reads the
+technology and cell LEFs, the macros' LEFs and that DEF, makes every net
+outside the route set special with each shape of its wire (segments,
+vias and the router's patches) as a special box, routes the route set
+(global route, then detailed route), and writes the routed wires as the
+wire encoder's steps. The stage builds those wires anew in the repaired
+database; no other wire is touched. Special nets are obstacles to the
+router, not nets, so no pin of a held net enters a worker and
+``DRT-1231`` cannot arise on one. Each step is compared shape by shape
+(``flow/held_route.tcl``, one line of sorted shapes a net): the DEF read
+must give no warning and the wires of every held net as the stage has
+them (a DEF read from another folder can lose its signal vias with
+warnings only), the special wiring must equal those wires, the spliced
+wires must equal the scratch session's, and every other wire must be
+unchanged after the splice. ``make sat-held-faults`` plants a fault for
+each comparison (a via lost and one undefined in the DEF, a held shape
+moved, a spliced point moved, a held wire changed, a special box lost);
+run r22 caught all six.
+
+The router checks its new wires against the held ones, but not one fixed
+shape against another, and not corner to corner against special wiring.
+Run r22.2 routed clean by the router's count and failed sign-off: 43 LVS
+shorts where held M2 wires of 1.0 cross the M2 pins and obstructions of
+new scan flops, which stand where 1.0 had fill, and 20 corner-to-corner
+markers of M2 and M3 (M2.S.6, M3.S.6) between routed and held wire ends,
+in 65 of the deck's 323 windows. So the stage releases held nets, that is
+routes them anew with the changed nets, by three rules, each reported
+with its reason in the route report:
+
+- before routing, every held net with a shape that overlaps a new cell's
+  pin or obstruction grown by the layer's minimum spacing
+  (``flow/held_conflicts.py``);
+- after a capped attempt (``SAT_HELD_END_ITER`` iterations), the held
+  nets that a violation left by the router names, or those on a pin that
+  the router finds no access to (``DRT-1231``);
+- after a clean attempt, the held nets with a corner under the layer's
+  corner spacing from a routed corner (``flow/held_corners.py``, M2 and
+  M3 at 20 nm, the technology LEF's ``LEF58_CORNERSPACING``).
+
+Each rule then means a new scratch session, up to ``SAT_HELD_ATTEMPTS``.
+``make held-rules-faults`` runs both rule scripts on small cases of their
+own (in CI).
+
+The first rule is a floor for this edit: 80 nets of 1.0 (77 by overlap,
+three more within spacing) have M2 wires over 28 of the 36 new scan flops
+(``SDFHx1``, whose LEF has M2 pins and obstructions), so the route set
+holds at least 322 + 80 = 402 nets, over the goal of 400 before the
+router starts. Sign-off's routing check of run r22.2, which held 73 of
+them, names each of those 73 in a short or spacing violation. The
+expected size (section Expected size) did not count such nets; the edit,
+which places the new cells in free sites by the legalizer, stays as it
+is. The release keeps the stale scope.
 
 Hold margin of the new paths
 ----------------------------
@@ -251,12 +319,16 @@ every new path ends at +9.39 ps or more after routing (*Runs*, r20 and
 r21, give the new paths' hold placed and routed).
 
 The route stage's timing read at global route (``reports/
-timing_global_route.rpt``) gives wires only to the nets that its session
-routed; all others are timed with their pins' load alone, so that read is
-optimistic for data and clock alike and can show a hold miss that the
-layout does not have (-19.8 ps on a scan path of 1.0 in runs r19,
-r20 and r21, +95.4 ps in sign-off). ``make sat-grt-hold`` sets that read beside
-placement estimates and extracted wires.
+timing_global_route.rpt``, made up to release run r21) gave wires only to
+the nets that its session routed; all others were timed with their pins'
+load alone, so that read was optimistic for data and clock alike and
+could show a hold miss that the layout does not have (-19.8 ps on a scan
+path of 1.0 in runs r19, r20 and r21, +95.4 ps in sign-off). The stage no
+longer makes it. ``make sat-grt-hold`` still sets that read beside
+placement estimates and extracted wires, and ``make sat-timing`` reads
+setup at SS and hold at FF for each clock in func and in shift on the
+final database with the flow's extraction (``flow/eco_timing.tcl``), as
+the final stage reads func.
 
 Front logic
 -----------
@@ -400,4 +472,7 @@ above for an item, and 15% for the nets.
      - 400
      - 347 expected, routed among the wires of 1.0; not met while the nets
        of the router's cut pins are routed again with them (section
-       Routing), listed in ``signoff/pending``
+       Routing), listed in ``signoff/pending``. The expected size left out
+       the nets of 1.0 whose wires cross the new cells: 80 with this
+       edit's placement, which with the 322 changed nets makes 402 at the
+       least (section Routing, Held route)

@@ -86,7 +86,10 @@ export SAT_HOLD_FLOOR = 4.6
 # route is followed by the fallback scopes in order, each in a new session.
 # The narrow scope stopped with DRT-1231 in run r19.1 on a pin of the stale
 # set, and the local one was not seen to the end (run r19.2), so the
-# release is routed with the scope that has routed clean.
+# release is routed with the scope that has routed clean. Scope held
+# (flow/eco_route_held_stage.tcl) holds every other wire as special
+# wiring; it routes 402 nets at the least with this edit (run r22), over
+# the goal, so it is not the release's.
 export SAT_ROUTE_SCOPE = stale
 export SAT_ROUTE_FALLBACK = all
 # Scratch sessions of the held scope (flow/eco_route_held_stage.tcl): the

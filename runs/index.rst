@@ -188,3 +188,11 @@ Runs
      - 0
      - 0 after routing; sign-off DRC and LVS clean
      - 11,253 (1.0), 11,281 (1.1) sign-off cell area
+   * - :doc:`r22_held_route`, development folder copied from r21's build (e176057), flows of edbcdaa and 30f4fb7
+     - ECO route with the held scope (no fallback): r22.1 322 nets, 56 violations left at M2 next to new cells, stopped by hand; r22.2 363 nets clean after three attempts, spliced, sign-off routing, drc and lvs FAIL at held wires over new flops; r22.3 402, 431, 432 (clean) and 561 nets, cut off by the machine's shutdown; floor 402 over the goal of 400, the release keeps the stale scope
+     -
+     -
+     -
+     - 0 (global route of the changed nets)
+     - r22.1: 1,223 after iteration 0, 56 after iteration 10; r22.2: 0; r22.3: 0 at 432 nets, attempt 4 cut off
+     - 11,281 (1.1, r21's edit)

@@ -34,7 +34,11 @@ resized none; 1.1's worst hold is +4.0 ps at FF, on two scan paths of 1.0
 whose nets the ECO did not change (1.0: +4.6 ps); every new path is at
 +9.39 ps or more after routing (`make sat-hold-shift`). The layout and every
 sign-off figure are the same as in run r20 (commit eba2e4f), which failed
-only on an own check's wall-clock limit, since fixed.
+only on an own check's wall-clock limit, since fixed. After r21 the ECO's
+route stage gained a fourth approach to `nets_rerouted`, the held scope
+(run r22), which cannot meet the goal with this edit (see Open); it is not
+the release's scope, and the release run of the current commit is still to
+be made.
 
 **Release 1.0 stays signed off: SIGNOFF PASS** in runs r18, r20 and r21
 (each rebuilt it from its locked files, 28 checks, with every own check
@@ -210,6 +214,16 @@ sat-src`, `sat-synth`, `sat-cones`, `sat-edit`, `sat-repair`, `sat-route`,
 
 Closed:
 
+- The held route of the ECO (run r22, `runs/r22_held_route.rst`,
+  `doc/saturation_eco.rst`, Routing, Held route): a scratch session read
+  from the DEF routes the changed nets among 1.0's wires held as special
+  wiring, releases held nets by three rules (touching a new cell, named by
+  the router, corner to corner under spacing), and splices the wires back;
+  every step is compared shape by shape, and `make sat-held-faults`
+  planted six faults, all caught. It showed the floor of 402 nets (see
+  Open). The route stage's timing read at global route, which timed
+  untouched nets on pin load alone, is gone; `make sat-timing` reads both
+  modes on the final database's extraction.
 - Release 1.1's release run r21 (`runs/r21_release.rst`): one
   uninterrupted `make signoff` from a clean checkout of e176057, exit 0;
   1.0 SIGNOFF PASS (28 checks); 1.1 SIGNOFF OPEN with only the listed goal
@@ -282,7 +296,17 @@ Open:
   its second pass, and over the goal in any case). The router looks for
   every access point of the pin's access class, which the database's
   interface does not give. A route of 1.0's final database with one net
-  stripped and nothing else changed was not run.
+  stripped and nothing else changed was not run. A fourth approach, the
+  held scope (run r22, `runs/r22_held_route.rst`), routes the changed nets
+  with every other wire held as special wiring, so that no pin of 1.0
+  enters the router; it cannot meet the goal with this edit: 80 nets of
+  1.0 have M2 wires over the M2 pins and obstructions of 28 new scan
+  flops, which the edit placed in free sites, and must move, so at least
+  322 + 80 = 402 nets are routed again before the router starts (sign-off's
+  routing check of run r22.2 names each held one of them). The release
+  keeps the stale scope. Run r22.3 (the touching nets released before
+  routing) routed 402, then 432 nets clean, and 561 after the corner
+  rule, when the machine was shut down.
 - Hold at FF is +4.0 ps in 1.1 (runs r20 and r21), 0.6 ps under 1.0's +4.6 ps, on
   two scan paths of 1.0 whose nets the ECO did not change
   (`u_regs.prdata[23]/SI`, `u_bridge.table_live_q/SI`); what moved them
@@ -291,9 +315,11 @@ Open:
   largest placement-to-route shift, 12.5 ps, is over r18's 10.4 ps, so the
   report's rule would ask for an 18 ps margin.
   `scan_clk` skew is 77.7 ps against 80.
-- The ECO route stage's timing read at global route gives wires only to
-  the nets it routed, so its figures (hold -19.8 ps, setup +145.3 ps) are
-  not the layout's (run r20 and r21 records); the stage's report is not a check.
+- Release run of the current commit: the ECO's route stage changed after
+  run r21 (the held scope added beside the others, the timing read at
+  global route taken out), so 1.1 is to be rebuilt and signed off again by
+  one `make signoff` from a clean checkout; until then the figures above
+  are r21's, from e176057. The release's scope is still `stale`.
 - CI time: a clean clone of e176057, run alone after run r21, passed
   `bash .ci/run` in 1,601 s (run r21 record, section CI), over the
   20-minute aim on this machine, which is about twice as slow as run
