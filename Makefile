@@ -605,21 +605,26 @@ $(SAT_HOLD_SHIFT): $(SAT)/hold_shift/inputs.sha256
 	tail -n 3 $@
 
 # Timing of the final database of 1.1 in both modes, setup at SS and hold
-# at FF for each clock, on the flow's extraction (flow/eco_timing.tcl), as
-# the final stage reads func. A report for the record, not a check.
+# at FF for each clock, on the flow's extraction (flow/eco_timing.tcl), one
+# corner a session as release 1.0's ECO stage reads; the final stage's own
+# report loads both corners at once and is not the layout's timing. A
+# report for the record, not a check.
 SAT_TIMING := $(SAT)/timing/timing.rpt
 .PHONY: sat-timing
 sat-timing: $(SAT_TIMING)
 $(SAT)/timing/inputs.sha256: $(SAT_FINAL) FORCE
-	$(call digest,$(SAT_FINAL) $(FLOW_TCL) flow/eco_timing.tcl constraints/flow.sdc constraints/flow_shift.sdc \
-	  $(wildcard constraints/*.sdc),,$(OPENROAD) -version)
+	$(call digest,$(SAT_FINAL) flow/platform.tcl flow/util.tcl flow/eco_timing.tcl \
+	  constraints/flow.sdc constraints/flow_shift.sdc $(wildcard constraints/*.sdc),,$(OPENROAD) -version)
+SAT_TIMING_RUN = TIMING_DB=$(SAT_FINAL) TIMING_SPEF=$(SAT)/timing/final.spef $(OPENROAD) -exit -no_init flow/eco_timing.tcl
 $(SAT_TIMING): $(SAT)/timing/inputs.sha256
-	$(call run,../$(DESIGN)_sat/timing/func,timing,TIMING_DB=$(SAT_FINAL) SDC=constraints/flow.sdc \
-	  $(OPENROAD) -exit -no_init flow/eco_timing.tcl)
-	$(call run,../$(DESIGN)_sat/timing/shift,timing,TIMING_DB=$(SAT_FINAL) SDC=constraints/flow_shift.sdc \
-	  $(OPENROAD) -exit -no_init flow/eco_timing.tcl)
-	for mode in func shift; do echo "== $$mode (setup SS, hold FF, ps)"; \
-	  cat $(SAT)/timing/$$mode/reports/timing.rpt; done > $@.new
+	@rm -f $(SAT)/timing/final.spef
+	$(call run,../$(DESIGN)_sat/timing/func,timing_ss,SDC=constraints/flow.sdc TIMING_CORNER=ss TIMING_EXTRACT=1 $(SAT_TIMING_RUN))
+	$(call run,../$(DESIGN)_sat/timing/func,timing_ff,SDC=constraints/flow.sdc TIMING_CORNER=ff TIMING_EXTRACT=0 $(SAT_TIMING_RUN))
+	$(call run,../$(DESIGN)_sat/timing/shift,timing_ss,SDC=constraints/flow_shift.sdc TIMING_CORNER=ss TIMING_EXTRACT=0 $(SAT_TIMING_RUN))
+	$(call run,../$(DESIGN)_sat/timing/shift,timing_ff,SDC=constraints/flow_shift.sdc TIMING_CORNER=ff TIMING_EXTRACT=0 $(SAT_TIMING_RUN))
+	for mode in func shift; do echo "== $$mode (setup at SS, hold at FF, ps; one corner a session)"; \
+	  cat $(SAT)/timing/$$mode/reports/timing_ss.rpt; tail -n +2 $(SAT)/timing/$$mode/reports/timing_ff.rpt; \
+	  done > $@.new
 	mv $@.new $@
 	cat $@
 

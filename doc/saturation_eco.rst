@@ -327,8 +327,16 @@ path of 1.0 in runs r19, r20 and r21, +95.4 ps in sign-off). The stage no
 longer makes it. ``make sat-grt-hold`` still sets that read beside
 placement estimates and extracted wires, and ``make sat-timing`` reads
 setup at SS and hold at FF for each clock in func and in shift on the
-final database with the flow's extraction (``flow/eco_timing.tcl``), as
-the final stage reads func.
+final database with the flow's extraction (``flow/eco_timing.tcl``), one
+corner a session, as release 1.0's ECO stage reads. The final stage's own
+report (``final/reports/timing.rpt``, a locked script of 1.0) loads both
+corners in one session, where a divided clock takes the slow corner's
+latency at the fast corner too: on 1.1 of run r23 it gives +165.4 ps of
+setup and -133.1 ps of hold, against sign-off's +50.8 and +3.5 ps, and
+the same on 1.0. Its figures are not the layout's timing. ``make
+sat-timing`` read that way too until run r23, whose record gives the
+figures of both reads; on one corner a session it equals sign-off's
+worst setup and hold to 0.1 ps there.
 
 Front logic
 -----------

@@ -223,7 +223,8 @@ Closed:
   planted six faults, all caught. It showed the floor of 402 nets (see
   Open). The route stage's timing read at global route, which timed
   untouched nets on pin load alone, is gone; `make sat-timing` reads both
-  modes on the final database's extraction.
+  modes on the final database's extraction, one corner a session (it
+  equals sign-off's worst setup and hold in run r23).
 - Release 1.1's release run r21 (`runs/r21_release.rst`): one
   uninterrupted `make signoff` from a clean checkout of e176057, exit 0;
   1.0 SIGNOFF PASS (28 checks); 1.1 SIGNOFF OPEN with only the listed goal
