@@ -139,27 +139,36 @@ section Release 1.1 against 1.0) as a functional ECO on the final database
 of release 1.0 (*Saturation count ECO*). The design files of 1.0 are not
 edited, and ``make signoff`` builds and signs off both releases.
 
-Release 1.1's release run is r21 (*Runs*, r21): ``make signoff
-SIGNOFF_ARGS=--record`` in a clean clone of commit e176057, with an empty
+Release 1.1's release run is r23 (*Runs*, r23): ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit 6ce525a, with an empty
 build folder and home and only the machine's tools, one uninterrupted call
-started at 07:54 UTC on 23 December as the first work of its session,
-ended after 6 hours 14 minutes with exit 0. Its sign-off verdicts::
+started at 20:28 UTC on 23 December as the first run of its session, ended
+after 3 hours 40 minutes without a failure line. Its sign-off verdicts::
 
    SIGNOFF PASS bootes_acs: 28 passed
    SIGNOFF OPEN bootes_acs_sat (not signed off): 28 passed; open: goals
 
-The open item of 1.1 is the goal ``nets_rerouted``: 1,899 nets against
+The open item of 1.1 is the goal ``nets_rerouted``: 1,909 nets against
 400, listed in ``signoff/pending`` before the run. The router stops with
 DRT-1231 on wires of 1.0 that it had cut on their own pins, so those nets
-are routed again beside the changed ones (*Saturation count ECO*, section
-Routing). Every other check of 1.1 passed in func and shift at SS, TT and
-FF: frozen (207 cells added, 0 removed, 0 moved, 0 resized), equiv, rtl,
-gatesim, coverage, mutants, DRC, LVS, slack (setup +51.0 ps, hold +4.0 ps
-at FF), electrical and IR (1.89%). Every own check of 1.0 (15) and of 1.1
-(13) passed, and the views check of 1.1's hand-off views passed (0
-failures in 40 comparisons, the largest 14.8 ps). The new paths' hold
-after routing is +9.39 ps or more, above 1.0's worst of +4.6 ps. While the
-goal stays open, 1.1 is not SIGNOFF PASS.
+are routed again beside the changed ones; a route with every other wire
+held fixed would still route 402 nets or more with this edit (*Saturation
+count ECO*, section Routing). Every other check of 1.1 passed in func and
+shift at SS, TT and FF: frozen (207 cells added, 0 removed, 0 moved, 0
+resized), equiv, rtl, gatesim, coverage, mutants, DRC, LVS, slack (setup
++50.8 ps, hold +3.5 ps at FF), electrical and IR (1.89%). Every own check
+of 1.0 (15) and of 1.1 (13) passed, and the views check of 1.1's hand-off
+views passed (0 failures in 40 comparisons, the largest 14.8 ps). 1.1's
+worst hold, +3.5 ps, is on a new path, 1.1 ps under 1.0's worst of +4.6
+ps; it is met, and listed as a weakness of the hold margin. While the goal
+stays open, 1.1 is not SIGNOFF PASS.
+
+Run r23 was made because the ECO's route stage changed after run r21
+(*Runs*, r21, from commit e176057, which gave the same verdicts with 1,899
+nets and a hold of +4.0 ps): the held scope was added beside the others,
+and the stage's timing read at global route, which gave wires only to the
+nets it routed, was taken out. The release's scope stays ``stale``; with
+the timing read gone its route set is the same and its wires are not.
 
 Run r20 (*Runs*, r20, from commit eba2e4f) built the same layout with the
 same figures, but failed on the own check ``fourstate_faults`` of 1.0: a
@@ -191,7 +200,7 @@ has since gone from 10 to 15 ps.
      - ``signoff/bootes_acs_sat.toml``: the locked limits, a ``[frozen]``
        table on the final database of 1.0, and the ECO's goals
    * - release run
-     - run r21 (r18 and r20 before it): SIGNOFF OPEN with only
+     - run r23 (r18, r20 and r21 before it): SIGNOFF OPEN with only
        ``nets_rerouted`` open and listed; every own check and the views
        check passed (r20 had failed on an own check's time-out, fixed
        since)
@@ -201,4 +210,5 @@ setting ``stale``; *Saturation count ECO*, section Routing), the hold
 margin of the new paths at 15 ps (section Hold margin of the new paths),
 and a hold repair that stops on a path end it cannot read; r21 adds the
 four-state runs' time limit of 1,200 s (a1aeee7) and report tools that
-read finished runs only.
+read finished runs only. r23 adds the held scope (not the release's) and takes
+the route stage's timing read at global route out.

@@ -216,8 +216,8 @@ new sessions when a route fails):
        in the second, not seen to the end
    * - ``stale``
      - the nets of every cut (1,818)
-     - release runs r18, r20 and r21: clean after 7, 5 and 5 passes
-       (1,890, 1,899 and 1,899 nets rerouted); the release's setting
+     - release runs r18, r20, r21 and r23: clean after 7, 5, 5 and 7
+       passes (1,890, 1,899, 1,899 and 1,909 nets rerouted); the release's setting
    * - ``all``
      - every net, from its guides
      - release 1.0's own ECO stage
@@ -316,7 +316,15 @@ it reads an output port's net from the database, since the timer gives
 none. Release runs r20 and r21 used the 15 ps margin: 207 cells added,
 and 1.1's worst hold at FF +4.0 ps, on paths of 1.0 rather than new ones;
 every new path ends at +9.39 ps or more after routing (*Runs*, r20 and
-r21, give the new paths' hold placed and routed).
+r21, give the new paths' hold placed and routed). Release run r23, from
+the same repaired database but another route (the route stage's session
+changed, section Routing), ends one new path at +3.5 ps,
+``u_bridge.status_clip_count[5]_reg/SI``: +18.69 ps placed, 15.20 ps lost
+to the route, more than the margin. It is met, and 1.1 ps under 1.0's
+worst; the margin holds only while the route's shifts stay under it, and
+``make sat-hold-shift`` now asks for 20 ps. The margin was not raised
+(it reruns the repair and the route, against a goal of 210 cells with 207
+used).
 
 The route stage's timing read at global route (``reports/
 timing_global_route.rpt``, made up to release run r21) gave wires only to

@@ -196,3 +196,11 @@ Runs
      - 0 (global route of the changed nets)
      - r22.1: 1,223 after iteration 0, 56 after iteration 10; r22.2: 0; r22.3: 0 at 432 nets, attempt 4 cut off
      - 11,281 (1.1, r21's edit)
+   * - :doc:`r23_release`, make signoff from a clean checkout of 6ce525a, one call
+     - 1.0 and the 1.1 ECO to GDS, both sign-off runs, own checks, hand-off views of 1.1: bootes_acs SIGNOFF PASS (28, every figure equal to r21's); bootes_acs_sat SIGNOFF OPEN, only nets_rerouted 1,909 over 400 (listed); ECO 207 cells added, 0 removed; stale scope's route clean in 7 passes, other wires than r21's since the route stage's timing read was taken out (a probe with r21's script gave r21's route); every own check of 1.0 (15) and 1.1 (13) passed, views check 0 failures; a new path's routed hold +3.5 ps, under 1.0's +4.6
+     - +51.3 (1.0), +50.8 (1.1), func SS, sign-off
+     - 0
+     - +4.6 (1.0), +3.5 (1.1, a new path), FF, sign-off
+     - 0
+     - 0 after routing; sign-off DRC and LVS clean
+     - 11,253 (1.0), 11,281 (1.1) sign-off cell area

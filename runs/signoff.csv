@@ -23,11 +23,11 @@ bootes_acs_sat,core_area_um2,28609.5
 bootes_acs_sat,die_area_um2,30093.1
 bootes_acs_sat,excepted_endpoints,2603
 bootes_acs_sat,exceptions,22
-bootes_acs_sat,hold_slack_ns,0.004017
+bootes_acs_sat,hold_slack_ns,0.003485
 bootes_acs_sat,max_delays_ns,15.6
 bootes_acs_sat,period_ns,0.8
 bootes_acs_sat,power_mw,45.5689
-bootes_acs_sat,setup_slack_ns,0.051026
+bootes_acs_sat,setup_slack_ns,0.050801
 bootes_acs_sat,synth_cells,76416
 bootes_acs_sat,timed_endpoints,43104
-bootes_acs_sat,wire_length_um,420584
+bootes_acs_sat,wire_length_um,420611

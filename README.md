@@ -18,31 +18,31 @@ enable, and `ID` 0x4143_5302 (see `doc/interface.rst`, Release 1.1 against
 patches in `eco/` that make applies to a copy, cones of the changed
 registers copied into the final database of 1.0, and its own sign-off
 configuration `signoff/bootes_acs_sat.toml` with a frozen table (see
-`doc/saturation_eco.rst`). **Release 1.1's release run is r21** (`runs/r21_release.rst`): one
+`doc/saturation_eco.rst`). **Release 1.1's release run is r23** (`runs/r23_release.rst`): one
 uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-e176057 with an empty build folder and home, started as the first work of
-its session, which ended after 6 hours 14 minutes with exit 0. Its sign-off runs gave what the release asks
-for: `signoff run signoff/bootes_acs.toml` **SIGNOFF PASS** (28 checks),
-and `signoff run signoff/bootes_acs_sat.toml` **SIGNOFF OPEN** with 28
-checks passing in func and shift at SS, TT and FF (frozen, equiv, rtl,
-gatesim, DRC, LVS, slack, electrical, IR among them) and the goal
-`nets_rerouted` (1,899 against 400, listed in `signoff/pending`) as its
-only open item, so 1.1 is not signed off PASS while that row is open.
-Every own check of 1.0 (15) and of 1.1 (13) passed, and the hand-off views
-of 1.1 passed their check (0 failures in 40 comparisons, the largest 14.8 ps). The ECO added 207 cells (goal 210) and removed, moved or
-resized none; 1.1's worst hold is +4.0 ps at FF, on two scan paths of 1.0
-whose nets the ECO did not change (1.0: +4.6 ps); every new path is at
-+9.39 ps or more after routing (`make sat-hold-shift`). The layout and every
-sign-off figure are the same as in run r20 (commit eba2e4f), which failed
-only on an own check's wall-clock limit, since fixed. After r21 the ECO's
-route stage gained a fourth approach to `nets_rerouted`, the held scope
-(run r22), which cannot meet the goal with this edit (see Open); it is not
-the release's scope, and the release run of the current commit is still to
-be made.
+6ce525a with an empty build folder and home, started as the first run of
+its session, which ended after 3 hours 40 minutes without a failure line.
+Its sign-off runs gave what the release asks for:
+`signoff run signoff/bootes_acs.toml` **SIGNOFF PASS** (28 checks), and
+`signoff run signoff/bootes_acs_sat.toml` **SIGNOFF OPEN** with 28 checks
+passing in func and shift at SS, TT and FF (frozen, equiv, rtl, gatesim,
+DRC, LVS, slack, electrical, IR among them) and the goal `nets_rerouted`
+(1,909 against 400, listed in `signoff/pending`) as its only open item, so
+1.1 is not signed off PASS while that row is open. Every own check of 1.0
+(15) and of 1.1 (13) passed, and the hand-off views of 1.1 passed their
+check (0 failures in 40 comparisons, the largest 14.8 ps). The ECO added 207
+cells (goal 210) and removed, moved or resized none. 1.1's worst hold is
++3.5 ps at FF, on a new path (`u_bridge.status_clip_count[5]_reg/SI`),
+met but 1.1 ps under 1.0's +4.6 ps (see Open). The run was made because
+the ECO's route stage changed after release run r21 (e176057): the held
+scope, a fourth approach to `nets_rerouted` (run r22), was added and
+cannot meet the goal with this edit, and the stage's timing read at global
+route was taken out, which changed the stale scope's route (same route
+set, other wires).
 
-**Release 1.0 stays signed off: SIGNOFF PASS** in runs r18, r20 and r21
+**Release 1.0 stays signed off: SIGNOFF PASS** in runs r18, r20, r21 and r23
 (each rebuilt it from its locked files, 28 checks, with every own check
-passing in r18 and r21; in r20 its own check `fourstate_faults` failed on
+passing in r18, r21 and r23; in r20 its own check `fourstate_faults` failed on
 a wall-clock limit, since raised) as in run r14, `make signoff`
 from a clean checkout (commits 031a9b6 to 167f739, one build folder, see
 `doc/release.rst` and `runs/r14_release.rst`), with every own check
@@ -52,34 +52,33 @@ Its RTL, constraints and flow stage scripts are locked, and `make signoff`
 still rebuilds and signs it off. Sign-off is the installed `signoff`
 command, which the project needs.
 
-![routed bootes_acs with the saturation count ECO, run r21, metal 3 to 7](runs/r21_layout.png)
+![routed bootes_acs with the saturation count ECO, run r23, metal 3 to 7](runs/r23_layout.png)
 
-The picture is the routed GDS of 1.1 from run r21 (`flow/layout_image.py`).
-The table gives run r21's figures for 1.1, from the design files and ECO
-stages of commit e176057 on that run's final database of 1.0 (run r20,
-from eba2e4f, gave the same figures); `sign-off`
+The picture is the routed GDS of 1.1 from run r23 (`flow/layout_image.py`).
+The table gives run r23's figures for 1.1, from the design files and ECO
+stages of commit 6ce525a on that run's final database of 1.0; `sign-off`
 is `signoff run signoff/bootes_acs_sat.toml` and `own check` one of
 `scripts/own_checks.sh sat`, both in that run.
 
-| target (specification) | limit | r21, release 1.1 | from |
+| target (specification) | limit | r23, release 1.1 | from |
 |---|---|---|---|
-| setup, both modes, SS/TT/FF | met | +51.0 ps (func SS) | sign-off `slack` |
-| hold, both modes, SS/TT/FF | met | +4.0 ps (FF, `u_regs.prdata[26]` to `prdata[23]/SI`, a path of 1.0) | sign-off `slack` |
+| setup, both modes, SS/TT/FF | met | +50.8 ps (func SS) | sign-off `slack` |
+| hold, both modes, SS/TT/FF | met | +3.5 ps (FF, `u_bridge.status_ded_count[30]` to `status_clip_count[5]/SI`, a new path) | sign-off `slack` |
 | slew, capacitance | Liberty and SDC limits | met in both modes at every corner | sign-off `electrical` |
 | frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass | sign-off `frozen` |
 | ECO'd netlist against the patched synthesis and RTL | equal | pass | sign-off `equiv`, `rtl` |
 | DRC, LVS, routing, gate-level simulation, bench, coverage, mutants | pass | pass; lines 796/796, branches 318/318, mutants 27/30 and 19/20 | sign-off |
 | IR drop; power at TT | at most 3% | VDD 1.89%, VSS 1.64%; 45.57 mW (estimates: SRAM power) | sign-off `ir`, `power` |
-| ECO size (goals) | 210 added, 0 removed, 0 moved, 0 resized, 400 nets | 207, 0, 0, 0; 1,899 nets rerouted (open, listed) | sign-off `frozen`, `goals` |
+| ECO size (goals) | 210 added, 0 removed, 0 moved, 0 resized, 400 nets | 207, 0, 0, 0; 1,909 nets rerouted (open, listed) | sign-off `frozen`, `goals` |
 | scan shift, all eight chains | passes | chains 5, 6, 7 of 1,115, 1,121, 575 flops, 0 mismatches | own check `scan_shift` |
-| clk_smp, clk_div2, clk_div4 insertion, SS | 350, 420, 420 ps | 329.9, 367.9, 327.4 ps | own check `clocks_func_ss` |
-| m_axis_aclk at its pin, SS | at most 420 ps | 394.0 ps | as above |
-| skew within each domain, SS | at most 80 ps | clk_smp 39.7, clk_div2 54.9, clk_div4 30.2, pclk 12.0 ps | as above |
+| clk_smp, clk_div2, clk_div4 insertion, SS | 350, 420, 420 ps | 329.9, 367.9, 327.5 ps | own check `clocks_func_ss` |
+| m_axis_aclk at its pin, SS | at most 420 ps | 394.1 ps | as above |
+| skew within each domain, SS | at most 80 ps | clk_smp 39.6, clk_div2 54.9, clk_div4 30.2, pclk 8.6 ps | as above |
 | skew of scan_clk in shift, SS | at most 80 ps | 77.7 ps | own check `clocks_shift_ss` |
-| crossing skew clk_smp to clk_div2, clk_div4, SS | at most 80 ps | 51.7, 20.1 ps | own check `clocks_func_ss` |
+| crossing skew clk_smp to clk_div2, clk_div4, SS | at most 80 ps | 51.5, 20.2 ps | own check `clocks_func_ss` |
 | SLVT share | at most 32% | 13.06% routed | own check `design_final` |
 | utilization | band 47.5 to 65% | 51.07% final (1.0 final: 50.95%) | own check `design_final` |
-| hand-off views against flat timing | within 25 ps | 0 failures in 40 comparisons, the largest 14.8 ps (`m_axis_tready` setup at SS) | `make handoff` check |
+| hand-off views against flat timing | within 25 ps | 0 failures in 40 comparisons (30 of the models with flat timing, 10 of the integration constraints with sign-off's), the largest 14.8 ps (`m_axis_tready` setup at SS) | `make handoff` check |
 
 Release 1.0's figures are below. Every one is from run r14, the design
 files of commit 167f739 (the RTL of 2902db1); `sign-off` means the
@@ -225,6 +224,19 @@ Closed:
   untouched nets on pin load alone, is gone; `make sat-timing` reads both
   modes on the final database's extraction, one corner a session (it
   equals sign-off's worst setup and hold in run r23).
+- Release 1.1's release run r23 (`runs/r23_release.rst`): one
+  uninterrupted `make signoff` from a clean checkout of 6ce525a, made
+  because the ECO's route stage changed after r21; 1.0 SIGNOFF PASS (28
+  checks, every figure equal to r21's); 1.1 SIGNOFF OPEN with only the
+  listed goal `nets_rerouted` open (1,909); 207 cells added, none removed,
+  moved or resized; the stale scope's route clean in seven passes; every
+  own check of 1.0 (15) and 1.1 (13) passed, and the hand-off views of 1.1
+  passed their check. Its record has the stage times beside r18's and
+  r21's (this machine 0.58 times r21's), the like-for-like table with
+  r21's 1.1 beside it, the new paths' hold placed and routed, and a probe
+  that ran r21's route stage script on r23's repaired database and gave
+  r21's route, which shows that the timing read's removal changed the
+  route.
 - Release 1.1's release run r21 (`runs/r21_release.rst`): one
   uninterrupted `make signoff` from a clean checkout of e176057, exit 0;
   1.0 SIGNOFF PASS (28 checks); 1.1 SIGNOFF OPEN with only the listed goal
@@ -286,8 +298,8 @@ Closed:
 
 Open:
 
-- Release 1.1's goal `nets_rerouted`: 1,899 nets against 400 in runs r20
-  and r21 (1,890 in r18), listed in `signoff/pending`, so its sign-off is SIGNOFF
+- Release 1.1's goal `nets_rerouted`: 1,909 nets against 400 in run r23
+  (1,899 in runs r20 and r21, 1,890 in r18), listed in `signoff/pending`, so its sign-off is SIGNOFF
   OPEN, not PASS. The router stops with DRT-1231 on wires of 1.0 that it
   cut on their own pins away from the access point
   (`doc/saturation_eco.rst`, Routing). Approaches: the changed nets alone
@@ -308,19 +320,27 @@ Open:
   keeps the stale scope. Run r22.3 (the touching nets released before
   routing) routed 402, then 432 nets clean, and 561 after the corner
   rule, when the machine was shut down.
-- Hold at FF is +4.0 ps in 1.1 (runs r20 and r21), 0.6 ps under 1.0's +4.6 ps, on
-  two scan paths of 1.0 whose nets the ECO did not change
-  (`u_regs.prdata[23]/SI`, `u_bridge.table_live_q/SI`); what moved them
-  (the 1,818 rebuilt nets or the new cells) was not traced. Met, but a weakness. The
-  new paths end at +9.39 ps or more (runs r20 and r21, `make sat-hold-shift`); their
-  largest placement-to-route shift, 12.5 ps, is over r18's 10.4 ps, so the
-  report's rule would ask for an 18 ps margin.
-  `scan_clk` skew is 77.7 ps against 80.
-- Release run of the current commit: the ECO's route stage changed after
-  run r21 (the held scope added beside the others, the timing read at
-  global route taken out), so 1.1 is to be rebuilt and signed off again by
-  one `make signoff` from a clean checkout; until then the figures above
-  are r21's, from e176057. The release's scope is still `stale`.
+- Hold of 1.1's new paths: the worst hold of 1.1 in run r23 is +3.5 ps at
+  FF on a new path (`u_bridge.status_clip_count[5]_reg/SI`), met but 1.1
+  ps under 1.0's +4.6 ps, which the repair's 15 ps margin was set to keep.
+  The path was +18.69 ps with placement estimates and lost 15.20 ps to
+  the route (+9.39 ps routed in r20 and r21, whose route differed); `make
+  sat-hold-shift` asks for a 20 ps margin (18 in r21). The margin was not
+  raised: that reruns the repair and the route, and the cells it would add
+  against the goal of 210 (207 used) were not counted. The two scan paths
+  of 1.0 that were +4.0 ps in r21 are +4.3 ps (`u_bridge.table_live_q/SI`)
+  and +9.0 ps (`u_regs.prdata[23]/SI`) in r23; what sets them was not
+  traced. `scan_clk` skew is 77.7 ps against 80.
+- The stale scope's route depends on the route stage's session beyond its
+  route set: with the timing read at global route taken out, the same
+  route set of 1,818 rebuilt and 322 changed nets routed to other wires
+  (run r23 record, Route probe). Which call of that read the router's
+  result depends on was not traced.
+- The final stage's own timing report (`final/reports/timing.rpt`, a
+  locked script of 1.0) loads both corners in one session and gives
+  figures that are not the layout's (setup +165.4 ps, hold down to -133.1
+  ps on 1.1 of run r23, against sign-off's +50.8 and +3.5 ps); sign-off
+  and `make sat-timing`, one corner a session, agree.
 - CI time: a clean clone of e176057, run alone after run r21, passed
   `bash .ci/run` in 1,601 s (run r21 record, section CI), over the
   20-minute aim on this machine, which is about twice as slow as run
