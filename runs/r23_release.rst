@@ -426,9 +426,29 @@ Route probe
 To find why the route's passes differ from r21's, e176057's
 ``flow/eco_route.tcl`` (with its timing read) ran on a copy of this run's
 repaired database, outside the build folder, with the same environment
-as make gives the stage (12 router threads), after the run::
+as make gives the stage (12 router threads), after the run, from 00:17
+to 00:35 UTC. Its route report, without the per-pin lines::
 
-   PROBE_LINES
+   scope: stale
+   changed nets: 322
+   wires removed: 115
+   incremental global route overflow: 0
+   cuts on pins away from the chosen access point: 2388, on 2383 pins of 1818 nets
+   of which stripped: 2388, on 2383 pins of 1818 nets, whose wires are rebuilt
+   other nets whose wires are rebuilt: 0
+   router violations after iteration 0: 6682
+   router violations after iteration 1: 1156
+   router violations after iteration 2: 894
+   router violations after iteration 3: 73
+   router violations after iteration 4: 0
+
+and its timing read at global route gave setup +145.3 ps and hold -19.8
+ps, all as in runs r20 and r21. The same database, route set and router
+thread count give r21's passes with the timing read and r23's without it.
+The probe's database was not signed off and is not kept. Which call of the
+read (Liberty and corners, the SDC, derates, wire RC, or
+``estimate_parasitics -global_routing``) the router's result depends on
+was not traced; a probe for each would take a route each.
 
 Power and setup margin
 ----------------------
@@ -458,4 +478,11 @@ the release makes any more. The picture is ``r23_layout.png``.
 CI
 --
 
-CI_LINES
+A clean clone of d9f140b (this record's first commit; the code of 6ce525a
+with e45bed9's report target), with an empty home, run alone after the
+run, its report stages and the route probe (started at 00:41, load 0.01),
+passed ``bash .ci/run`` in 828 s, under the 20-minute aim: synthesis 132
+s, floorplan 25 s, global placement 420 s, placement 135 s, then the
+checks on the placed database, the last ending at 828 s
+(``check-floorplan-faults``); ``held-rules-faults`` passed 1 s after the
+start. On run r21's machine the same steps took 1,601 s.

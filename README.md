@@ -158,9 +158,10 @@ checks on the placed database run together once placement ends. Each
 step's output is printed when the step ends, with its finishing time, and
 a failed step lets the others finish. The job slots and the cores of the
 sign-off runs are set in `flow/config.mk`, and every tool runs on a fixed
-thread count. Latest figure: a clean clone of e176057, run alone, passed
-in 1,601 s on a machine about twice as slow as run r18's, over the
-20-minute aim (run r21 record, section CI). Earlier, from a clean clone of 30583c7 with an empty home,
+thread count. Latest figure: a clean clone of d9f140b, run alone after
+run r23, passed in 828 s (run r23 record, section CI); on run r21's
+machine, about 1.7 times slower, a clone of e176057 had taken 1,601 s,
+over the 20-minute aim. Earlier, from a clean clone of 30583c7 with an empty home,
 `bash .ci/run` passed in 1,043 s (17 minutes 23 seconds), under the aim of
 20 minutes, while a 12-thread detailed routing ran beside it on the same
 machine; on an idle machine a clone of e64623c (release 1.0) had passed in
@@ -265,8 +266,9 @@ Closed:
 - Tests: `CLIP_COUNT` at 96 and 95 saturated lags, `IRQ_STATUS` bit 4
   during and after a sample reset, the 1.0 apb run writing ones into
   unnamed bits.
-- CI: a clean clone of e176057, run alone after run r21, passed `bash
-  .ci/run` in 1,601 s, over the 20-minute aim (see Open); earlier clones
+- CI: a clean clone of d9f140b, run alone after run r23, passed `bash
+  .ci/run` in 828 s; one of e176057 after run r21, on a slower machine,
+  1,601 s, over the 20-minute aim (see Open); earlier clones
   of 453010e alone 2,063 s, of 4aadc6d beside other work 2,026 s, of
   75738b7 alone 1,561 s, and b63b7e1 on run r18's machine 791 s.
 - Release 1.0 (`doc/release.rst`): SIGNOFF PASS with 28 checks passing in
@@ -341,13 +343,10 @@ Open:
   figures that are not the layout's (setup +165.4 ps, hold down to -133.1
   ps on 1.1 of run r23, against sign-off's +50.8 and +3.5 ps); sign-off
   and `make sat-timing`, one corner a session, agree.
-- CI time: a clean clone of e176057, run alone after run r21, passed
-  `bash .ci/run` in 1,601 s (run r21 record, section CI), over the
-  20-minute aim on this machine, which is about twice as slow as run
-  r18's: synthesis 232 s, floorplan 47 s, global placement 910 s (57% of
-  the whole), placement 240 s, then the checks on the placed database,
-  the last ending at 1,601 s. The benches and four-state runs end beside
-  synthesis and placement (the last at 338 s).
+- CI time follows the machine: 828 s on run r23's (a clean clone of
+  d9f140b, alone), 1,601 s on run r21's (e176057, alone), which is over
+  the 20-minute aim; global placement is about half of it either way
+  (420 and 910 s).
 - In the cone stage, 168 registers of `acs_correct` (multiplier stages) are
   taken as unchanged on 2^18 random values because their proofs ran out of
   time; the sign-off equivalence check proves the whole netlist.
