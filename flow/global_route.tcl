@@ -28,7 +28,7 @@ report_placed_timing $reports/before_repair
 
 # Repair against global-route parasitics, rerouting what moved. Detailed
 # routing lengthens wires, and three pins came 1 to 8 ps over the 320 ps
-# slew limit in run r09, so slew and capacitance keep a 15% margin here.
+# slew limit in run r09, so slew keeps a 15% margin here and capacitance 10%.
 repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 detailed_placement

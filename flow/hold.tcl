@@ -92,9 +92,7 @@ foreach key [lsort -decreasing -integer -index 1 [lmap {key value} $classes { li
 }
 close $out
 
-# The margin is the stage's own: global routing takes a larger one, because
-# the 5 ps it took in run r09 did not survive extraction (misses of up to
-# 4.4 ps at FF in the sign-off run).
+# hold margin of this stage, from flow/config.mk
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
 if {$routed} {
