@@ -174,14 +174,15 @@ if {[llength $points] == 4} {
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set start [setting CORE_UTILIZATION]
-puts [format "utilization %.1f%% of %.0f um2, starting figure %s%%" $utilization [expr {$core_area / $dbu / $dbu}] $start]
+puts [format "utilization %.2f%% of %.0f um2, starting figure %s%%" $utilization [expr {$core_area / $dbu / $dbu}] $start]
 if {$start != 48} {
   miss "utilization: the flow starts at $start%, not 48%"
 }
-# the tree and repair buffers may add to the start, up to a ceiling that
-# still legalizes without moving cells far
-if {$utilization < $start - 1 || $utilization > 65} {
-  miss [format "utilization: %.1f%% lies outside %s%% to 65%%" $utilization $start]
+# placement may land half a point under the start, and the tree and repair
+# buffers add to it, up to a ceiling that still legalizes without moving
+# cells far
+if {$utilization < 47.5 || $utilization > 65} {
+  miss [format "utilization: %.2f%% lies outside 47.5%% to 65%%" $utilization]
 }
 
 # macros: inside the die, apart, at R0 or MY, and clear of cells within the halo

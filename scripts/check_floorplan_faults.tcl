@@ -80,6 +80,32 @@ set faults {
     $enable connect [[$block findBTerm scan_en] getNet]
   } {} {scan: the test enable of u_clkgen.u_div2_gate.u_cell does not come from test_mode}
 
+  low_utilization {
+    # combinational cells removed until the check's figure falls from the
+    # good database's to 47.25%, in the gap between 47% and the band's 47.5%
+    set total 0.0
+    set cells {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER"} {
+        continue
+      }
+      set area [expr {double([$master getWidth]) * [$master getHeight]}]
+      set total [expr {$total + $area}]
+      if {![$master isBlock] && [$master getType] eq "CORE" && ![$master isSequential]} {
+        lappend cells $inst $area
+      }
+    }
+    set removed 0.0
+    foreach {inst area} $cells {
+      if {$removed >= $total * (1.0 - 47.25 / $good_utilization)} {
+        break
+      }
+      odb::dbInst_destroy $inst
+      set removed [expr {$removed + $area}]
+    }
+  } {} {utilization: 47\.[0-4][0-9]% lies outside 47\.5% to 65%}
+
   wrong_layer {} {MAX_ROUTING_LAYER M8} {layers: the flow routes signals on M2 to M8}
 
   grown_outline {} {DIE_SIZE {190.08 162.00}} {outline: the flow's DIE_SIZE is 190.08 x 162.00 um}
@@ -102,6 +128,10 @@ if {[lindex $result 0]} {
   exit 1
 }
 puts "faults: good database passes"
+if {![regexp -line {^utilization ([0-9.]+)% of} [lindex $result 1] -> good_utilization]} {
+  puts "faults: the good database's utilization is not in the check's output"
+  exit 1
+}
 
 set caught 0
 foreach {name plant overrides expected} $faults {
@@ -110,6 +140,7 @@ foreach {name plant overrides expected} $faults {
   set out [open $script w]
   puts $out "read_db $good"
   puts $out {set block [ord::get_db_block]}
+  puts $out "set good_utilization $good_utilization"
   puts $out $plant
   puts $out "write_db $database"
   close $out
