@@ -75,8 +75,8 @@ a note of what replaced them.
        table read waited for an acknowledge that never came.
      - serious
      - The sample side's reset level reaches pclk through a reset
-       synchronizer, and table accesses then complete at once with
-       ``pslverr``.
+       synchronizer, and table accesses then complete with ``pslverr``
+       (*Interface*, section APB).
      - bench ``dr6``
    * - DR-7
      - ``presetn`` alone after a configuration write left request and

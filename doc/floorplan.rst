@@ -10,7 +10,7 @@ at the starting utilization of 48%, with the width 1.15 times the height,
 gave an L of 24,396 um2 of core, and the floorplan stage now takes the die
 as the fixed dimensions ``DIE_SIZE`` (``flow/config.mk``). The utilization
 of each netlist is measured on that outline (48.1% at the floorplan of the
-revised clocking, run r12) and held by the floorplan check to 47% to 65%.
+revised clocking, run r12) and held by the floorplan check to 47.5% to 65%.
 
 Data flow
 ---------

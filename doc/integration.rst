@@ -15,8 +15,8 @@ the saturation count (``CLIP_COUNT``, ``IRQ_STATUS`` bit 4, ``ID``
 routed database of 1.0 (*Saturation count ECO*). It keeps the ports, the
 pins and their places, the outline, the grid and the clock tree of 1.0, so
 the sections below hold for both releases except where they name 1.1.
-Release 1.1 is not yet signed off: its development build is run r15, and
-its release run has not been made.
+Release 1.1 is not signed off: its release run is SIGNOFF OPEN on one
+listed goal, ``nets_rerouted`` (*Release 1.0*, section Release 1.1).
 
 Outline
 -------
@@ -248,8 +248,8 @@ stays low until two ``pclk`` cycles after ``presetn`` rises.
    * - ``rst_smp_n``
      - Samples are ignored. ``m_axis_aresetn`` and ``m_axis_tvalid`` are
        low and ``m_axis_aclk`` is stopped low. A spectrum being sent is cut
-       and never resumed. APB register accesses work as usual, and every
-       table access completes at once with ``pslverr``.
+       and never resumed. APB register accesses work as usual, and table
+       accesses fail with ``pslverr`` (*Interface*, section APB).
        ``STATUS.SMP_RESET`` reads 1, and the status registers read 0 until
        a new snapshot arrives. ``CTRL``, ``INT_ROUNDS`` and the table keep
        their contents.

@@ -149,11 +149,12 @@ APB
 APB follows the AMBA APB protocol with wait states. A transfer is decoded
 from ``psel`` in its setup cycle and answered in the cycle after it, which
 the protocol makes the access phase, so ``penable`` is not read; nor are
-``paddr`` bits 1:0. Register accesses complete in their first access cycle. Table accesses wait until the table
-has been written or read. ``pready`` stays low while the pclk domain is in
-reset, including the two ``pclk`` cycles of its reset synchronizer after
-``presetn`` rises, so a transfer started then waits and completes
-normally afterwards.
+``paddr`` bits 1:0. Register accesses complete in their first access cycle.
+Table accesses wait until the table has been written or read, with at most
+ten wait states while the sample side is out of reset. ``pready`` stays
+low while the pclk domain is in reset, including the two ``pclk`` cycles
+of its reset synchronizer after ``presetn`` rises, so a transfer started
+then waits and completes normally afterwards.
 
 A transfer completes with ``pslverr`` (and no effect) when it
 
@@ -162,7 +163,9 @@ A transfer completes with ``pslverr`` (and no effect) when it
 * writes ``INT_ROUNDS`` with a value below 2, or
 * is a table access while the sample side is in reset, as ``STATUS.SMP_RESET``
   shows. A table access that is waiting when the sample reset arrives
-  completes at once with ``pslverr``.
+  completes with ``pslverr`` within five pclk cycles after ``rst_smp_n``
+  falls, and one begun while ``STATUS.SMP_RESET`` reads 1 fails in its
+  first access cycle.
 
 Registers
 ---------
@@ -208,8 +211,8 @@ them a meaning, as release 1.1 did with bit 4 of ``IRQ_STATUS`` and
      - RO
      - 0
      - [0] ``SMP_RESET``: the sample side is in reset. [1] ``CFG_BUSY``:
-       a configuration transfer is pending. [2] ``RUNNING``: an integration
-       or flush round is active. [3] ``LAST_DED``: the last spectrum had a
+       a configuration write has not yet reached the sample side. [2]
+       ``RUNNING``: an integration or flush round is active. [3] ``LAST_DED``: the last spectrum had a
        double-bit error
    * - 0x014
      - ``IRQ_STATUS``
@@ -297,12 +300,18 @@ them a meaning, as release 1.1 did with bit 4 of ``IRQ_STATUS`` and
      - [6:0] ``LAG``. [13:8] ``BIT0``. [21:16] ``BIT1``. [24] ``DOUBLE``: flip
        ``BIT1`` too. [25] ``AT_LAST``: corrupt the next write from a
        ``last`` dump rather than the next write. [31] ``ARM``: writing 1
-       sends the request with the configuration. ``ARM`` reads 0
+       sends the request with the configuration. ``ARM`` reads 0.
+       With ``DOUBLE`` and ``BIT1`` = ``BIT0`` one bit is flipped, and a
+       ``BIT0`` or ``BIT1`` above 45 flips nothing. Arming again replaces a
+       request not yet used, and a request for a ``LAG`` of ``LAGS`` or
+       more is never used. A sample reset drops a request not yet used, and
+       also one armed while ``STATUS.SMP_RESET`` reads 1. A ``presetn`` may
+       drop a request armed before it
 
 The status registers (``STATUS`` bits 2 and 3, and 0x020 to 0x058) show the
 latest snapshot sent from the sample side. A snapshot is sent whenever one
 of its values changes and no transfer is in flight, so a read may lag an
-event by a few hundred nanoseconds. Outside the resets, ``CLIP_COUNT``
+event by at most 200 ns. Outside the resets, ``CLIP_COUNT``
 changes only in a snapshot that also changes ``SPECTRUM_COUNT``.
 
 ``IRQ_STATUS`` bits 0 to 3 are set when a new snapshot shows their count
@@ -341,8 +350,9 @@ Requests that meet
        integration, with no spectrum and no overrun. Spectra already
        committed are still sent
    * - two configuration writes in quick succession
-     - the last one written is sent. The sample side sees every value it
-       receives at its next decision point
+     - the last one written is sent. Outside the resets a write reaches the
+       sample side within ten pclk cycles after its transfer completes. The
+       sample side sees every value it receives at its next decision point
    * - ``IRQ_STATUS`` written with a 1 while a snapshot sets that bit
      - the bit stays set, for every bit including ``CLIP``
    * - ``TABLE_ADDR`` or ``TABLE_WDATA_LO`` written while a table access waits
@@ -368,11 +378,14 @@ Resets
        reset arrived may be lost.
        Table accesses fail with ``pslverr``. The table keeps its contents.
        When the reset ends, the configuration is sent again, so an enabled
-       block restarts with a flush round.
+       block restarts with a flush round. It reaches the sample side within
+       ten pclk cycles after E0, and until then the sample side holds
+       ``ENABLE`` = 0 and ``INT_ROUNDS`` = 19,532.
    * - ``presetn``
      - The pclk registers take their reset values (``ENABLE`` = 0). When the
-       reset ends the configuration is sent again, so integration stops at
-       the next decision point. A spectrum being sent is finished. The
+       reset ends the configuration is sent again, within ten pclk cycles
+       after ``presetn`` rises, so integration stops at the next decision
+       point. A spectrum being sent is finished. The
        sample side's counts are kept and a new snapshot restores the status
        registers. The table keeps its contents.
 

@@ -16,7 +16,7 @@ Units
      - function
    * - ``bootes_acs``
      -
-     - top level, ``parameter LAGS = 128``
+     - top level, ``parameter LAGS = 96``, the value built
    * - ``acs_clkgen``
      - clk_smp
      - phase counter, root clock gates, forwarded clock, sample reset sequencing

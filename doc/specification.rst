@@ -121,7 +121,8 @@ The integration controller decides at every decision point, from the
 settings received from the APB side (``ENABLE`` and ``INT_ROUNDS``), from
 the state of the previous round, and from ``busy``, which is set when an
 integration is committed and cleared when the last beat of its spectrum has
-been accepted on the stream.
+been accepted on the stream. A decision point sees ``busy`` cleared by a
+last beat accepted on any earlier rising edge of ``m_axis_aclk``.
 
 .. list-table::
    :header-rows: 1

@@ -43,13 +43,22 @@ rounds start at ``B0`` and ``BL`` covers blocks ``B0 - 67`` to ``BL - 4``.
 Samples before E0 count as invalid. Lag sums are exact 39-bit values, and the
 stream value of each lag follows the integer steps of the specification.
 
-Some latencies are open in the specification: the time from an APB write to
-the sample side, the slot in which the merge writes a dump back, the speed of
-the readout and the time a snapshot takes to reach pclk. The model takes
-each from a range, and every case is generated at 21 points of those ranges.
-A case is written only when all points give the same spectra, counts and
-register values, so a test never depends on a latency that the specification
-leaves free.
+Some latencies are bounded in *Interface*: a configuration write reaches
+the sample side within ten pclk cycles after its transfer completes
+(section Requests that meet), a configuration sent again after a reset
+within ten pclk cycles after E0 or after ``presetn`` rises (section Resets),
+and a status read lags an event by at most 200 ns (section Registers).
+Others are open in the specification: the slot in which the merge writes a
+dump back and the speed of the readout. The model takes each from a range,
+and every case is generated at 21 points of those ranges. A case is written
+only when all points give the same spectra, counts and register values, so
+a test never depends on a latency inside the model's ranges. The ranges for
+a snapshot and for the configuration sent again after a reset reach beyond
+the interface's bounds. The ranges for a configuration write and an error
+injection request end 73 and 80 edges after the transfer starts, about 48
+and 55 edges (four pclk cycles) after it completes, inside the bound of ten
+pclk cycles (125 edges), so the sweep does not show that a case's result
+holds over the rest of that bound.
 
 .. list-table::
    :header-rows: 1
@@ -73,10 +82,13 @@ leaves free.
        integration of 12 rounds is not dropped
    * - busy cleared after the last beat
      - 2 to 15
-     - toggle into clk_smp
+     - a decision point sees a last beat accepted on any earlier
+       ``m_axis_aclk`` edge, at least 3 edges before it (*Bootes-ACS
+       specification*, section Integrations). 2 gives that, and 15 leaves
+       such a decision undecided, so no case relies on it
    * - snapshot to pclk
      - up to 600
-     - a few hundred nanoseconds
+     - at most 200 ns (250 edges) by *Interface*, section Registers
    * - configuration sent again after E0
      - 10 to 180
      - either reset's end

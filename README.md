@@ -77,7 +77,7 @@ is `signoff run signoff/bootes_acs_sat.toml` and `own check` one of
 | skew of scan_clk in shift, SS | at most 80 ps | 77.7 ps | own check `clocks_shift_ss` |
 | crossing skew clk_smp to clk_div2, clk_div4, SS | at most 80 ps | 51.5, 20.2 ps | own check `clocks_func_ss` |
 | SLVT share | at most 32% | 13.06% routed | own check `design_final` |
-| utilization | band 47.5 to 65% | 51.07% final (1.0 final: 50.95%) | own check `design_final` |
+| utilization | band 47.5 to 65% | 51.07% final (1.0 final: 50.95%), reported, not judged | own check `design_final` reports it; the band is judged at placement only (1.0's `design_place` below, and `make check-floorplan` in CI) |
 | hand-off views against flat timing | within 25 ps | 0 failures in 40 comparisons (30 of the models with flat timing, 10 of the integration constraints with sign-off's), the largest 14.8 ps (`m_axis_tready` setup at SS) | `make handoff` check |
 
 Release 1.0's figures are below. Every one is from run r14, the design
