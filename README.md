@@ -296,9 +296,26 @@ Closed:
   1,075 s from one of e481973, each with a router or a sign-off run beside
   it on the machine.
 - Specification, interface, microarchitecture, floorplan, integration notes
-  and design review table in `doc/`.
+  and design review table in `doc/`. The interface bounds what the ports
+  show for a configuration write (within ten pclk cycles; `CFG_BUSY` until
+  the sample side has it), the configuration sent again after either reset,
+  the status lag (200 ns), table wait states (ten), a table access cut by a
+  sample reset (five pclk cycles) and the corners of `ERR_INJECT`; the
+  specification says which decision point sees `busy` cleared.
+- The floorplan check holds placed utilization to the design check's band,
+  47.5% to 65%, and its bad-input test plants 47.25%.
 
 Open:
+
+- No bench run measures the bounds at the ports in `doc/interface.rst`
+  (configuration write and resend, status lag, table wait states, table
+  access cut by a sample reset). The configuration, `ERR_INJECT` and table
+  paths were read in the RTL (`acs_regs`, `acs_merge`); the snapshot path
+  behind the 200 ns status lag was not traced.
+  The model's ranges for a configuration write and an error injection
+  request end about four pclk cycles after the transfer completes, inside
+  the bound of ten, so the case sweep does not show that a result holds
+  over the rest of that bound (`doc/verification.rst`).
 
 - Release 1.1's goal `nets_rerouted`: 1,909 nets against 400 in run r23
   (1,899 in runs r20 and r21, 1,890 in r18), listed in `signoff/pending`, so its sign-off is SIGNOFF
