@@ -139,11 +139,11 @@ section Release 1.1 against 1.0) as a functional ECO on the final database
 of release 1.0 (*Saturation count ECO*). The design files of 1.0 are not
 edited, and ``make signoff`` builds and signs off both releases.
 
-Release 1.1's release run is r23 (*Runs*, r23): ``make signoff
-SIGNOFF_ARGS=--record`` in a clean clone of commit 6ce525a, with an empty
+Release 1.1's release run is r24 (*Runs*, r24): ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit 00eac46, with an empty
 build folder and home and only the machine's tools, one uninterrupted call
-started at 20:28 UTC on 23 December as the first run of its session, ended
-after 3 hours 40 minutes without a failure line. Its sign-off verdicts::
+started at 07:47 UTC on 24 December as the first run of its session, ended
+after 3 hours 48 minutes with exit status 0. Its sign-off verdicts::
 
    SIGNOFF PASS bootes_acs: 28 passed
    SIGNOFF OPEN bootes_acs_sat (not signed off): 28 passed; open: goals
@@ -163,6 +163,9 @@ worst hold, +3.5 ps, is on a new path, 1.1 ps under 1.0's worst of +4.6
 ps; it is met, and listed as a weakness of the hold margin. While the goal
 stays open, 1.1 is not SIGNOFF PASS.
 
+Run r24 was made after the locked files were copied again (comments of
+two stage scripts, no command); its 32 recorded figures equal run r23's
+(*Runs*, r23, from commit 6ce525a), and so do the verdicts and the route.
 Run r23 was made because the ECO's route stage changed after run r21
 (*Runs*, r21, from commit e176057, which gave the same verdicts with 1,899
 nets and a hold of +4.0 ps): the held scope was added beside the others,
@@ -200,7 +203,7 @@ has since gone from 10 to 15 ps.
      - ``signoff/bootes_acs_sat.toml``: the locked limits, a ``[frozen]``
        table on the final database of 1.0, and the ECO's goals
    * - release run
-     - run r23 (r18, r20 and r21 before it): SIGNOFF OPEN with only
+     - run r24 (r18, r20, r21 and r23 before it): SIGNOFF OPEN with only
        ``nets_rerouted`` open and listed; every own check and the views
        check passed (r20 had failed on an own check's time-out, fixed
        since)

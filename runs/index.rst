@@ -204,3 +204,11 @@ Runs
      - 0
      - 0 after routing; sign-off DRC and LVS clean
      - 11,253 (1.0), 11,281 (1.1) sign-off cell area
+   * - :doc:`r24_release`, make signoff from a clean checkout of 00eac46 (the lock copied again, comments only), one call
+     - 1.0 and the 1.1 ECO to GDS, both sign-off runs, own checks, hand-off views of 1.1: bootes_acs SIGNOFF PASS (28); bootes_acs_sat SIGNOFF OPEN, only nets_rerouted 1,909 over 400 (listed); the 32 recorded figures equal to r23's byte for byte, the stale route's passes equal; every own check of 1.0 (15) and 1.1 (13) passed, views check 0 failures
+     - +51.3 (1.0), +50.8 (1.1), func SS, sign-off
+     - 0
+     - +4.6 (1.0), +3.5 (1.1, a new path), FF, sign-off
+     - 0
+     - 0 after routing; sign-off DRC and LVS clean
+     - 11,253 (1.0), 11,281 (1.1) sign-off cell area

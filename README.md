@@ -18,10 +18,12 @@ enable, and `ID` 0x4143_5302 (see `doc/interface.rst`, Release 1.1 against
 patches in `eco/` that make applies to a copy, cones of the changed
 registers copied into the final database of 1.0, and its own sign-off
 configuration `signoff/bootes_acs_sat.toml` with a frozen table (see
-`doc/saturation_eco.rst`). **Release 1.1's release run is r23** (`runs/r23_release.rst`): one
+`doc/saturation_eco.rst`). **Release 1.1's release run is r24** (`runs/r24_release.rst`): one
 uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-6ce525a with an empty build folder and home, started as the first run of
-its session, which ended after 3 hours 40 minutes without a failure line.
+00eac46 with an empty build folder and home, started as the first run of
+its session, which ended after 3 hours 48 minutes with exit status 0. Its
+32 recorded figures are byte for byte those of run r23 (6ce525a,
+`runs/r23_release.rst`), whose record has the detail.
 Its sign-off runs gave what the release asks for:
 `signoff run signoff/bootes_acs.toml` **SIGNOFF PASS** (28 checks), and
 `signoff run signoff/bootes_acs_sat.toml` **SIGNOFF OPEN** with 28 checks
@@ -40,9 +42,9 @@ cannot meet the goal with this edit, and the stage's timing read at global
 route was taken out, which changed the stale scope's route (same route
 set, other wires).
 
-**Release 1.0 stays signed off: SIGNOFF PASS** in runs r18, r20, r21 and r23
+**Release 1.0 stays signed off: SIGNOFF PASS** in runs r18, r20, r21, r23 and r24
 (each rebuilt it from its locked files, 28 checks, with every own check
-passing in r18, r21 and r23; in r20 its own check `fourstate_faults` failed on
+passing in r18, r21, r23 and r24; in r20 its own check `fourstate_faults` failed on
 a wall-clock limit, since raised) as in run r14, `make signoff`
 from a clean checkout (commits 031a9b6 to 167f739, one build folder, see
 `doc/release.rst` and `runs/r14_release.rst`), with every own check
@@ -58,7 +60,9 @@ The picture is the routed GDS of 1.1 from run r23 (`flow/layout_image.py`).
 The table gives run r23's figures for 1.1, from the design files and ECO
 stages of commit 6ce525a on that run's final database of 1.0; `sign-off`
 is `signoff run signoff/bootes_acs_sat.toml` and `own check` one of
-`scripts/own_checks.sh sat`, both in that run.
+`scripts/own_checks.sh sat`, both in that run. Run r24 (00eac46) gave the
+same sign-off figures (`runs/signoff.csv`) and passed the same own checks,
+whose figures were not compared with r23's.
 
 | target (specification) | limit | r23, release 1.1 | from |
 |---|---|---|---|
@@ -225,6 +229,15 @@ Closed:
   untouched nets on pin load alone, is gone; `make sat-timing` reads both
   modes on the final database's extraction, one corner a session (it
   equals sign-off's worst setup and hold in run r23).
+- Release 1.1's release run r24 (`runs/r24_release.rst`): one
+  uninterrupted `make signoff` from a clean checkout of 00eac46, made
+  after the lock was copied again (comments of two locked stage scripts
+  corrected, no command changed); exit status 0, 1.0 SIGNOFF PASS (28),
+  1.1 SIGNOFF OPEN with only the listed `nets_rerouted` (1,909); the 32
+  recorded figures equal r23's byte for byte and the stale route's passes
+  too; every own check and the views check passed.
+- CI: a clean clone of b4afa77 passed `bash .ci/run` in 786 s, with run
+  r24 running beside it.
 - Release 1.1's release run r23 (`runs/r23_release.rst`): one
   uninterrupted `make signoff` from a clean checkout of 6ce525a, made
   because the ECO's route stage changed after r21; 1.0 SIGNOFF PASS (28
