@@ -330,7 +330,7 @@ Open:
   the bound of ten, so the case sweep does not show that a result holds
   over the rest of that bound (`doc/verification.rst`).
 
-- Release 1.1's goal `nets_rerouted`: 1,909 nets against 400 in run r23
+- Release 1.1's goal `nets_rerouted`: 1,909 nets against 400 in runs r23 and r24
   (1,899 in runs r20 and r21, 1,890 in r18), listed in `signoff/pending`, so its sign-off is SIGNOFF
   OPEN, not PASS. The router stops with DRT-1231 on wires of 1.0 that it
   cut on their own pins away from the access point
